@@ -1,0 +1,242 @@
+// Pending-request merger
+
+module mpf_merge #(
+  parameter int MERGE_DEPTH = 32
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic [7:0]      cand_valid,
+  input  logic [8*34-1:0] cand_addr,
+  input  logic [8*3-1:0]  cand_conf,
+  input  logic [8*2-1:0]  cand_depth,
+  output logic            pf_valid,
+  input  logic            pf_ready,
+  output logic [33:0]     pf_addr,
+  output logic [2:0]      pf_conf,
+  output logic [1:0]      pf_depth,
+  output logic            ev_prefetch,
+  output logic [3:0]      ev_duplicates,
+  output logic [3:0]      ev_overflow
+);
+
+  localparam int WIDTH = 39;
+
+  logic [7:0][WIDTH-1:0]             cand_record;
+  logic [MERGE_DEPTH-1:0]            head;
+  logic [MERGE_DEPTH-1:0]            tail;
+  logic [MERGE_DEPTH-1:0]            head_next;
+  logic [MERGE_DEPTH-1:0]            tail_next;
+  logic [MERGE_DEPTH-1:0][3:0]       offset;
+  logic [MERGE_DEPTH-1:0]            next_in_line;
+  logic [MERGE_DEPTH-1:0]            entry_write;
+  logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_write_data;
+  logic [MERGE_DEPTH-1:0]            entry_issue;
+  logic [MERGE_DEPTH-1:0][7:0]       entry_match;
+  logic [MERGE_DEPTH-1:0]            entry_queued;
+  logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_data;
+  logic [7:0]                        hit;
+  logic [3:0]                        slot_free;
+  logic [3:0]                        slot_used;
+  logic [4:0]                        insert_count;
+  logic [7:0]                        duplicate;
+  logic [7:0]                        overflow;
+  logic [3:0][7:0]                   insert_select;
+  logic [3:0][WIDTH-1:0]             insert_data;
+  logic                              queue_more;
+  logic [WIDTH-1:0]                  queue_data;
+  logic [7:0]                        epoch;
+  logic                              tick;
+  logic                              out_valid;
+  logic [WIDTH-1:0]                  out_data;
+  logic                              handshake;
+  logic                              load;
+  logic [3:0]                        duplicate_count;
+  logic [3:0]                        overflow_count;
+
+  // Pack candidate records
+  for (genvar i = 0; i < 8; i++) begin : g_candidate
+    assign cand_record[i] = {cand_addr[i*34 +: 34], cand_conf[i*3 +: 3], cand_depth[i*2 +: 2]};
+  end
+
+  // Decode slot positions from the pointers
+  // offset[e][r] marks entry e as the r-th slot after the tail, and
+  // next_in_line marks the entry after the head. Both come from flops only.
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_position
+    for (genvar r = 0; r < 4; r++) begin : g_offset
+      assign offset[e][r] = tail[(e + MERGE_DEPTH - r) % MERGE_DEPTH];
+    end
+    assign next_in_line[e] = head[(e + MERGE_DEPTH - 1) % MERGE_DEPTH];
+  end
+
+  // Find free slots after the tail
+  // Queued entries are contiguous from the head, so slot r is free exactly
+  // when the entry r places after the tail is not queued.
+  always_comb begin
+    slot_free = 4'd0;
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      slot_free = slot_free | (offset[e] & {4{!entry_queued[e]}});
+    end
+  end
+
+  // Entries
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
+    mpf_merge_entry u_entry (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .write      (entry_write[e]),
+      .write_data (entry_write_data[e]),
+      .issue      (entry_issue[e]),
+      .tick       (tick),
+      .cand_addr  (cand_addr),
+      .match      (entry_match[e]),
+      .queued     (entry_queued[e]),
+      .data       (entry_data[e])
+    );
+  end
+
+  // Reduce entry matches per candidate
+  always_comb begin
+    hit = 8'd0;
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      hit = hit | entry_match[e];
+    end
+  end
+
+  // Select survivors and their slots
+  mpf_merge_select u_select (
+    .cand_valid    (cand_valid),
+    .cand_addr     (cand_addr),
+    .cand_depth    (cand_depth),
+    .hit           (hit),
+    .slot_free     (slot_free),
+    .duplicate     (duplicate),
+    .overflow      (overflow),
+    .insert_select (insert_select)
+  );
+
+  // Gather the record for each slot
+  for (genvar r = 0; r < 4; r++) begin : g_insert
+    always_comb begin
+      insert_data[r] = '0;
+      for (int i = 0; i < 8; i++) begin
+        insert_data[r] = insert_data[r] | ({WIDTH{insert_select[r][i]}} & cand_record[i]);
+      end
+    end
+    assign slot_used[r] = |insert_select[r];
+  end
+
+  // Steer slots onto entries
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_write
+    always_comb begin
+      entry_write_data[e] = '0;
+      for (int r = 0; r < 4; r++) begin
+        entry_write_data[e] = entry_write_data[e] | ({WIDTH{offset[e][r]}} & insert_data[r]);
+      end
+    end
+    assign entry_write[e] = |(offset[e] & slot_used);
+    assign entry_issue[e] = handshake & head[e];
+  end
+
+  // Advance the tail by the insert count
+  assign insert_count[0] = !slot_used[0];
+  assign insert_count[1] = slot_used[0] & !slot_used[1];
+  assign insert_count[2] = slot_used[1] & !slot_used[2];
+  assign insert_count[3] = slot_used[2] & !slot_used[3];
+  assign insert_count[4] = slot_used[3];
+
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_tail
+    always_comb begin
+      tail_next[e] = 1'b0;
+      for (int n = 0; n < 5; n++) begin
+        tail_next[e] = tail_next[e] | (tail[(e + MERGE_DEPTH - n) % MERGE_DEPTH] & insert_count[n]);
+      end
+    end
+  end
+
+  // Advance the head on each handshake
+  assign head_next = handshake ? {head[MERGE_DEPTH-2:0], head[MERGE_DEPTH-1]} : head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= {{(MERGE_DEPTH-1){1'b0}}, 1'b1};
+      tail <= {{(MERGE_DEPTH-1){1'b0}}, 1'b1};
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+    end
+  end
+
+  // Read the entry behind the head
+  always_comb begin
+    queue_more = 1'b0;
+    queue_data = '0;
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      queue_more = queue_more | (next_in_line[e] & entry_queued[e]);
+      queue_data = queue_data | ({WIDTH{next_in_line[e]}} & entry_data[e]);
+    end
+  end
+
+  // Run the history epoch
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch <= 8'd0;
+    end else begin
+      epoch <= epoch + 8'd1;
+    end
+  end
+
+  assign tick = epoch == 8'hFF;
+
+  // Load the output register
+  // The output register always holds a copy of the head entry. When it is
+  // empty or being taken, it loads the next queued entry, or else the first
+  // survivor of this cycle straight from the compare, because the latency
+  // budget leaves no cycle for a register in between.
+  assign handshake = out_valid & pf_ready;
+  assign load = !out_valid | pf_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= queue_more | slot_used[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= queue_more ? queue_data : insert_data[0];
+    end
+  end
+
+  assign pf_valid = out_valid;
+  assign pf_addr = out_data[38:5];
+  assign pf_conf = out_data[4:2];
+  assign pf_depth = out_data[1:0];
+
+  // Count dropped candidates
+  always_comb begin
+    duplicate_count = 4'd0;
+    overflow_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      duplicate_count = duplicate_count + {3'd0, duplicate[i]};
+      overflow_count = overflow_count + {3'd0, overflow[i]};
+    end
+  end
+
+  // Register event counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_prefetch <= 1'b0;
+      ev_duplicates <= 4'd0;
+      ev_overflow <= 4'd0;
+    end else begin
+      ev_prefetch <= handshake;
+      ev_duplicates <= duplicate_count;
+      ev_overflow <= overflow_count;
+    end
+  end
+
+endmodule
