@@ -91,7 +91,7 @@ def simulate(contexts, rule, stream, interval, seed=1):
         level1_this_cycle = False
         order = active
         if rule == "level-1 first":
-            order = sorted(active, key=lambda item: 0 not in item.slots)
+            order = sorted(active, key=lambda item: item.slots.get(0, (0, 1))[1] != 0)
         for context in order:
             if ports == PORTS:
                 break
