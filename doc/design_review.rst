@@ -1,0 +1,169 @@
+===========================
+Banyoles-MPF design review
+===========================
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was shown with a failing case, and the plan was changed as stated. Tests
+are named by their testbench run (``+test=NAME``), and flow checks by their
+run.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lookup filter passing only source 0x01 and training passing
+       all, two triggers from source 0x02 are trained without any read of the
+       first one's entry, so its successors are lost or another line's entry
+       is written over it.
+     - high
+     - Every trigger accepted for training gets a level-1 read, as a
+       training-only read in a context when it starts no tree.
+     - ``training``, with the filters disagreeing and with lookup off
+   * - R2
+     - With a reset pin low, ``trig_ready``, ``pf_valid`` and
+       ``ring_out_valid`` stay live until the reset pipeline acts, so
+       handshakes complete during reset and ``pf_valid`` can be high with a
+       random address at power-up.
+     - high
+     - The three outputs are gated by their reset pin, on a timed path (see
+       the second review, case 3).
+     - ``reset_core``, ``reset_ring``, ``reset_both``, checking that no
+       handshake completes at an edge that samples a pin low
+   * - R3
+     - After the depth limit is set to 1 and a threshold to 5, a core reset
+       alone puts the core back on its defaults, and it sends depth-3
+       prefetches while the registers still read 1 and 5. A ring reset alone
+       gives the mirror case.
+     - high
+     - After a core reset the core takes a full configuration transfer before
+       ``trig_ready`` rises. After a ring reset the ring pushes its reset
+       values to the core.
+     - ``reset_core``, ``reset_ring``, comparing behaviour with register
+       read-back after a configuration change
+   * - R4
+     - A node reset during flits 2 to 4 of back-to-back frames takes a data
+       flit for a header after release, can execute it (a clear, for
+       example) and stays out of frame, as do the nodes after it.
+     - high
+     - A ``first`` bit marks the header, and a node drops flits until the next
+       ``first`` after its reset or a cut frame.
+     - ``reset_ring`` with a reset in every flit of a frame, then a full
+       access, and ``ring``
+   * - R5
+     - With a bank hash of only three address groups, a 16-line stride puts
+       every trigger, node and training write on bank 0 and allows one
+       trigger every four to eight cycles.
+     - high
+     - The bank is the XOR of every 4-bit group of the line address, with row
+       ``a[11:4]`` and tag ``a[29:12]``.
+     - ``workload``, including strides of 16, 64, 256 and 4,096 lines at one
+       trigger every two cycles
+   * - R6
+     - When two trees offer the same line in one cycle, at depth 2 on port 0
+       and at depth 1 on port 1, a rule of "lower depth or lower port" drops
+       each copy against the other and the line is lost.
+     - high
+     - Of equal candidates, only the first in the order depth, port,
+       successor slot survives.
+     - ``merger``, one line from two trees in one cycle gives exactly one
+       prefetch
+   * - R7
+     - An entry full of count-1 successors, followed in turn by ``a+1`` and
+       ``a+2``, has slot 3 replaced every time under a fixed tie rule, so
+       neither delta grows and the stale ones keep ranking first.
+     - high
+     - A round-robin pointer breaks ties among the weakest successors.
+     - ``training``, the sequence learns both deltas and ranks them first
+   * - R8
+     - The held entry of a line read twice before its first update lands is
+       written back without that update when the next trigger arrives much
+       later, and a clear between the read and the update writes pre-clear
+       successors back.
+     - high
+     - From the edge the held entry is captured, every write to its row
+       replaces it, and a clear discards it with the previous trigger.
+     - ``training``, both cases checked against the reference model
+   * - R9
+     - The plan did not fix the edge at which a prefetch counts as taken, and
+       one reading gives 9 and 22 cycles with no margin.
+     - medium
+     - Cycle k ends at edge k, latency runs from handshake to handshake, and
+       the stage table gives edges 8 and 21.
+     - ``latency``, printing both figures against 10 and 22
+   * - R10
+     - Bank input registers in the channels make the lookup loop six stages,
+       and the last depth-3 prefetch lands at edge 24 or later.
+     - high
+     - The port registers drive the SRAM pins through the crossbar, about
+       175 um and 420 ps at worst, with no register between.
+     - ``latency``, and placed timing of the request path at SS in the timing
+       run
+   * - R11
+     - At FF a scan flop's clock to output of about 50 ps is short of the
+       SRAM's 50 ps hold plus 8 ps of uncertainty, on all 2,208 SRAM input
+       pins.
+     - medium
+     - Hold buffering is planned in the channels next to the SRAM pins.
+     - FF hold after clock tree synthesis, with the hold cell count, in the
+       clock tree run
+   * - R12
+     - Fed from one bump site per net at the core centre, the SRAM current
+       alone (about 80 mA) gives about 24 mV of static drop against a limit
+       of 21 mV, and 54 mV from a site at the south edge.
+     - high
+     - A regular array of at least two sites per net, stated as a requirement
+       on the chip's bump map.
+     - Static drop check with those sites as power sources
+
+Second review
+=============
+
+The changed plan was reviewed again and three more faults were shown. Each was
+upheld and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Merger history that never expires keeps every line of a loop of misses
+       that repeats, so after its first pass the loop is never prefetched
+       again.
+     - high
+     - A history entry expires 256 to 512 cycles after its handshake.
+     - ``merger``
+   * - 2
+     - When level-1 reads are granted out of trigger order, a later trigger's
+       result can replace the held entry before the earlier trigger's update
+       is made, and that update writes back the wrong entry.
+     - high
+     - Level-1 reads are granted in trigger order, at most one a cycle, and
+       the update unit takes their results in that order.
+     - ``training``
+   * - 3
+     - Gating the handshake outputs with an asynchronous reset pin lets them
+       change at any time, including next to a clock edge of a neighbour that
+       is still running, which then samples a changing ``trig_ready`` or
+       ``pf_valid``.
+     - high
+     - Each reset pin must be driven from a flop on its own clock, and the
+       paths from the pins through the gates to the ports are timed against
+       port budgets (``rst_n`` 400 ps, ``ring_rst_n`` 4 ns) instead of being
+       excepted.
+     - Timing run (port budgets), ``reset_core``, ``reset_ring``,
+       ``reset_both``
