@@ -43,6 +43,9 @@ module mpf_merge #(
   logic [7:0]                        overflow;
   logic [3:0][7:0]                   insert_select;
   logic [3:0][WIDTH-1:0]             insert_data;
+  logic [3:0]                        tail_lane;
+  logic [3:0][7:0]                   lane_select;
+  logic [3:0][WIDTH-1:0]             lane_data;
   logic                              queue_more;
   logic [WIDTH-1:0]                  queue_data;
   logic [7:0]                        epoch;
@@ -51,6 +54,8 @@ module mpf_merge #(
   logic [WIDTH-1:0]                  out_data;
   logic                              handshake;
   logic                              load;
+  logic [7:0]                        duplicate_held;
+  logic [7:0]                        overflow_held;
   logic [3:0]                        duplicate_count;
   logic [3:0]                        overflow_count;
 
@@ -79,7 +84,7 @@ module mpf_merge #(
     end
   end
 
-  // Entries
+  // Store the entries
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
     mpf_merge_entry u_entry (
       .clk        (clk),
@@ -113,6 +118,7 @@ module mpf_merge #(
     .slot_free     (slot_free),
     .duplicate     (duplicate),
     .overflow      (overflow),
+    .slot_used     (slot_used),
     .insert_select (insert_select)
   );
 
@@ -124,17 +130,50 @@ module mpf_merge #(
         insert_data[r] = insert_data[r] | ({WIDTH{insert_select[r][i]}} & cand_record[i]);
       end
     end
-    assign slot_used[r] = |insert_select[r];
   end
 
-  // Steer slots onto entries
-  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_write
+  // Rotate slots onto the four entry lanes
+  // Slot r lands in lane (tail + r) mod 4, so each lane gathers its record
+  // straight from the candidates and drives only every fourth entry. This
+  // keeps the late insert selects off a second mux and a wide fan-out.
+  always_comb begin
+    tail_lane = 4'd0;
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      tail_lane[e % 4] = tail_lane[e % 4] | tail[e];
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
     always_comb begin
-      entry_write_data[e] = '0;
+      lane_select[l] = 8'd0;
       for (int r = 0; r < 4; r++) begin
-        entry_write_data[e] = entry_write_data[e] | ({WIDTH{offset[e][r]}} & insert_data[r]);
+        lane_select[l] = lane_select[l] | ({8{tail_lane[(l + 4 - r) % 4]}} & insert_select[r]);
       end
     end
+
+    always_comb begin
+      lane_data[l] = '0;
+      for (int i = 0; i < 8; i++) begin
+        lane_data[l] = lane_data[l] | ({WIDTH{lane_select[l][i]}} & cand_record[i]);
+      end
+    end
+  end
+
+  // Steer lanes onto entries
+  // When MERGE_DEPTH is not a multiple of four, a slot that wraps past the
+  // last entry leaves its lane, so entries 0 to 2 then take their slot directly.
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_write
+    if (MERGE_DEPTH % 4 != 0 && e < 3) begin : g_wrap
+      always_comb begin
+        entry_write_data[e] = '0;
+        for (int r = 0; r < 4; r++) begin
+          entry_write_data[e] = entry_write_data[e] | ({WIDTH{offset[e][r]}} & insert_data[r]);
+        end
+      end
+    end else begin : g_direct
+      assign entry_write_data[e] = lane_data[e % 4];
+    end
+
     assign entry_write[e] = |(offset[e] & slot_used);
     assign entry_issue[e] = handshake & head[e];
   end
@@ -217,12 +256,24 @@ module mpf_merge #(
   assign pf_depth = out_data[1:0];
 
   // Count dropped candidates
+  // Hold the drop vectors for a cycle before counting them, to keep the adders
+  // off the compare path. The counters only see the events two cycles late.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      duplicate_held <= 8'd0;
+      overflow_held <= 8'd0;
+    end else begin
+      duplicate_held <= duplicate;
+      overflow_held <= overflow;
+    end
+  end
+
   always_comb begin
     duplicate_count = 4'd0;
     overflow_count = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      duplicate_count = duplicate_count + {3'd0, duplicate[i]};
-      overflow_count = overflow_count + {3'd0, overflow[i]};
+      duplicate_count = duplicate_count + {3'd0, duplicate_held[i]};
+      overflow_count = overflow_count + {3'd0, overflow_held[i]};
     end
   end
 

@@ -8,6 +8,7 @@ module mpf_merge_select (
   input  logic            [3:0]      slot_free,
   output logic            [7:0]      duplicate,
   output logic            [7:0]      overflow,
+  output logic            [3:0]      slot_used,
   output logic [3:0]      [7:0]      insert_select
 );
 
@@ -16,12 +17,13 @@ module mpf_merge_select (
   logic [7:0]      shadowed;
   logic [7:0]      survive;
   logic [7:0][7:0] ahead;
-  logic [7:0][2:0] count;
+  logic [7:0][4:1] ahead_count;
+  logic [4:1]      survive_count;
   logic [7:0][3:0] rank;
   logic [7:0]      inserted;
 
   // Order candidates by depth, then port and slot
-  // precedes[i][j] is set when candidate j comes ahead candidate i. It
+  // precedes[i][j] is set when candidate j comes before candidate i. It
   // depends on the depths alone, so it settles while the compares run.
   for (genvar i = 0; i < 8; i++) begin : g_order
     for (genvar j = 0; j < 8; j++) begin : g_other
@@ -58,18 +60,24 @@ module mpf_merge_select (
   for (genvar i = 0; i < 8; i++) begin : g_rank
     assign ahead[i] = precedes[i] & survive;
 
-    always_comb begin
-      count[i] = 3'd0;
-      for (int j = 0; j < 8; j++) begin
-        count[i] = count[i] + {2'd0, ahead[i][j]};
-      end
-    end
+    mpf_merge_count u_count (
+      .bits     (ahead[i]),
+      .at_least (ahead_count[i])
+    );
 
-    assign rank[i][0] = ahead[i] == 8'd0;
-    assign rank[i][1] = count[i] == 3'd1;
-    assign rank[i][2] = count[i] == 3'd2;
-    assign rank[i][3] = count[i] == 3'd3;
+    assign rank[i][0] = !ahead_count[i][1];
+    assign rank[i][1] = ahead_count[i][1] & !ahead_count[i][2];
+    assign rank[i][2] = ahead_count[i][2] & !ahead_count[i][3];
+    assign rank[i][3] = ahead_count[i][3] & !ahead_count[i][4];
   end
+
+  // Count all survivors for the slot enables
+  mpf_merge_count u_total (
+    .bits     (survive),
+    .at_least (survive_count)
+  );
+
+  assign slot_used = survive_count & slot_free;
 
   // Place survivors in the free slots after the tail
   for (genvar r = 0; r < 4; r++) begin : g_slot
