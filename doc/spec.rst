@@ -204,8 +204,8 @@ successor counts as 0. Ties among them are broken by one 2-bit round-robin
 pointer for the whole table. The replaced successor is the first weakest one at
 or after the pointer, wrapping from 3 to 0, and the pointer then moves to the
 slot after the one replaced. A tag-miss reallocation and an increment leave the
-pointer where it is. The pointer is 0 after a core reset and at the start of
-every table clear. A fixed tie rule is avoided because it lets one slot thrash
+pointer where it is. The pointer is 0 after a core reset and a table clear
+leaves it where it is. A fixed tie rule is avoided because it lets one slot thrash
 while the other three keep stale deltas forever.
 
 In every case Q becomes the previous training trigger.
@@ -458,7 +458,7 @@ The core keeps its own copy of the configuration. It is loaded from a transfer
 register in the ring domain through a four-phase request and acknowledge
 handshake, with the request and acknowledge each crossing a two-stage
 ``mpf_sync``. The transfer register holds every core-visible field and a clear
-toggle, is loaded only when a transfer starts and is held stable while the
+flag, is loaded only when a transfer starts and is held stable while the
 request is high. The core captures it when it sees the request high and its
 own acknowledge low, and then raises the acknowledge. A transfer starts after
 every configuration write, whenever the ring sees the core unconfigured and no
@@ -488,16 +488,19 @@ other direction, and the register map describes it.
 Table clear
 -----------
 
-A clear from the ring reaches the core as a change of the clear toggle in a
-transfer. The toggle in the transfer register flips when a transfer starts
-after one or more clear commands, so clear commands that meet a running
-transfer merge into one clear that follows all of them. The core then stops
-admitting triggers, lets the trees in flight finish and the pending training
-write land, discards the held entry and the previous trigger and writes the
-256 rows. ``trig_ready`` rises again when the clear is done. A clear received
-while another runs is merged into it, since the table is already being cleared
-and no trigger has been admitted in between. The first transfer after a core
-reset only records the toggle, because the reset clears the table anyway.
+A clear from the ring reaches the core as a set clear flag in a transfer. The
+flag is set in the transfer register when a transfer starts after one or more
+clear commands, so clear commands that meet a running transfer merge into one
+clear that follows all of them. A flag is used rather than a toggle because a
+toggle would need a reset value in the unreset transfer register, and two
+clears written during one transfer would cancel. The core then stops admitting
+triggers, lets the trees in flight finish and the pending training write land,
+discards the held entry and the previous trigger and writes the 256 rows.
+``trig_ready`` rises again when the clear is done. A clear received while
+another runs is merged into it, since the table is already being cleared and no
+trigger has been admitted in between. The first transfer after a core reset
+ignores the flag, because the reset clears the table anyway. A clear still
+waiting behind a running transfer is discarded by a ring reset.
 
 Clocks and modes
 ================

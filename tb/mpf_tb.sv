@@ -1,0 +1,2287 @@
+// Prefetcher top-level testbench
+`timescale 1ns/1ps
+
+module mpf_tb;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_THRESHOLD = 8'h02;
+  localparam logic [7:0] REG_DEPTH_LIMIT = 8'h03;
+  localparam logic [7:0] REG_TRAIN_SOURCE = 8'h04;
+  localparam logic [7:0] REG_LOOKUP_SOURCE = 8'h05;
+  localparam logic [7:0] REG_COMMAND = 8'h06;
+  localparam logic [7:0] REG_STATUS = 8'h07;
+  localparam logic [7:0] REG_COUNTER = 8'h10;
+
+  localparam logic [1:0] CODE_NONE = 2'd0;
+  localparam logic [1:0] CODE_OK = 2'd1;
+  localparam logic [1:0] CODE_CORE_RESET = 2'd2;
+  localparam logic [1:0] CODE_ERROR = 2'd3;
+
+  localparam int MODE_EXACT = 0;
+  localparam int MODE_LOOSE = 1;
+  localparam int MODE_FILE = 3;
+
+  localparam logic [7:0] SOURCE_TRAIN = 8'h01;
+  localparam logic [7:0] SOURCE_LOOKUP = 8'h02;
+
+  typedef struct {
+    logic [33:0] from;
+    logic [33:0] to;
+    int          times;
+  } edge_t;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        trig_valid;
+  logic        trig_ready;
+  logic [33:0] trig_addr;
+  logic [7:0]  trig_src;
+  logic        pf_valid;
+  logic        pf_ready;
+  logic [33:0] pf_addr;
+  logic [2:0]  pf_conf;
+  logic [1:0]  pf_depth;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic        ring_in_first;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_first;
+  logic [15:0] ring_out_data;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  mpf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .trig_valid     (trig_valid),
+    .trig_ready     (trig_ready),
+    .trig_addr      (trig_addr),
+    .trig_src       (trig_src),
+    .pf_valid       (pf_valid),
+    .pf_ready       (pf_ready),
+    .pf_addr        (pf_addr),
+    .pf_conf        (pf_conf),
+    .pf_depth       (pf_depth),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  mpf_ring_driver ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data)
+  );
+
+  mpf_scoreboard model ();
+
+  // Bench state
+  bit          started = 0;
+  string       test_name;
+  string       case_directory;
+  real         period_ns;
+  int          seed;
+  int          errors;
+  longint      cycle;
+  event        core_edge;
+  bit          core_armed;
+  int          core_reset_edges;
+  bit          trigger_accepted;
+  bit          prefetch_taken;
+  longint      last_trigger_edge;
+  longint      first_trigger_edge;
+  longint      quiet_cycles;
+  longint      trigger_count;
+  longint      prefetch_count;
+  bit          held_valid;
+  logic [38:0] held_data;
+  int          pf_ready_percent;
+  bit          enforce_config;
+  logic [31:0] enforce_threshold;
+  logic [1:0]  enforce_limit;
+  longint      prefetch_edges [$];
+  logic [33:0] prefetch_lines [$];
+  bit          record_prefetches;
+  bit          used_index [int];
+  logic [33:0] overflow_roots [$];
+  logic [31:0] shadow [8];
+  logic [31:0] counters [8];
+
+  // Clocks
+  // The core period comes from +period_ns. The ring clock starts at an odd
+  // phase so that its edges rarely meet the core's.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #3.3;
+    forever begin
+      #5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("%0t ERROR: %s", $time, message);
+  endfunction
+
+  // Sample the core interfaces at each edge
+  always @(posedge clk) begin
+    trigger_accepted = trig_valid && trig_ready;
+    prefetch_taken = pf_valid && pf_ready;
+
+    if (!rst_n) begin
+      if (core_reset_edges == 0) begin
+        model.core_reset();
+        trigger_count = 0;
+        prefetch_count = 0;
+      end
+      core_reset_edges++;
+      held_valid = 0;
+    end else begin
+      if (core_reset_edges >= 4) begin
+        core_armed = 1;
+      end
+      core_reset_edges = 0;
+    end
+
+    if (core_armed && rst_n) begin
+      if (trigger_accepted) begin
+        model.on_trigger(trig_addr, trig_src, cycle);
+        if (trigger_count == 0) begin
+          first_trigger_edge = cycle;
+        end
+        trigger_count++;
+        last_trigger_edge = cycle;
+      end
+      if (prefetch_taken) begin
+        model.on_prefetch(pf_addr, pf_conf, pf_depth, cycle);
+        prefetch_count++;
+        if (record_prefetches) begin
+          prefetch_edges.push_back(cycle);
+          prefetch_lines.push_back(pf_addr);
+        end
+        if (enforce_config) begin
+          if (pf_depth > enforce_limit) begin
+            fail($sformatf("prefetch 0x%09h at depth %0d beyond depth limit %0d", pf_addr, pf_depth, enforce_limit));
+          end
+          if (pf_conf < 3'(enforce_threshold >> (4 * (pf_depth - 1)))) begin
+            fail($sformatf("prefetch 0x%09h depth %0d conf %0d below threshold 0x%03h", pf_addr, pf_depth, pf_conf, enforce_threshold));
+          end
+        end
+      end
+      if (held_valid && (!pf_valid || {pf_addr, pf_conf, pf_depth} != held_data)) begin
+        fail($sformatf("prefetch 0x%09h changed or withdrawn before its handshake", held_data[38:5]));
+      end
+      held_valid = pf_valid && !pf_ready;
+      held_data = {pf_addr, pf_conf, pf_depth};
+    end
+
+    quiet_cycles = pf_valid ? 0 : quiet_cycles + 1;
+    cycle = cycle + 1;
+    -> core_edge;
+  end
+
+  // Drive pf_ready
+  always @(posedge clk) begin
+    pf_ready <= $urandom_range(99) < pf_ready_percent;
+  end
+
+  // No handshake while a reset pin is low
+  assert property (@(posedge clk) !(!rst_n && trig_valid && trig_ready))
+    else fail("trigger handshake completed with rst_n low");
+  assert property (@(posedge clk) !(!rst_n && pf_valid && pf_ready))
+    else fail("prefetch handshake completed with rst_n low");
+  assert property (@(posedge ring_clk) !(!ring_rst_n && ring_out_valid))
+    else fail("ring_out_valid high with ring_rst_n low");
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+      limit_ns = 1000000;
+    end
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog expired after %0d ns", limit_ns));
+    end_run();
+  end
+
+  // Finish with the verdict
+  task automatic end_run();
+    int total;
+    total = errors + ring.errors + model.errors;
+    $display("%0t %s: %0d triggers, %0d prefetches, %0d ring frames", $time, test_name, trigger_count, prefetch_count, ring.returned_frames);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  // Give up early on a flood of errors
+  always @(posedge clk) begin
+    if (errors + ring.errors + model.errors > 40) begin
+      $display("too many errors, stopping");
+      end_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core-side helpers
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(core_edge);
+  endtask
+
+  // Drive triggers from a queue
+  // A trigger's gap counts from the previous handshake, or from the time it
+  // was posted when the driver was idle. Streams post ahead so that a gap of
+  // zero gives back-to-back triggers.
+  typedef struct packed {
+    logic [33:0] line;
+    logic [7:0]  source;
+    logic [15:0] gap;
+  } request_t;
+
+  request_t    trigger_queue [$];
+  longint      triggers_posted;
+  longint      triggers_done;
+  longint      trigger_reference;
+  bit          driver_idle;
+
+  initial begin
+    request_t item;
+    int waited;
+    triggers_posted = 0;
+    triggers_done = 0;
+    trigger_reference = 0;
+    driver_idle = 1;
+    forever begin
+      if (trigger_queue.size() == 0) begin
+        driver_idle = 1;
+        @(core_edge);
+        continue;
+      end
+      driver_idle = 0;
+      item = trigger_queue.pop_front();
+      while (cycle < trigger_reference + longint'(item.gap)) begin
+        trig_valid <= 0;
+        @(core_edge);
+      end
+      trig_valid <= 1;
+      trig_addr <= item.line;
+      trig_src <= item.source;
+      waited = 0;
+      do begin
+        @(core_edge);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("trigger 0x%09h not accepted within 20000 cycles", item.line));
+          end_run();
+        end
+      end while (!(trigger_accepted && rst_n));
+      triggers_done++;
+      trigger_reference = cycle;
+      if (trigger_queue.size() == 0 || trigger_queue[0].gap != 0) begin
+        trig_valid <= 0;
+      end
+    end
+  end
+
+  task automatic post_trigger(input logic [33:0] line, input logic [7:0] source, input int gap);
+    request_t item;
+    if (driver_idle && trigger_queue.size() == 0) begin
+      trigger_reference = cycle;
+    end
+    item.line = line;
+    item.source = source;
+    item.gap = 16'(gap);
+    trigger_queue.push_back(item);
+    triggers_posted++;
+  endtask
+
+  // Post one trigger and wait for its handshake
+  task automatic send_trigger(input logic [33:0] line, input logic [7:0] source, input int gap);
+    longint ticket;
+    post_trigger(line, source, gap);
+    ticket = triggers_posted;
+    while (triggers_done < ticket) begin
+      @(core_edge);
+    end
+  endtask
+
+  task automatic wait_triggers();
+    while (triggers_done < triggers_posted) begin
+      @(core_edge);
+    end
+  endtask
+
+  // Wait until pf_valid has been low for a while
+  task automatic wait_quiet(input int n);
+    int waited;
+    waited = 0;
+    @(core_edge);
+    while (quiet_cycles < n || waited < n) begin
+      @(core_edge);
+      waited++;
+      if (waited > 40000) begin
+        fail("prefetch output never went quiet");
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic settle(input string where);
+    wait_quiet(80);
+    void'(model.check_drained(where));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring-side helpers
+
+  task automatic serve_read(input logic [7:0] address, output logic [31:0] value);
+    logic [1:0] code;
+    bit complete;
+    ring.read(address, value, code, complete);
+    if (!complete) begin
+      fail($sformatf("read of register 0x%02h did not come back", address));
+    end else if (code != CODE_OK) begin
+      fail($sformatf("read of register 0x%02h gave status %0d", address, code));
+    end
+  endtask
+
+  task automatic serve_write(input logic [7:0] address, input logic [31:0] value);
+    logic [1:0] code;
+    bit complete;
+    ring.write(address, value, code, complete);
+    if (!complete) begin
+      fail($sformatf("write of register 0x%02h did not come back", address));
+    end else if (code != CODE_OK) begin
+      fail($sformatf("write of register 0x%02h gave status %0d", address, code));
+    end
+  endtask
+
+  task automatic serve_expect(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] read_back;
+    serve_read(address, read_back);
+    if (read_back !== value) begin
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, read_back, value));
+    end
+  endtask
+
+  // Wait until the core holds the register values
+  task automatic serve_transfer();
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      serve_read(REG_STATUS, status);
+      if (status[0] && !status[1]) begin
+        return;
+      end
+    end
+    fail($sformatf("configuration transfer never finished (STATUS 0x%08h)", status));
+  endtask
+
+  // Write the configuration and wait until the core uses it
+  task automatic serve_configure(input logic [31:0] control, input logic [31:0] thresholds, input logic [31:0] limit,
+                           input logic [31:0] train_source, input logic [31:0] lookup_source);
+    if (shadow[REG_CONTROL] != control) begin
+      serve_write(REG_CONTROL, control);
+    end
+    if (shadow[REG_THRESHOLD] != thresholds) begin
+      serve_write(REG_THRESHOLD, thresholds);
+    end
+    if (shadow[REG_DEPTH_LIMIT] != limit) begin
+      serve_write(REG_DEPTH_LIMIT, limit);
+    end
+    if (shadow[REG_TRAIN_SOURCE] != train_source) begin
+      serve_write(REG_TRAIN_SOURCE, train_source);
+    end
+    if (shadow[REG_LOOKUP_SOURCE] != lookup_source) begin
+      serve_write(REG_LOOKUP_SOURCE, lookup_source);
+    end
+    shadow[REG_CONTROL] = control;
+    shadow[REG_THRESHOLD] = thresholds;
+    shadow[REG_DEPTH_LIMIT] = limit;
+    shadow[REG_TRAIN_SOURCE] = train_source;
+    shadow[REG_LOOKUP_SOURCE] = lookup_source;
+    serve_transfer();
+    model.set_config(control, thresholds, limit, train_source, lookup_source);
+  endtask
+
+  // Split sources: 0x01 trains only, 0x02 looks up only
+  task automatic configure_split(input logic [31:0] thresholds, input logic [31:0] limit);
+    configure(32'h3, thresholds, limit, {16'h0, 8'hFF, SOURCE_TRAIN}, {16'h0, 8'hFF, SOURCE_LOOKUP});
+  endtask
+
+  function automatic void shadow_defaults();
+    shadow[REG_CONTROL] = 32'h3;
+    shadow[REG_THRESHOLD] = 32'h111;
+    shadow[REG_DEPTH_LIMIT] = 32'h3;
+    shadow[REG_TRAIN_SOURCE] = 32'h0;
+    shadow[REG_LOOKUP_SOURCE] = 32'h0;
+  endfunction
+
+  // Take a counter snapshot and read it
+  task automatic serve_snapshot();
+    logic [31:0] status;
+    bit done;
+    serve_write(REG_COMMAND, 32'h2);
+    done = 0;
+    for (int poll = 0; poll < 100 && !done; poll++) begin
+      serve_read(REG_STATUS, status);
+      done = !status[2] && status[3];
+    end
+    if (!done) begin
+      fail($sformatf("counter snapshot never became valid (STATUS 0x%08h)", status));
+    end
+    for (int i = 0; i < 8; i++) begin
+      serve_read(REG_COUNTER + 8'(i), counters[i]);
+    end
+  endtask
+
+  // Compare the counters with the model
+  task automatic serve_counters(input string where, input bit misses);
+    string names [8];
+    longint expected [8];
+    bit checked [8];
+    names = '{"triggers", "training writes", "tree lookups", "prefetches", "duplicates", "overflow", "rejected deltas", "tag misses"};
+    serve_snapshot();
+    expected[0] = model.count_triggers;
+    expected[1] = model.count_train_writes;
+    expected[2] = model.count_lookups;
+    expected[3] = model.count_prefetches;
+    expected[6] = model.count_rejected;
+    expected[7] = model.count_tag_misses;
+    checked = '{1, 1, 1, 1, 0, 0, 1, 0};
+    for (int i = 0; i < 8; i++) begin
+      if (checked[i] && counters[i] != 32'(expected[i])) begin
+        fail($sformatf("%s: counter %0d (%s) reads %0d, model %0d", where, i, names[i], counters[i], expected[i]));
+      end
+    end
+    if (misses && (longint'(counters[7]) < expected[7] - model.misses_fewer || longint'(counters[7]) > expected[7] + model.misses_more)) begin
+      fail($sformatf("%s: counter 7 (tag misses) reads %0d, model %0d (%0d fewer to %0d more when reads race writes)",
+                     where, counters[7], expected[7], model.misses_fewer, model.misses_more));
+    end
+    if (longint'(counters[3]) + counters[4] + counters[5] != model.count_candidates) begin
+      fail($sformatf("%s: prefetches %0d + duplicates %0d + overflow %0d differ from %0d candidates",
+                     where, counters[3], counters[4], counters[5], model.count_candidates));
+    end
+    $display("%0t %s: counters %0d %0d %0d %0d %0d %0d %0d %0d", $time, where,
+             counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6], counters[7]);
+  endtask
+
+  // Run register operations in one process
+  // The helpers below only post an operation, so each call site stays small
+  // and the access code is built once.
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_EXPECT = 2;
+  localparam int OP_TRANSFER = 3;
+  localparam int OP_CONFIGURE = 4;
+  localparam int OP_SNAPSHOT = 5;
+  localparam int OP_COUNTERS = 6;
+
+  int          operation_code;
+  bit          operation_pending;
+  bit          operation_busy;
+  logic [7:0]  operation_address;
+  logic [31:0] operation_value;
+  logic [31:0] operation_config [5];
+  string       operation_where;
+  bit          operation_flag;
+  logic [31:0] operation_result;
+
+  initial begin
+    operation_pending = 0;
+    operation_busy = 0;
+    forever begin
+      @(ring.ring_edge);
+      if (operation_pending) begin
+        case (operation_code)
+          OP_READ: serve_read(operation_address, operation_result);
+          OP_WRITE: serve_write(operation_address, operation_value);
+          OP_EXPECT: serve_expect(operation_address, operation_value);
+          OP_TRANSFER: serve_transfer();
+          OP_CONFIGURE: serve_configure(operation_config[0], operation_config[1], operation_config[2],
+                                        operation_config[3], operation_config[4]);
+          OP_SNAPSHOT: serve_snapshot();
+          OP_COUNTERS: serve_counters(operation_where, operation_flag);
+          default: fail("unknown register operation");
+        endcase
+        operation_pending = 0;
+      end
+    end
+  end
+
+  task automatic operate(input int code);
+    operation_code = code;
+    operation_pending = 1;
+    while (operation_pending) begin
+      @(ring.ring_edge);
+    end
+    operation_busy = 0;
+  endtask
+
+  task automatic claim();
+    while (operation_busy) begin
+      @(ring.ring_edge);
+    end
+    operation_busy = 1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    claim();
+    operation_address = address;
+    operate(OP_READ);
+    value = operation_result;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    claim();
+    operation_address = address;
+    operation_value = value;
+    operate(OP_WRITE);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
+    claim();
+    operation_address = address;
+    operation_value = value;
+    operate(OP_EXPECT);
+  endtask
+
+  task automatic wait_transfer();
+    claim();
+    operate(OP_TRANSFER);
+  endtask
+
+  task automatic configure(input logic [31:0] control, input logic [31:0] thresholds, input logic [31:0] limit,
+                           input logic [31:0] train_source, input logic [31:0] lookup_source);
+    claim();
+    operation_config = '{control, thresholds, limit, train_source, lookup_source};
+    operate(OP_CONFIGURE);
+  endtask
+
+  task automatic snapshot();
+    claim();
+    operate(OP_SNAPSHOT);
+  endtask
+
+  task automatic check_counters(input string where, input bit misses);
+    claim();
+    operation_where = where;
+    operation_flag = misses;
+    operate(OP_COUNTERS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets, each from a flop on its own clock
+
+  task automatic core_reset_pulse(input int edges);
+    @(core_edge);
+    rst_n <= 0;
+    repeat (edges) @(core_edge);
+    rst_n <= 1;
+  endtask
+
+  task automatic ring_reset_pulse(input int edges);
+    @(ring.ring_edge);
+    ring_rst_n <= 0;
+    repeat (edges) @(ring.ring_edge);
+    ring_rst_n <= 1;
+  endtask
+
+  // Bring both domains out of reset
+  task automatic start_up(input bit random_start);
+    if (random_start) begin
+      int idle;
+      idle = $urandom_range(60, 10);
+      $display("%0t random start for %0d cycles", $time, idle);
+      pf_ready_percent = 50;
+      repeat (idle) begin
+        @(core_edge);
+        trig_valid <= $urandom_range(1);
+        trig_addr <= {$urandom, $urandom};
+        trig_src <= $urandom;
+      end
+    end
+    fork
+      core_reset_pulse(4);
+      ring_reset_pulse(4);
+    join
+    trig_valid <= 0;
+    pf_ready_percent = 100;
+    repeat (4) @(ring.ring_edge);
+    shadow_defaults();
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    wait_transfer();
+    $display("%0t both domains out of reset and configured", $time);
+  endtask
+
+  // Hold the scan inputs low
+  initial begin
+    scan_en = 0;
+    scan_in = 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line and graph builders
+
+  function automatic logic [33:0] random_line(input logic [33:0] base, input int span_bits);
+    /*verilator no_inline_task*/
+    logic [33:0] offset;
+    offset = {$urandom, $urandom};
+    offset = offset & ((34'h1 << span_bits) - 1);
+    return base + offset;
+  endfunction
+
+  // Pick a line whose table entry no other test line uses
+  function automatic logic [33:0] fresh_line(input logic [33:0] base, input int span_bits);
+    logic [33:0] line;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      line = random_line(base, span_bits);
+      if (!used_index.exists(model.index_of(line))) begin
+        used_index[model.index_of(line)] = 1;
+        return line;
+      end
+    end
+    fail("no free table entry left for a test line");
+    return line;
+  endfunction
+
+  function automatic logic [33:0] breaker(input logic [33:0] line);
+    /*verilator no_inline_task*/
+    return line ^ (34'h1 << 33);
+  endfunction
+
+  // Train one pair, then break the chain with a line far away
+  task automatic train_pair(input logic [33:0] from, input logic [33:0] to, input int gap);
+    post_trigger(from, SOURCE_TRAIN, gap);
+    post_trigger(to, SOURCE_TRAIN, gap);
+    post_trigger(breaker(to), SOURCE_TRAIN, gap);
+    while (trigger_queue.size() > 6) begin
+      @(core_edge);
+    end
+  endtask
+
+  task automatic train_edges(input edge_t edges [$], input int gap);
+    foreach (edges[i]) begin
+      repeat (edges[i].times) begin
+        train_pair(edges[i].from, edges[i].to, gap);
+      end
+    end
+    wait_triggers();
+  endtask
+
+  // Build a full tree of fresh lines
+  // Level 1 and level 2 nodes sit on distinct banks when asked, so that the
+  // level lookups can all be granted in one cycle.
+  task automatic make_tree(input logic [33:0] base, input bit distinct_banks, input int counts [14],
+                           output logic [33:0] root, output edge_t edges [$]);
+    logic [33:0] level1 [2];
+    logic [33:0] level2 [4];
+    logic [33:0] level3 [4];
+    bit ok;
+    edges.delete();
+    root = fresh_line(base, 20);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      level1[0] = random_line(base, 20);
+      level1[1] = random_line(base, 20);
+      ok = model.bank_of(level1[0]) != model.bank_of(level1[1]) || !distinct_banks;
+      ok = ok && !used_index.exists(model.index_of(level1[0])) && !used_index.exists(model.index_of(level1[1]));
+      ok = ok && model.index_of(level1[0]) != model.index_of(level1[1]);
+      if (ok) begin
+        break;
+      end
+    end
+    used_index[model.index_of(level1[0])] = 1;
+    used_index[model.index_of(level1[1])] = 1;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      bit seen [16];
+      ok = 1;
+      for (int b = 0; b < 16; b++) begin
+        seen[b] = 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        level2[i] = random_line(base, 20);
+        ok = ok && !used_index.exists(model.index_of(level2[i]));
+        if (distinct_banks) begin
+          ok = ok && !seen[model.bank_of(level2[i])];
+        end
+        seen[model.bank_of(level2[i])] = 1;
+        for (int j = 0; j < i; j++) begin
+          ok = ok && model.index_of(level2[i]) != model.index_of(level2[j]);
+        end
+      end
+      if (ok) begin
+        break;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      used_index[model.index_of(level2[i])] = 1;
+      level3[i] = fresh_line(base, 20);
+    end
+    edges.push_back('{root, level1[0], counts[0]});
+    edges.push_back('{root, level1[1], counts[1]});
+    for (int i = 0; i < 4; i++) begin
+      edges.push_back('{level1[i / 2], level2[i], counts[2 + i]});
+      edges.push_back('{level2[i], level3[i], counts[6 + i]});
+    end
+  endtask
+
+  // Look up one line and check its tree
+  task automatic probe(input logic [33:0] line, input string where);
+    send_trigger(line, SOURCE_LOOKUP, 2);
+    settle(where);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload: sustained triggers over random and strided graphs
+
+  task automatic run_workload();
+    logic [33:0] nodes [$];
+    int          successor [$][4];
+    int          pool_of [$];
+    int          pool_first [5];
+    int          pool_size [5];
+    int          visits [$];
+    logic [33:0] stride [5];
+    int          walk_length;
+    int          window_start;
+    int          window_end;
+    longint      window_cycles [2];
+    longint      window_triggers [2];
+    logic [31:0] opening [8];
+    logic [31:0] closing [8];
+    int          current;
+    longint      walk_base;
+    real         interval;
+    real         lookups;
+
+    start_up(0);
+    stride = '{34'd0, 34'd16, 34'd64, 34'd256, 34'd4096};
+    pool_size = '{48, 48, 48, 48, 16};
+
+    // Place every pool on its own region, one table entry per line
+    for (int p = 0; p < 5; p++) begin
+      logic [33:0] base;
+      pool_first[p] = nodes.size();
+      base = {4'(p + 1), 30'h0} + (34'(p) << 25);
+      for (int i = 0; i < pool_size[p]; i++) begin
+        logic [33:0] line;
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          line = stride[p] == 0 ? random_line(base, 20) : base + 34'(i) * stride[p] + 34'(attempt);
+          if (!used_index.exists(model.index_of(line))) begin
+            break;
+          end
+        end
+        if (used_index.exists(model.index_of(line))) begin
+          fail("workload lines do not fit the table");
+        end
+        used_index[model.index_of(line)] = 1;
+        nodes.push_back(line);
+        pool_of.push_back(p);
+        visits.push_back(0);
+      end
+    end
+
+    // Give every line four successors in its own pool
+    foreach (nodes[n]) begin
+      int p;
+      int i;
+      int size;
+      int steps [4];
+      p = pool_of[n];
+      i = n - pool_first[p];
+      size = pool_size[p];
+      steps = '{1, 2, 3, 5};
+      successor.push_back('{0, 0, 0, 0});
+      for (int k = 0; k < 4; k++) begin
+        if (stride[p] == 0) begin
+          successor[n][k] = pool_first[p] + (i + 1 + 7 * k + (i % 5)) % size;
+        end else begin
+          successor[n][k] = pool_first[p] + (i + steps[k]) % size;
+        end
+      end
+    end
+
+    // Allow every line reachable in one to three steps
+    foreach (nodes[n]) begin
+      for (int a = 0; a < 4; a++) begin
+        int s1;
+        s1 = successor[n][a];
+        model.allow(nodes[s1], 32'h0000_FE00);
+        for (int b = 0; b < 4; b++) begin
+          int s2;
+          s2 = successor[s1][b];
+          model.allow(nodes[s2], 32'h00FE_0000);
+          for (int c = 0; c < 4; c++) begin
+            model.allow(nodes[successor[s2][c]], 32'hFE00_0000);
+          end
+        end
+      end
+    end
+    model.mode = MODE_LOOSE;
+
+    // Train every edge once with lookups off
+    $display("%0t workload: training %0d lines in five pools", $time, nodes.size());
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      foreach (nodes[n]) begin
+        while (trigger_queue.size() >= 6) begin
+          @(core_edge);
+        end
+        post_trigger(nodes[n], 8'h00, 0);
+        post_trigger(nodes[successor[n][k]], 8'h00, 0);
+        post_trigger(breaker(nodes[n]), 8'h00, 0);
+      end
+    end
+    wait_triggers();
+
+    // Walk the graphs back to back with training and lookups on
+    configure(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    snapshot();
+    opening = counters;
+    pf_ready_percent = 75;
+    walk_base = trigger_count;
+    walk_length = 3000;
+    window_start = 600;
+    window_end = 2600;
+    $display("%0t workload: walking %0d triggers, pf_ready high 75%% of cycles", $time, walk_length);
+    fork
+      begin
+        current = 0;
+        for (int t = 0; t < walk_length; t++) begin
+          int p;
+          int next;
+          if (t % 100 == 0) begin
+            p = (t / 100) % 5;
+            current = pool_first[p] + $urandom_range(pool_size[p] - 1);
+          end
+          while (trigger_queue.size() >= 4) begin
+            @(core_edge);
+          end
+          post_trigger(nodes[current], 8'h00, 0);
+          next = successor[current][visits[current] % 4];
+          visits[current]++;
+          current = next;
+        end
+        wait_triggers();
+      end
+      begin
+        while (trigger_count - walk_base < window_start) begin
+          @(core_edge);
+        end
+        window_cycles[0] = cycle;
+        window_triggers[0] = trigger_count;
+        while (trigger_count - walk_base < window_end) begin
+          @(core_edge);
+        end
+        window_cycles[1] = cycle;
+        window_triggers[1] = trigger_count;
+      end
+    join
+
+    pf_ready_percent = 100;
+    wait_quiet(100);
+    snapshot();
+    closing = counters;
+    interval = real'(window_cycles[1] - window_cycles[0]) / real'(window_triggers[1] - window_triggers[0]);
+    lookups = real'(closing[2] - opening[2]) / real'(closing[0] - opening[0]);
+    $display("%0t workload: %0d triggers in %0d cycles of the window, %0d lookups over %0d triggers of the walk",
+             $time, window_triggers[1] - window_triggers[0], window_cycles[1] - window_cycles[0],
+             closing[2] - opening[2], closing[0] - opening[0]);
+    $display("FIGURE trigger_interval_cycles %0.3f", interval);
+    $display("FIGURE lookups_per_trigger %0.3f", lookups);
+
+    // Check the totals once idle
+    pf_ready_percent = 100;
+    wait_quiet(100);
+    check_counters("workload", 0);
+    if (counters[0] != 32'(trigger_count) || counters[3] != 32'(prefetch_count)) begin
+      fail("workload: trigger or prefetch counter differs from the handshakes seen");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency: isolated depth-three trees with pf_ready high
+
+  task automatic run_latency();
+    logic [33:0] roots [$];
+    edge_t       edges [$];
+    edge_t       all_edges [$];
+    logic [33:0] root;
+    int          counts [14];
+    longint      first_worst;
+    longint      last_worst;
+
+    start_up(0);
+    counts = '{2, 1, 2, 1, 2, 1, 1, 1, 1, 1, 0, 0, 0, 0};
+    for (int t = 0; t < 6; t++) begin
+      make_tree({4'(t + 1), 30'h0}, 1, counts, root, edges);
+      roots.push_back(root);
+      foreach (edges[i]) begin
+        all_edges.push_back(edges[i]);
+      end
+    end
+    configure_split(32'h111, 32'h3);
+    $display("%0t latency: training %0d trees", $time, roots.size());
+    train_edges(all_edges, 0);
+    wait_quiet(40);
+
+    model.mode = MODE_EXACT;
+    record_prefetches = 1;
+    first_worst = 0;
+    last_worst = 0;
+    foreach (roots[t]) begin
+      longint trigger_edge;
+      longint first;
+      longint last;
+      prefetch_edges.delete();
+      send_trigger(roots[t], SOURCE_LOOKUP, 5);
+      trigger_edge = last_trigger_edge;
+      settle($sformatf("latency tree %0d", t));
+      if (prefetch_edges.size() != 10) begin
+        fail($sformatf("latency tree %0d gave %0d prefetches, expected 10", t, prefetch_edges.size()));
+        continue;
+      end
+      first = prefetch_edges[0] - trigger_edge;
+      last = prefetch_edges[prefetch_edges.size() - 1] - trigger_edge;
+      $display("%0t latency tree %0d: first prefetch after %0d cycles, last after %0d", $time, t, first, last);
+      first_worst = first > first_worst ? first : first_worst;
+      last_worst = last > last_worst ? last : last_worst;
+    end
+    record_prefetches = 0;
+    $display("FIGURE latency_first_cycles %0d", first_worst);
+    $display("FIGURE latency_last_cycles %0d", last_worst);
+    check_counters("latency", 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases written by the reference model
+
+  task automatic run_one_case(input string name);
+    logic [63:0] stimulus [0:8191];
+    logic [63:0] expected [0:16383];
+    int          file;
+    int          trigger;
+    int          expected_count;
+    int          next_expected;
+    string       trig_file;
+    string       exp_file;
+
+    trig_file = {case_directory, "/", name, ".trig"};
+    exp_file = {case_directory, "/", name, ".exp"};
+    file = $fopen(trig_file, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: %s is missing", name, trig_file));
+      return;
+    end
+    $fclose(file);
+    file = $fopen(exp_file, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: %s is missing", name, exp_file));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 8192; i++) begin
+      stimulus[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    for (int i = 0; i < 16384; i++) begin
+      expected[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    $readmemh(trig_file, stimulus);
+    $readmemh(exp_file, expected);
+
+    // Start each case from both resets
+    fork
+      core_reset_pulse(4);
+      ring_reset_pulse(4);
+    join
+    repeat (4) @(ring.ring_edge);
+    shadow_defaults();
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    wait_transfer();
+    model.mode = MODE_FILE;
+
+    expected_count = 0;
+    while (expected_count < 16384 && expected[expected_count] != 64'hFFFF_FFFF_FFFF_FFFF) begin
+      expected_count++;
+    end
+    $display("%0t case %s: %0d expected prefetches", $time, name, expected_count);
+
+    trigger = 0;
+    next_expected = 0;
+    for (int i = 0; i < 8192; i++) begin
+      logic [63:0] word;
+      word = stimulus[i];
+      if (word[63:48] == 16'hFFFF) begin
+        wait_triggers();
+        if (word[47:40] == 8'hFF) begin
+          break;
+        end else if (word[47:40] == 8'h01) begin
+          reg_write(word[39:32], word[31:0]);
+          wait_transfer();
+        end else if (word[47:40] == 8'h02) begin
+          wait_quiet(600);
+        end else begin
+          fail($sformatf("case %s: unknown command word 0x%016h", name, word));
+        end
+      end else begin
+        post_trigger(word[33:0], word[47:40], int'(word[63:48]));
+        while (next_expected < expected_count && int'(expected[next_expected][63:48]) <= trigger) begin
+          if (int'(expected[next_expected][63:48]) < trigger) begin
+            fail($sformatf("case %s: expected line %0d is out of trigger order", name, next_expected));
+          end
+          model.expect_exact(expected[next_expected][33:0], expected[next_expected][36:34],
+                             expected[next_expected][38:37], trigger);
+          next_expected++;
+        end
+        trigger++;
+      end
+    end
+    wait_triggers();
+    wait_quiet(600);
+    if (next_expected != expected_count) begin
+      fail($sformatf("case %s: %0d expected prefetches name triggers that were never sent", name, expected_count - next_expected));
+    end
+    void'(model.check_drained($sformatf("case %s", name)));
+    $display("%0t case %s: %0d triggers done", $time, name, trigger);
+  endtask
+
+  task automatic run_cases();
+    string names [11];
+    names = '{"learn_basic", "filters", "round_robin", "halving", "reject", "thresholds", "strides",
+              "tree_dupes", "history", "held_entry", "clear"};
+    start_up(0);
+    foreach (names[i]) begin
+      run_one_case(names[i]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Training rules
+
+  task automatic run_training();
+    edge_t       edges [$];
+    logic [33:0] root;
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] lines [$];
+    int          counts [14];
+
+    start_up(0);
+    configure_split(32'h111, 32'h3);
+    model.mode = MODE_EXACT;
+
+    // Learn a tree and read it back
+    $display("%0t training: basic tree", $time);
+    counts = '{3, 2, 2, 1, 3, 1, 1, 2, 1, 1, 0, 0, 0, 0};
+    make_tree(34'h0_1000_0000, 0, counts, root, edges);
+    train_edges(edges, 1);
+    probe(root, "basic tree");
+
+    // Replace the weakest successor with the round-robin pointer
+    // A full entry of count-one deltas followed alternately by two new lines
+    // must learn both of them and rank them first.
+    $display("%0t training: round-robin replacement", $time);
+    a = fresh_line(34'h0_2000_0000, 18);
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(fresh_line(34'h0_2000_0000, 18));
+      train_pair(a, lines[k], 1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      train_pair(a, a + 1, 0);
+      train_pair(a, a + 2, 0);
+    end
+    configure_split(32'h111, 32'h1);
+    probe(a, "round robin");
+    configure_split(32'h111, 32'h3);
+
+    // Halve every count when a count of seven is incremented
+    $display("%0t training: halving", $time);
+    a = fresh_line(34'h0_3000_0000, 18);
+    b = fresh_line(34'h0_3000_0000, 18);
+    c = fresh_line(34'h0_3000_0000, 18);
+    train_pair(a, c, 0);
+    for (int k = 0; k < 8; k++) begin
+      train_pair(a, b, 0);
+      if (k == 5) begin
+        probe(a, "halving before saturation");
+      end
+    end
+    probe(a, "halving after saturation");
+
+    // Reallocate an entry on a tag miss
+    $display("%0t training: tag miss reallocation", $time);
+    a = fresh_line(34'h0_4000_0000, 18);
+    b = fresh_line(34'h0_4000_0000, 18);
+    c = a ^ 34'h0_0001_0000 ^ 34'h0_0000_1000;
+    train_pair(a, b, 0);
+    train_pair(c, b, 0);
+    probe(a, "evicted entry");
+    probe(c, "reallocated entry");
+
+    // Reject zero and out-of-range deltas, keep the range ends
+    $display("%0t training: delta range", $time);
+    a = fresh_line(34'h0_5000_0000, 18);
+    send_trigger(a, SOURCE_TRAIN, 1);
+    send_trigger(a, SOURCE_TRAIN, 1);
+    send_trigger(a + 34'h80_0000, SOURCE_TRAIN, 1);
+    send_trigger(breaker(a), SOURCE_TRAIN, 1);
+    b = fresh_line(34'h0_6000_0000, 18);
+    train_pair(b, b + 34'h7F_FFFF, 0);
+    c = fresh_line(34'h0_7000_0000, 18);
+    train_pair(c, c - 34'h80_0000, 0);
+    send_trigger(c, SOURCE_TRAIN, 1);
+    send_trigger(c - 34'h80_0001, SOURCE_TRAIN, 1);
+    send_trigger(breaker(c), SOURCE_TRAIN, 1);
+    used_index[model.index_of(34'h3_FFFF_FFF0)] = 1;
+    train_pair(34'h3_FFFF_FFF0, 34'h0_0000_0010, 0);
+    probe(34'h3_FFFF_FFF0, "wrapping delta");
+    probe(b, "largest delta");
+    probe(c, "smallest delta");
+    probe(a, "rejected deltas");
+    check_counters("training rules", 1);
+
+    // Train with the lookup filter disagreeing
+    $display("%0t training: filters disagree, lookups off", $time);
+    run_training_filters();
+
+    // Keep the held entry current
+    $display("%0t training: held entry", $time);
+    run_held_entry();
+
+    // Train back to back on a random graph, then read every tree
+    $display("%0t training: sustained training", $time);
+    run_sustained_training();
+    check_counters("training", 1);
+  endtask
+
+  // Filters that disagree, and warm-up with lookups off
+  task automatic run_training_filters();
+    logic [33:0] p;
+    logic [33:0] q;
+    logic [33:0] r;
+
+    // Lookup passes source 0x01 only, training passes every source
+    configure(32'h3, 32'h111, 32'h3, 32'h0, {16'h0, 8'hFF, 8'h01});
+    p = fresh_line(34'h0_8000_0000, 18);
+    q = fresh_line(34'h0_8000_0000, 18);
+    r = fresh_line(34'h0_8000_0000, 18);
+    send_trigger(p, 8'h02, 0);
+    send_trigger(q, 8'h02, 0);
+    send_trigger(r, 8'h02, 0);
+    send_trigger(p, 8'h02, 3);
+    send_trigger(r, 8'h02, 0);
+    send_trigger(breaker(p), 8'h02, 0);
+    wait_quiet(40);
+    configure_split(32'h111, 32'h3);
+    probe(p, "filters disagree, first line");
+    probe(q, "filters disagree, second line");
+
+    // Warm up with lookups off
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    p = fresh_line(34'h0_9000_0000, 18);
+    q = fresh_line(34'h0_9000_0000, 18);
+    r = fresh_line(34'h0_9000_0000, 18);
+    for (int k = 0; k < 3; k++) begin
+      send_trigger(p, 8'h00, 0);
+      send_trigger(q, 8'h00, 0);
+      send_trigger(r, 8'h00, 0);
+    end
+    send_trigger(breaker(r), 8'h00, 0);
+    configure_split(32'h111, 32'h3);
+    probe(p, "lookups off, first line");
+    probe(q, "lookups off, second line");
+    probe(r, "lookups off, third line");
+
+    // Depth limit zero gives training-only reads
+    configure(32'h3, 32'h111, 32'h0, 32'h0, 32'h0);
+    p = fresh_line(34'h0_A000_0000, 18);
+    q = fresh_line(34'h0_A000_0000, 18);
+    send_trigger(p, 8'h00, 0);
+    send_trigger(q, 8'h00, 0);
+    send_trigger(breaker(q), 8'h00, 0);
+    configure_split(32'h111, 32'h3);
+    probe(p, "depth limit zero");
+  endtask
+
+  // The held level-1 entry must follow every later write and a clear
+  task automatic run_held_entry();
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] p;
+    logic [33:0] q;
+
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    for (int gap = 0; gap < 4; gap++) begin
+      a = fresh_line(34'h0_B000_0000, 18);
+      b = fresh_line(34'h0_B000_0000, 18);
+      c = fresh_line(34'h0_B000_0000, 18);
+      send_trigger(a, 8'h00, 0);
+      send_trigger(b, 8'h00, gap);
+      send_trigger(a, 8'h00, gap);
+      send_trigger(c, 8'h00, 25);
+      send_trigger(breaker(c), 8'h00, 0);
+    end
+    wait_quiet(30);
+
+    // Clear between a read and its pair
+    p = fresh_line(34'h0_C000_0000, 18);
+    q = fresh_line(34'h0_C000_0000, 18);
+    train_pair(p, q, 0);
+    send_trigger(p, 8'h00, 0);
+    reg_write(REG_COMMAND, 32'h1);
+    wait_transfer();
+    model.clear_table();
+    send_trigger(q, 8'h00, 0);
+    send_trigger(breaker(q), 8'h00, 0);
+    configure_split(32'h111, 32'h3);
+    probe(p, "cleared held entry");
+    probe(q, "after clear");
+  endtask
+
+  // Back-to-back training over a random graph
+  task automatic run_sustained_training();
+    logic [33:0] nodes [$];
+    logic [33:0] next;
+    int          current;
+
+    for (int i = 0; i < 40; i++) begin
+      nodes.push_back(fresh_line(34'h0_D000_0000, 21));
+    end
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    current = 0;
+    for (int t = 0; t < 1200; t++) begin
+      while (trigger_queue.size() >= 4) begin
+        @(core_edge);
+      end
+      post_trigger(nodes[current], 8'h00, 0);
+      current = $urandom_range(39);
+      if ($urandom_range(9) == 0) begin
+        post_trigger(breaker(nodes[current]), 8'h00, 0);
+      end
+    end
+    wait_triggers();
+    send_trigger(breaker(nodes[0]), 8'h00, 0);
+
+    // Read back the two strongest successors of every line
+    configure(32'h2, 32'h111, 32'h1, 32'h0, 32'h0);
+    foreach (nodes[i]) begin
+      send_trigger(nodes[i], 8'h00, 30);
+    end
+    settle("sustained training");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Merger
+
+  task automatic run_merger();
+    edge_t       edges [$];
+    logic [33:0] t1;
+    logic [33:0] t2;
+    logic [33:0] s;
+    logic [33:0] x;
+    logic [33:0] root;
+    int          counts [14];
+    longint      issued;
+    longint      reissued;
+    bit          seen_again;
+
+    start_up(0);
+    configure_split(32'h111, 32'h3);
+    model.mode = MODE_EXACT;
+
+    // Same line from two trees, one at depth 2 and one at depth 1
+    $display("%0t merger: one line from two trees", $time);
+    for (int offset = 0; offset < 10; offset++) begin
+      t1 = fresh_line(34'h1_0000_0000, 18);
+      s = fresh_line(34'h1_0000_0000, 18);
+      x = fresh_line(34'h1_0000_0000, 18);
+      t2 = fresh_line(34'h1_0000_0000, 18);
+      train_pair(t1, s, 0);
+      train_pair(s, x, 0);
+      train_pair(t2, x, 0);
+      send_trigger(t1, SOURCE_LOOKUP, 3);
+      send_trigger(t2, SOURCE_LOOKUP, offset);
+      settle($sformatf("two trees, offset %0d", offset));
+    end
+
+    // Same line from both branches of one tree
+    $display("%0t merger: one line from both branches", $time);
+    for (int k = 0; k < 4; k++) begin
+      t1 = fresh_line(34'h1_1000_0000, 18);
+      s = fresh_line(34'h1_1000_0000, 18);
+      t2 = fresh_line(34'h1_1000_0000, 18);
+      x = fresh_line(34'h1_1000_0000, 18);
+      train_pair(t1, s, k % 2 + 1);
+      train_pair(t1, t2, 1);
+      train_pair(s, x, 1);
+      train_pair(t2, x, k / 2 + 1);
+      train_pair(x, t1, 1);
+      probe(t1, "both branches");
+    end
+
+    // A line already pending or in history is dropped
+    $display("%0t merger: history", $time);
+    t1 = fresh_line(34'h1_2000_0000, 18);
+    x = fresh_line(34'h1_2000_0000, 18);
+    train_pair(t1, x, 0);
+    wait_quiet(20);
+    record_prefetches = 1;
+    prefetch_lines.delete();
+    prefetch_edges.delete();
+    send_trigger(t1, SOURCE_LOOKUP, 2);
+    wait_quiet(30);
+    if (prefetch_lines.size() != 1) begin
+      fail("history: first lookup did not issue exactly one prefetch");
+      issued = cycle;
+    end else begin
+      issued = prefetch_edges[0];
+    end
+    void'(model.check_drained("history first"));
+    send_trigger(t1, SOURCE_LOOKUP, 100);
+    wait_quiet(30);
+    void'(model.check_drained("history repeat"));
+
+    // Find when the entry expires
+    // Probes every eight cycles go unanswered while the line is in history;
+    // the first answered one must fall 256 to 512 cycles after the handshake.
+    seen_again = 0;
+    reissued = 0;
+    while (!seen_again && cycle < issued + 700) begin
+      prefetch_lines.delete();
+      send_trigger(t1, SOURCE_LOOKUP, 7);
+      wait_cycles(12);
+      if (prefetch_lines.size() != 0) begin
+        seen_again = 1;
+        reissued = last_trigger_edge;
+      end
+    end
+    wait_quiet(30);
+    void'(model.check_drained("history expiry"));
+    record_prefetches = 0;
+    if (!seen_again) begin
+      fail("history: the line never issued again");
+    end else begin
+      $display("%0t merger: line issued again from a trigger %0d cycles after its handshake", $time, reissued - issued);
+      if (reissued - issued + 7 < 256 || reissued - issued > 512 + 12) begin
+        fail($sformatf("history: entry expired %0d cycles after its handshake", reissued - issued));
+      end
+    end
+
+    // Fill the queue with pf_ready low, then drain it
+    $display("%0t merger: overflow", $time);
+    run_overflow(34'h1_3000_0000, 24);
+    check_counters("merger", 1);
+  endtask
+
+  // Many fresh trees behind a stalled output
+  task automatic run_overflow(input logic [33:0] base, input int trees);
+    edge_t       edges [$];
+    edge_t       all_edges [$];
+    logic [33:0] roots [$];
+    logic [33:0] root;
+    int          counts [14];
+    bit          seen [logic [33:0]];
+    int          drained;
+
+    counts = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0};
+    for (int t = 0; t < trees; t++) begin
+      make_tree(base, 0, counts, root, edges);
+      roots.push_back(root);
+      foreach (edges[i]) begin
+        all_edges.push_back(edges[i]);
+      end
+    end
+    train_edges(all_edges, 0);
+    wait_quiet(40);
+    model.mode = MODE_LOOSE;
+    pf_ready_percent = 0;
+    record_prefetches = 1;
+    prefetch_lines.delete();
+    foreach (roots[t]) begin
+      post_trigger(roots[t], SOURCE_LOOKUP, 0);
+    end
+    wait_triggers();
+    overflow_roots = roots;
+    wait_cycles(300);
+    if (!pf_valid) begin
+      fail("overflow: pf_valid low with a full queue");
+    end
+    pf_ready_percent = 100;
+    wait_quiet(60);
+    record_prefetches = 0;
+    drained = prefetch_lines.size();
+    foreach (prefetch_lines[i]) begin
+      if (seen.exists(prefetch_lines[i])) begin
+        fail($sformatf("overflow: line 0x%09h issued twice", prefetch_lines[i]));
+      end
+      seen[prefetch_lines[i]] = 1;
+    end
+    $display("%0t merger: %0d prefetches drained after the stall", $time, drained);
+    if (drained < 24 || drained > 49) begin
+      fail($sformatf("overflow: %0d entries drained, the queue holds 24 to 48", drained));
+    end
+    model.mode = MODE_EXACT;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration
+
+  task automatic run_config();
+    edge_t       edges [$];
+    edge_t       all_edges [$];
+    logic [33:0] roots [$];
+    logic [33:0] root;
+    int          counts [14];
+    logic [31:0] threshold_values [8];
+    logic [31:0] control;
+
+    start_up(0);
+    configure_split(32'h111, 32'h3);
+    model.mode = MODE_EXACT;
+
+    // Build trees with varied counts
+    for (int t = 0; t < 6; t++) begin
+      for (int i = 0; i < 14; i++) begin
+        counts[i] = $urandom_range(7, 1);
+      end
+      make_tree({4'(t + 1), 30'h0} + 34'h0_1000_0000, 0, counts, root, edges);
+      roots.push_back(root);
+      foreach (edges[i]) begin
+        all_edges.push_back(edges[i]);
+      end
+    end
+    $display("%0t config: training %0d trees with varied counts", $time, roots.size());
+    train_edges(all_edges, 0);
+
+    // Thresholds and depth limits
+    threshold_values = '{32'h111, 32'h222, 32'h135, 32'h531, 32'h444, 32'h000, 32'h777, 32'h246};
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] limit;
+      limit = k % 4;
+      configure_split(threshold_values[k], limit);
+      $display("%0t config: threshold 0x%03h, depth limit %0d", $time, threshold_values[k], limit);
+      foreach (roots[t]) begin
+        send_trigger(roots[t], SOURCE_LOOKUP, 25);
+      end
+      wait_quiet(600);
+      void'(model.check_drained($sformatf("threshold 0x%03h depth %0d", threshold_values[k], limit)));
+    end
+
+    // Enables and source filters
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] train_source;
+      logic [31:0] lookup_source;
+      control = $urandom_range(3);
+      train_source = {16'h0, 8'($urandom), 8'($urandom)};
+      lookup_source = {16'h0, 8'($urandom) & 8'hF3, 8'($urandom)};
+      configure(control | 32'h2, 32'h111, 32'h3, train_source, lookup_source);
+      $display("%0t config: control %0d, train source 0x%04h, lookup source 0x%04h", $time, control | 2, train_source, lookup_source);
+      foreach (roots[t]) begin
+        send_trigger(roots[t], 8'($urandom), 25);
+      end
+      wait_quiet(600);
+      void'(model.check_drained("source filters"));
+    end
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    foreach (roots[t]) begin
+      send_trigger(roots[t], 8'h00, 25);
+    end
+    wait_quiet(100);
+    void'(model.check_drained("lookups disabled"));
+    check_counters("config", 1);
+
+    // Change thresholds and depth limit in mid-traffic
+    $display("%0t config: changes in mid-traffic", $time);
+    configure_split(32'h111, 32'h3);
+    model.mode = MODE_LOOSE;
+    model.permissive = 1;
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] thresholds;
+      logic [31:0] limit;
+      thresholds = {20'h0, 1'b0, 3'($urandom_range(4, 1)), 1'b0, 3'($urandom_range(4, 1)), 1'b0, 3'($urandom_range(4, 1))};
+      limit = $urandom_range(3, 1);
+      enforce_config = 0;
+      fork
+        begin
+          for (int t = 0; t < 600; t++) begin
+            while (trigger_queue.size() >= 4) begin
+              @(core_edge);
+            end
+            post_trigger(roots[$urandom_range(roots.size() - 1)], SOURCE_LOOKUP, 0);
+          end
+          wait_triggers();
+        end
+        begin
+          wait_cycles(200);
+          reg_write(REG_THRESHOLD, thresholds);
+          reg_write(REG_DEPTH_LIMIT, limit);
+          wait_transfer();
+          wait_cycles(150);
+          enforce_threshold = thresholds;
+          enforce_limit = limit[1:0];
+          enforce_config = 1;
+        end
+      join
+      enforce_config = 0;
+      shadow[REG_THRESHOLD] = thresholds;
+      shadow[REG_DEPTH_LIMIT] = limit;
+      model.set_config(shadow[REG_CONTROL], thresholds, limit, shadow[REG_TRAIN_SOURCE], shadow[REG_LOOKUP_SOURCE]);
+      wait_quiet(40);
+    end
+    model.permissive = 0;
+    model.mode = MODE_EXACT;
+    wait_quiet(600);
+    configure_split(32'h111, 32'h3);
+    foreach (roots[t]) begin
+      send_trigger(roots[t], SOURCE_LOOKUP, 25);
+    end
+    wait_quiet(100);
+    void'(model.check_drained("after mid-traffic changes"));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-pressure
+
+  task automatic run_backpressure();
+    edge_t       edges [$];
+    logic [33:0] root;
+    int          counts [14];
+    longint      start_cycle;
+    longint      start_triggers;
+    real         interval;
+
+    start_up(0);
+    configure_split(32'h111, 32'h3);
+    model.mode = MODE_EXACT;
+    counts = '{3, 2, 2, 1, 3, 1, 1, 2, 1, 1, 0, 0, 0, 0};
+
+    // Isolated trees under random stalls
+    $display("%0t backpressure: isolated trees with random stalls", $time);
+    for (int t = 0; t < 8; t++) begin
+      make_tree(34'h2_0000_0000, 0, counts, root, edges);
+      train_edges(edges, 0);
+      pf_ready_percent = 10 + 10 * t;
+      send_trigger(root, SOURCE_LOOKUP, 3);
+      wait_cycles(200);
+      pf_ready_percent = 100;
+      settle($sformatf("stalled tree %0d", t));
+    end
+
+    // Triggers keep their rate behind a long stall
+    $display("%0t backpressure: 3000 cycles of pf_ready low", $time);
+    run_overflow(34'h2_1000_0000, 16);
+    model.mode = MODE_LOOSE;
+    pf_ready_percent = 0;
+    start_cycle = cycle;
+    start_triggers = trigger_count;
+    for (int t = 0; t < 1200; t++) begin
+      while (trigger_queue.size() >= 4) begin
+        @(core_edge);
+      end
+      post_trigger(overflow_roots[t % overflow_roots.size()], SOURCE_LOOKUP, 0);
+    end
+    wait_triggers();
+    interval = real'(cycle - start_cycle) / real'(trigger_count - start_triggers);
+    $display("%0t backpressure: %0.2f cycles per trigger with the output stalled", $time, interval);
+    if (interval > 2.2) begin
+      fail($sformatf("backpressure: triggers slowed to %0.2f cycles each behind a stalled output", interval));
+    end
+    wait_cycles(600);
+    pf_ready_percent = 40;
+    wait_quiet(200);
+    pf_ready_percent = 100;
+    model.mode = MODE_EXACT;
+    check_counters("backpressure", 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+
+  task automatic run_ring();
+    logic [15:0] header;
+    logic [31:0] data;
+    logic [15:0] status;
+    bit          complete;
+    logic [1:0]  code;
+    logic [31:0] value;
+    logic [31:0] masks [8];
+    logic [31:0] resets [8];
+
+    start_up(0);
+
+    // Reset values and identity
+    $display("%0t ring: reset values", $time);
+    resets = '{32'h4D50_4601, 32'h3, 32'h111, 32'h3, 32'h0, 32'h0, 32'h0, 32'h1};
+    for (int a = 0; a < 7; a++) begin
+      expect_register(8'(a), resets[a]);
+    end
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b01 || value[31:4] != 0) begin
+      fail($sformatf("STATUS reads 0x%08h after start-up", value));
+    end
+
+    // Write and read back every writable register
+    $display("%0t ring: register write and read-back", $time);
+    masks = '{32'h0, 32'h3, 32'h777, 32'h3, 32'hFFFF, 32'hFFFF, 32'h0, 32'h0};
+    for (int k = 0; k < 6; k++) begin
+      for (int a = 1; a < 6; a++) begin
+        value = {$urandom};
+        reg_write(8'(a), value);
+        expect_register(8'(a), value & masks[a]);
+        shadow[a] = value & masks[a];
+      end
+    end
+    wait_transfer();
+
+    // Read-only, write-only and unknown registers
+    $display("%0t ring: status codes", $time);
+    for (int k = 0; k < 12; k++) begin
+      logic [7:0] address;
+      address = k < 4 ? 8'(k == 0 ? 0 : k == 1 ? 7 : k == 2 ? 8'h10 : 8'h17) : 8'($urandom_range(255, 8));
+      if (address >= 8'h10 && address <= 8'h17 && k >= 4) begin
+        address = 8'h20;
+      end
+      ring.write(address, 32'hFFFF_FFFF, code, complete);
+      if (!complete || code != CODE_ERROR) begin
+        fail($sformatf("write of register 0x%02h gave status %0d, expected error", address, code));
+      end
+      if (address > 8'h07 && !(address >= 8'h10 && address <= 8'h17)) begin
+        ring.read(address, value, code, complete);
+        if (!complete || code != CODE_ERROR || value != 0) begin
+          fail($sformatf("read of unknown register 0x%02h gave status %0d data 0x%08h", address, code, value));
+        end
+      end
+    end
+    expect_register(REG_ID, 32'h4D50_4601);
+    expect_register(REG_COMMAND, 32'h0);
+    for (int opcode = 2; opcode < 4; opcode++) begin
+      ring.access(2'(opcode), 6'd1, REG_CONTROL, 32'h0, 16'h0, header, data, status, complete);
+      if (!complete || status != 16'(CODE_ERROR) || header != {2'(opcode), 6'd0, REG_CONTROL}) begin
+        fail($sformatf("opcode %0d came back with header 0x%04h status 0x%04h", opcode, header, status));
+      end
+    end
+    expect_register(REG_CONTROL, shadow[REG_CONTROL]);
+
+    // Frames for other nodes pass unchanged but for the hop count
+    $display("%0t ring: hop counts", $time);
+    for (int hop = 0; hop < 64; hop += (hop < 4 ? 1 : 7)) begin
+      logic [31:0] payload;
+      logic [15:0] status_in;
+      logic [1:0]  opcode;
+      if (hop == 1) begin
+        continue;
+      end
+      payload = $urandom;
+      status_in = $urandom;
+      opcode = $urandom;
+      ring.access(opcode, 6'(hop), REG_COMMAND, payload, status_in, header, data, status, complete);
+      if (!complete || header != {opcode, 6'(hop == 0 ? 0 : hop - 1), REG_COMMAND} || data != payload || status != status_in) begin
+        fail($sformatf("frame with hop %0d came back as 0x%04h 0x%08h 0x%04h", hop, header, data, status));
+      end
+    end
+    expect_register(REG_CONTROL, shadow[REG_CONTROL]);
+
+    // Cut frames are dropped and never execute
+    $display("%0t ring: cut frames", $time);
+    ring.wait_idle();
+    ring.push_flit(1, 1, {2'd1, 6'd1, REG_DEPTH_LIMIT}, 0);
+    ring.push_flit(1, 0, 16'h0001, 1);
+    ring.push_flit(0, 0, 16'h0, 2);
+    ring.push_flit(1, 0, 16'h0000, 2);
+    ring.push_flit(1, 0, 16'h0000, 3);
+    ring.push_flit(1, 1, {2'd1, 6'd1, REG_DEPTH_LIMIT}, 0);
+    ring.push_flit(1, 1, {2'd1, 6'd1, REG_THRESHOLD}, 0);
+    ring.push_flit(1, 0, 16'h0777, 1);
+    ring.push_flit(1, 1, {2'd0, 6'd1, REG_ID}, 0);
+    ring.push_flit(1, 0, 16'h0, 1);
+    ring.push_flit(1, 0, 16'h0, 2);
+    ring.push_flit(1, 0, 16'h0, 3);
+    ring.push_flit(1, 0, 16'h1234, 3);
+    ring.wait_idle();
+    expect_register(REG_DEPTH_LIMIT, shadow[REG_DEPTH_LIMIT]);
+    expect_register(REG_THRESHOLD, shadow[REG_THRESHOLD]);
+
+    // Ring reset in each flit of a frame, then a full access
+    $display("%0t ring: ring reset in each flit of a frame", $time);
+    for (int position = 0; position < 6; position++) begin
+      logic [31:0] written;
+      written = 32'h0000_0100 | position;
+      reg_write(REG_TRAIN_SOURCE, 32'h0000_5A5A);
+      fork
+        begin
+          ring.write(REG_TRAIN_SOURCE, written, code, complete);
+        end
+        begin
+          repeat (position) @(ring.ring_edge);
+          ring_reset_pulse(4);
+        end
+      join
+      ring.wait_idle();
+      repeat (4) @(ring.ring_edge);
+      reg_read(REG_TRAIN_SOURCE, value);
+      if (value != 0) begin
+        fail($sformatf("TRAIN_SOURCE reads 0x%08h after a ring reset at flit %0d", value, position));
+      end
+      reg_write(REG_TRAIN_SOURCE, written);
+      expect_register(REG_TRAIN_SOURCE, written);
+      reg_write(REG_TRAIN_SOURCE, 32'h0);
+    end
+    shadow_defaults();
+    wait_transfer();
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+
+    // Core in reset
+    $display("%0t ring: core in reset", $time);
+    fork
+      core_reset_pulse(400);
+      begin
+        wait_cycles(20);
+        ring.write(REG_COMMAND, 32'h2, code, complete);
+        if (!complete || code != CODE_CORE_RESET) begin
+          fail($sformatf("COMMAND write with the core in reset gave status %0d", code));
+        end
+        ring.read(REG_COUNTER, value, code, complete);
+        if (!complete || code != CODE_CORE_RESET) begin
+          fail($sformatf("COUNTER read with the core in reset gave status %0d", code));
+        end
+        reg_read(REG_STATUS, value);
+        if (value[0]) begin
+          fail("STATUS shows the core configured while it is in reset");
+        end
+        reg_write(REG_DEPTH_LIMIT, 32'h2);
+        shadow[REG_DEPTH_LIMIT] = 32'h2;
+      end
+    join
+    wait_transfer();
+    expect_register(REG_DEPTH_LIMIT, 32'h2);
+
+    // Counters after a known load
+    $display("%0t ring: counters", $time);
+    model.set_config(32'h3, 32'h111, 32'h2, 32'h0, 32'h0);
+    model.mode = MODE_EXACT;
+    for (int k = 0; k < 20; k++) begin
+      send_trigger(34'h0_0040_0000 + 34'(k * 3), 8'h00, 40);
+    end
+    wait_quiet(100);
+    void'(model.check_drained("ring counters"));
+    check_counters("ring", 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  // Train a short chain and check its tree against register read-back
+  // The chain is T to S (count 2), S to A (count 2), A to B (count 1), so the
+  // tree tells the depth limit and depth-2 and depth-3 thresholds apart.
+  task automatic check_behaviour(input string where);
+    logic [31:0] control;
+    logic [31:0] thresholds;
+    logic [31:0] limit;
+    logic [31:0] train_source;
+    logic [31:0] lookup_source;
+    logic [33:0] t;
+    logic [33:0] s;
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [7:0]  train_with;
+    logic [7:0]  look_with;
+
+    wait_transfer();
+    reg_read(REG_CONTROL, control);
+    reg_read(REG_THRESHOLD, thresholds);
+    reg_read(REG_DEPTH_LIMIT, limit);
+    reg_read(REG_TRAIN_SOURCE, train_source);
+    reg_read(REG_LOOKUP_SOURCE, lookup_source);
+    model.set_config(control, thresholds, limit, train_source, lookup_source);
+    shadow[REG_CONTROL] = control;
+    shadow[REG_THRESHOLD] = thresholds;
+    shadow[REG_DEPTH_LIMIT] = limit;
+    shadow[REG_TRAIN_SOURCE] = train_source;
+    shadow[REG_LOOKUP_SOURCE] = lookup_source;
+
+    wait_quiet(40);
+    model.mode = MODE_EXACT;
+    train_with = train_source[7:0] & train_source[15:8];
+    look_with = lookup_source[7:0] & lookup_source[15:8];
+    t = fresh_line(34'h3_0000_0000, 20);
+    s = fresh_line(34'h3_0000_0000, 20);
+    a = fresh_line(34'h3_0000_0000, 20);
+    b = fresh_line(34'h3_0000_0000, 20);
+    for (int k = 0; k < 2; k++) begin
+      send_trigger(t, train_with, 30);
+      send_trigger(s, train_with, 30);
+      send_trigger(a, train_with, 30);
+      if (k == 0) begin
+        send_trigger(b, train_with, 30);
+      end
+      send_trigger(breaker(t), train_with, 30);
+    end
+    send_trigger(t, look_with, 30);
+    send_trigger(breaker(t), look_with, 30);
+    wait_quiet(60);
+    void'(model.check_drained(where));
+    $display("%0t %s: behaviour matches CONTROL 0x%0h THRESHOLD 0x%03h DEPTH_LIMIT %0d", $time, where, control, thresholds, limit);
+  endtask
+
+  // Keep triggers coming over a trained graph
+  bit          traffic_run;
+  logic [33:0] traffic_lines [$];
+
+  task automatic traffic();
+    while (traffic_run) begin
+      if (trigger_queue.size() < 2) begin
+        post_trigger(traffic_lines[$urandom_range(traffic_lines.size() - 1)], SOURCE_LOOKUP, $urandom_range(1));
+      end
+      @(core_edge);
+    end
+  endtask
+
+  task automatic build_traffic_graph(input logic [33:0] base);
+    edge_t       edges [$];
+    logic [33:0] root;
+    int          counts [14];
+    traffic_lines.delete();
+    counts = '{2, 1, 2, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0};
+    configure_split(32'h111, 32'h3);
+
+    // Place each root in its own region
+    // Consecutive traffic triggers then never form a recordable delta, so a
+    // reset that turns training on for every source leaves the table as it is.
+    for (int t = 0; t < 8; t++) begin
+      make_tree(base + (34'(t) << 25), 0, counts, root, edges);
+      train_edges(edges, 0);
+      traffic_lines.push_back(root);
+    end
+    wait_quiet(40);
+  endtask
+
+  // A core reset in mid-traffic, then a trigger in its first cycle after
+  task automatic core_reset_mid_traffic(input int length);
+    logic [31:0] value;
+    logic [1:0]  code;
+    bit          complete;
+    longint      release_cycle;
+
+    build_traffic_graph(34'h3_1000_0000);
+    configure_split(32'h135, 32'h2);
+    model.mode = MODE_LOOSE;
+    model.permissive = 1;
+    pf_ready_percent = 80;
+    traffic_run = 1;
+    fork
+      traffic();
+      begin
+        wait_cycles(300);
+        $display("%0t core reset of %0d cycles in mid-traffic", $time, length);
+        @(core_edge);
+        rst_n <= 0;
+        traffic_run = 0;
+        post_trigger(traffic_lines[0], SOURCE_LOOKUP, 0);
+        repeat (length) @(core_edge);
+        rst_n <= 1;
+        release_cycle = cycle;
+        if (!trig_valid) begin
+          fail("no trigger held valid across the core reset");
+        end
+      end
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        @(ring.ring_edge);
+        ring.read(REG_COUNTER, value, code, complete);
+        if (!complete || (code != CODE_CORE_RESET && code != CODE_OK)) begin
+          fail($sformatf("COUNTER read just after a core reset gave status %0d (complete %0d)", code, complete));
+        end
+        ring.read(REG_THRESHOLD, value, code, complete);
+        if (!complete || code != CODE_OK || value != 32'h135) begin
+          fail($sformatf("THRESHOLD read just after a core reset gave status %0d value 0x%08h", code, value));
+        end
+      end
+    join
+    model.permissive = 0;
+    model.mode = MODE_EXACT;
+    pf_ready_percent = 100;
+    wait_triggers();
+    $display("%0t %0d triggers accepted after the core reset, the first %0d cycles after release", $time, trigger_count, first_trigger_edge - release_cycle);
+    if (first_trigger_edge - release_cycle < 256) begin
+      fail("trigger accepted before the table clear could finish");
+    end
+    wait_quiet(60);
+    void'(model.check_drained("after core reset"));
+    check_counters("after core reset", 1);
+    if (counters[0] != 32'(trigger_count) || trigger_count == 0) begin
+      fail($sformatf("trigger counter reads %0d after a core reset and %0d triggers", counters[0], trigger_count));
+    end
+    check_behaviour("core reset in mid-traffic");
+  endtask
+
+  // A ring reset in mid-traffic, then a frame in its first cycle after
+  task automatic ring_reset_mid_traffic(input int length);
+    logic [15:0] header;
+    logic [31:0] data;
+    logic [15:0] status;
+    bit          complete;
+    logic [1:0]  code;
+    logic [31:0] value;
+
+    build_traffic_graph(34'h3_2000_0000);
+    configure_split(32'h222, 32'h2);
+    model.mode = MODE_LOOSE;
+    model.permissive = 1;
+    pf_ready_percent = 80;
+    traffic_run = 1;
+    fork
+      traffic();
+      begin
+        wait_cycles(200);
+        $display("%0t ring reset of %0d cycles in mid-traffic", $time, length);
+        fork
+          begin
+            for (int k = 0; k < 4; k++) begin
+              ring.read(REG_THRESHOLD, value, code, complete);
+            end
+          end
+          begin
+            repeat (7) @(ring.ring_edge);
+            ring_reset_pulse(length);
+            ring.push_flit(1, 1, {2'd0, 6'd1, REG_THRESHOLD}, 0);
+            ring.push_flit(1, 0, 16'h0, 1);
+            ring.push_flit(1, 0, 16'h0, 2);
+            ring.push_flit(1, 0, 16'h0, 3);
+            repeat (8) @(ring.ring_edge);
+          end
+        join
+        wait_cycles(300);
+        traffic_run = 0;
+      end
+    join
+    model.permissive = 0;
+    shadow_defaults();
+    wait_transfer();
+    ring.read(REG_THRESHOLD, value, code, complete);
+    if (!complete || code != CODE_OK || value != 32'h111) begin
+      fail($sformatf("THRESHOLD after a ring reset: status %0d value 0x%08h", code, value));
+    end
+    wait_quiet(600);
+    model.mode = MODE_EXACT;
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    foreach (traffic_lines[i]) begin
+      send_trigger(traffic_lines[i], SOURCE_LOOKUP, 30);
+    end
+    wait_quiet(60);
+    void'(model.check_drained("defaults after ring reset"));
+    check_behaviour("ring reset in mid-traffic");
+  endtask
+
+  // A reset at each offset of a configuration transfer
+  // The offset counts from the edge that drives the write's second data flit,
+  // in cycles of the reset's own clock.
+  task automatic reset_in_transfer(input bit core, input bit ring_side, input int offsets, input int step);
+    logic [1:0] code;
+    bit         complete;
+    for (int offset = 0; offset < offsets; offset += step) begin
+      logic [31:0] limit;
+      limit = offset % 2 ? 32'h1 : 32'h2;
+      fork
+        ring.write(REG_DEPTH_LIMIT, limit, code, complete);
+        begin
+          @(ring.data_high_driven);
+          if (core) begin
+            repeat (offset) @(core_edge);
+            fork
+              core_reset_pulse(4);
+              if (ring_side) begin
+                ring_reset_pulse(4);
+              end
+            join
+          end else begin
+            repeat (offset) @(ring.ring_edge);
+            ring_reset_pulse(4);
+          end
+        end
+      join
+      ring.wait_idle();
+      repeat (4) @(ring.ring_edge);
+      check_behaviour($sformatf("reset at offset %0d of a transfer", offset));
+      configure(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    end
+  endtask
+
+  task automatic run_reset_core();
+    start_up(1);
+    core_reset_mid_traffic(4);
+    core_reset_mid_traffic(37);
+    $display("%0t reset_core: core reset in each cycle of a transfer", $time);
+    reset_in_transfer(1, 0, 72, 1);
+  endtask
+
+  task automatic run_reset_ring();
+    start_up(1);
+    ring_reset_mid_traffic(4);
+    ring_reset_mid_traffic(11);
+    $display("%0t reset_ring: ring reset in each cycle of a transfer", $time);
+    reset_in_transfer(0, 1, 16, 1);
+  endtask
+
+  task automatic run_reset_both();
+    logic [31:0] value;
+    logic [1:0]  code;
+    bit          complete;
+
+    start_up(1);
+    build_traffic_graph(34'h3_3000_0000);
+    configure_split(32'h222, 32'h1);
+
+    // Both resets at minimum length in mid-traffic
+    $display("%0t reset_both: both resets in mid-traffic", $time);
+    model.mode = MODE_LOOSE;
+    model.permissive = 1;
+    pf_ready_percent = 70;
+    traffic_run = 1;
+    fork
+      traffic();
+      begin
+        wait_cycles(250);
+        traffic_run = 0;
+        post_trigger(traffic_lines[1], SOURCE_LOOKUP, 0);
+        fork
+          core_reset_pulse(4);
+          ring_reset_pulse(4);
+        join
+        ring.read(REG_THRESHOLD, value, code, complete);
+        if (complete && (code != CODE_OK || value != 32'h111)) begin
+          fail($sformatf("THRESHOLD read just after both resets gave status %0d value 0x%08h", code, value));
+        end
+      end
+    join
+    model.permissive = 0;
+    shadow_defaults();
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    model.mode = MODE_EXACT;
+    pf_ready_percent = 100;
+    wait_triggers();
+    wait_quiet(60);
+    void'(model.check_drained("after both resets"));
+    check_behaviour("both resets in mid-traffic");
+
+    // Both resets in each cycle of a transfer
+    $display("%0t reset_both: both resets in each cycle of a transfer", $time);
+    reset_in_transfer(1, 1, 72, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    bit random_start;
+    errors = 0;
+    cycle = 0;
+    core_armed = 0;
+    core_reset_edges = 0;
+    trigger_accepted = 0;
+    prefetch_taken = 0;
+    last_trigger_edge = 0;
+    quiet_cycles = 0;
+    trigger_count = 0;
+    prefetch_count = 0;
+    held_valid = 0;
+    held_data = 0;
+    pf_ready_percent = 100;
+    enforce_config = 0;
+    enforce_threshold = 0;
+    enforce_limit = 0;
+    record_prefetches = 0;
+    traffic_run = 0;
+    shadow_defaults();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("case_dir=%s", case_directory)) begin
+      case_directory = "tests/cases";
+    end
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+
+    // Power up with both resets asserted, or from a random state
+    random_start = test_name.substr(0, 4) == "reset";
+    rst_n = random_start;
+    ring_rst_n = random_start;
+    trig_valid = 0;
+    trig_addr = 0;
+    trig_src = 0;
+    pf_ready = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    $display("%0t test %s, seed %0d, clk period %0.3f ns", $time, test_name, seed, period_ns);
+
+    started = 1;
+  end
+
+  // Start the selected run
+  // Each run sits in its own process, so that the simulator builds several
+  // moderate routines instead of one very large one.
+  task automatic conclude();
+    wait_quiet(20);
+    void'(model.check_drained("end of run"));
+    end_run();
+  endtask
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      run_latency();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cases") begin
+      run_cases();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "training") begin
+      run_training();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "merger") begin
+      run_merger();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      run_config();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring") begin
+      run_ring();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      conclude();
+    end
+  end
+
+  initial begin
+    string runs [11];
+    bit known;
+    wait (started);
+    runs = '{"workload", "latency", "cases", "training", "merger", "config", "backpressure", "ring",
+             "reset_core", "reset_ring", "reset_both"};
+    known = 0;
+    foreach (runs[i]) begin
+      known = known || test_name == runs[i];
+    end
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+  end
+
+  // Arm the ring monitor once a ring reset has acted
+  int ring_reset_edges = 0;
+
+  always @(ring.ring_edge) begin
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+    end else begin
+      if (ring_reset_edges >= 4) begin
+        ring.armed = 1;
+      end
+      ring_reset_edges = 0;
+    end
+  end
+
+endmodule
