@@ -80,23 +80,20 @@ module mpf_scoreboard;
   endfunction
 
   // Index and bank of a line
+  // These stay inlined for the same reason as the bench's line builders.
   function automatic logic [3:0] bank_of(input logic [33:0] a);
-    /*verilator no_inline_task*/
     return a[3:0] ^ a[7:4] ^ a[11:8] ^ a[15:12] ^ a[19:16] ^ a[23:20] ^ a[27:24] ^ a[31:28] ^ {2'b00, a[33:32]};
   endfunction
 
   function automatic int index_of(input logic [33:0] a);
-    /*verilator no_inline_task*/
     return {bank_of(a), a[11:4]};
   endfunction
 
   function automatic logic [33:0] add_delta(input logic [33:0] a, input logic [23:0] d);
-    /*verilator no_inline_task*/
     return a + {{10{d[23]}}, d};
   endfunction
 
   function automatic bit delta_in_range(input logic [33:0] d);
-    /*verilator no_inline_task*/
     return d[33:23] == 11'h000 || d[33:23] == 11'h7FF;
   endfunction
 
@@ -224,7 +221,6 @@ module mpf_scoreboard;
   endfunction
 
   function automatic logic [2:0] min3(input logic [2:0] a, input logic [2:0] b);
-    /*verilator no_inline_task*/
     return a < b ? a : b;
   endfunction
 

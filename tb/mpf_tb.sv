@@ -656,9 +656,11 @@ module mpf_tb;
 
   // ---------------------------------------------------------------------------
   // Line and graph builders
+  // Leave these functions inlined (no no_inline_task pragma). Such a function
+  // becomes a class member, and the sign-off build declares it again outside
+  // the class when it sets a long process aside in its own file.
 
   function automatic logic [33:0] random_line(input logic [33:0] base, input int span_bits);
-    /*verilator no_inline_task*/
     logic [33:0] offset;
     offset = {$urandom, $urandom};
     offset = offset & ((34'h1 << span_bits) - 1);
@@ -680,7 +682,6 @@ module mpf_tb;
   endfunction
 
   function automatic logic [33:0] breaker(input logic [33:0] line);
-    /*verilator no_inline_task*/
     return line ^ (34'h1 << 33);
   endfunction
 
