@@ -1,0 +1,128 @@
+# Banyoles-MPF build
+
+PROJECT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+# Every OpenROAD run uses exactly this many threads, so that results repeat.
+THREADS := 8
+
+# Design size
+MERGE_DEPTH ?= 24
+
+# RTL and build folder
+RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)
+BUILD ?= build/flow/mpf
+
+# Synthesis settings that the platform would otherwise overwrite
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export PROJECT PLATFORM_DIR BUILD THREADS MERGE_DEPTH
+export FLOW_RTL_FILES := $(RTL_FILES)
+
+STAGE = $(PYTHON) flow/stage.py
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(PROJECT)/$(BUILD)/orfs NUM_CORES=$(THREADS) \
+	YOSYS_EXE=$(shell command -v $(YOSYS)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	RTL_FILES="$(abspath $(RTL_FILES))" MERGE_DEPTH=$(MERGE_DEPTH) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/mpf/base
+
+SDC_FUNC := constraints/mpf_func.sdc constraints/mpf_crossings.sdc
+SETUP := flow/setup.tcl $(SDC_FUNC)
+
+.PHONY: all synth floorplan macros pins scan taps pdn global_place resize detail_place place report \
+	check-floorplan check-slvt ci-flow ci-checks early clean-flow
+
+all: place report
+
+# Synthesis
+synth:
+	@$(STAGE) synth --stamp $(BUILD)/1_synth.sha256 --log $(BUILD)/logs/1_synth.log \
+	  --inputs $(RTL_FILES) flow/config.mk flow/hierarchy_stat.tcl \
+	  --values MERGE_DEPTH=$(MERGE_DEPTH) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --outputs $(BUILD)/1_synth.v -- \
+	  sh -c '$(ORFS) clean_synth && $(ORFS) $(PROJECT)/$(ORFS_RESULTS)/1_2_yosys.v && \
+	    cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v && \
+	    cp $(BUILD)/orfs/reports/asap7/mpf/base/synth_stat.txt $(BUILD)/1_synth_stat.txt && \
+	    $(YOSYS) -q -c flow/hierarchy_stat.tcl'
+
+# Floorplan: outline, macros, pins, scan flops, taps and grid
+floorplan: synth
+	@$(STAGE) floorplan --stamp $(BUILD)/2_1_floorplan.sha256 --log $(BUILD)/logs/2_1_floorplan.log \
+	  --inputs $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP) --outputs $(BUILD)/2_1_floorplan.odb -- \
+	  $(OPENROAD_RUN) flow/floorplan.tcl
+
+macros: floorplan
+	@$(STAGE) macros --stamp $(BUILD)/2_2_macros.sha256 --log $(BUILD)/logs/2_2_macros.log \
+	  --inputs $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(SETUP) --outputs $(BUILD)/2_2_macros.odb -- \
+	  $(OPENROAD_RUN) flow/macros.tcl
+
+pins: macros
+	@$(STAGE) pins --stamp $(BUILD)/2_3_pins.sha256 --log $(BUILD)/logs/2_3_pins.log \
+	  --inputs $(BUILD)/2_2_macros.odb flow/pins.tcl $(SETUP) --outputs $(BUILD)/2_3_pins.odb -- \
+	  $(OPENROAD_RUN) flow/pins.tcl
+
+scan: pins
+	@$(STAGE) scan --stamp $(BUILD)/2_4_scan.sha256 --log $(BUILD)/logs/2_4_scan.log \
+	  --inputs $(BUILD)/2_3_pins.odb flow/scan_replace.tcl $(SETUP) --outputs $(BUILD)/2_4_scan.odb -- \
+	  $(OPENROAD_RUN) flow/scan_replace.tcl
+
+taps: scan
+	@$(STAGE) taps --stamp $(BUILD)/2_5_taps.sha256 --log $(BUILD)/logs/2_5_taps.log \
+	  --inputs $(BUILD)/2_4_scan.odb flow/taps.tcl $(SETUP) --outputs $(BUILD)/2_5_taps.odb -- \
+	  $(OPENROAD_RUN) flow/taps.tcl
+
+pdn: taps
+	@$(STAGE) pdn --stamp $(BUILD)/2_6_pdn.sha256 --log $(BUILD)/logs/2_6_pdn.log \
+	  --inputs $(BUILD)/2_5_taps.odb flow/pdn.tcl $(SETUP) --outputs $(BUILD)/2_6_pdn.odb -- \
+	  $(OPENROAD_RUN) flow/pdn.tcl
+
+# Placement
+global_place: pdn
+	@$(STAGE) global_place --stamp $(BUILD)/3_1_global_place.sha256 --log $(BUILD)/logs/3_1_global_place.log \
+	  --inputs $(BUILD)/2_6_pdn.odb flow/global_place.tcl $(SETUP) --outputs $(BUILD)/3_1_global_place.odb -- \
+	  $(OPENROAD_RUN) flow/global_place.tcl
+
+resize: global_place
+	@$(STAGE) resize --stamp $(BUILD)/3_2_resize.sha256 --log $(BUILD)/logs/3_2_resize.log \
+	  --inputs $(BUILD)/3_1_global_place.odb flow/resize.tcl $(SETUP) --outputs $(BUILD)/3_2_resize.odb -- \
+	  $(OPENROAD_RUN) flow/resize.tcl
+
+detail_place: resize
+	@$(STAGE) detail_place --stamp $(BUILD)/3_3_placed.sha256 --log $(BUILD)/logs/3_3_detail_place.log \
+	  --inputs $(BUILD)/3_2_resize.odb flow/detail_place.tcl $(SETUP) --outputs $(BUILD)/placed.odb -- \
+	  $(OPENROAD_RUN) flow/detail_place.tcl
+
+place: detail_place
+
+report: place
+	@$(STAGE) report --stamp $(BUILD)/reports/placed.sha256 --log $(BUILD)/logs/3_4_report.log \
+	  --inputs $(BUILD)/placed.odb flow/report.tcl $(SETUP) \
+	  --outputs $(BUILD)/reports/placed_timing.rpt $(BUILD)/reports/placed.png -- \
+	  $(OPENROAD_RUN) flow/report.tcl
+
+# Floorplan and Vt checks
+check-floorplan: place
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl $(BUILD)/placed.odb
+
+check-slvt: place
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/placed.odb
+
+# Continuous integration: synthesis through placement, then the early sign-off checks
+ci-checks: place
+	$(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_checks.log
+	$(PYTHON) flow/sdc_warnings.py $(BUILD)/logs/ci_checks.log
+
+early: place
+	signoff run signoff/mpf.toml --early $(BUILD)/placed.odb --out build/signoff/mpf.early
+
+ci-flow: ci-checks check-floorplan check-slvt early
+
+clean-flow:
+	rm -rf $(BUILD)

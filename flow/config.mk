@@ -1,0 +1,30 @@
+# Synthesis settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = mpf
+export DESIGN_NICKNAME = mpf
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT)/constraints/mpf_func.sdc
+export VERILOG_TOP_PARAMS = MERGE_DEPTH $(MERGE_DEPTH)
+export SYNTH_HDL_FRONTEND = slang
+
+# Table SRAM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Map at the slow corner, LVT for flops and clock cells, SLVT where ABC needs speed
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The stock full-adder map and ABC's own pass inside synth give slow arithmetic at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Keep the units apart so that cells keep their unit's name
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# Flop arrays of the merger and the contexts stay registers
+export SYNTH_MEMORY_MAX_BITS = 16384
