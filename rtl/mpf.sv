@@ -1,7 +1,7 @@
 // Markov prefetcher top
 
 module mpf #(
-  parameter int MERGE_DEPTH = 32
+  parameter int MERGE_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Pending-request merger
 
 module mpf_merge #(
-  parameter int MERGE_DEPTH = 32
+  parameter int MERGE_DEPTH = 24
 ) (
   input  logic            clk,
   input  logic            reset,
