@@ -11,7 +11,7 @@ PYTHON ?= python3
 THREADS := 8
 
 # Design size
-MERGE_DEPTH ?= 24
+MERGE_DEPTH ?= 28
 
 # RTL and build folder
 RTL_FILES ?= $(shell $(PYTHON) flow/rtl_files.py)

@@ -55,7 +55,7 @@ puts [exec cat $build/reports/placed_units.rpt]
 
 # Congestion estimate from a global route on M2 to M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $build/reports/placed_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/placed_congestion.rpt -verbose
 
 # Layout picture
 save_image -width 1200 $build/reports/placed.png

@@ -1,7 +1,7 @@
 // Markov prefetcher top
 
 module mpf #(
-  parameter int MERGE_DEPTH = 24
+  parameter int MERGE_DEPTH = 28
 ) (
   input  logic        clk,
   input  logic        rst_n,

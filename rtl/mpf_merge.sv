@@ -1,7 +1,7 @@
 // Pending-request merger
 
 module mpf_merge #(
-  parameter int MERGE_DEPTH = 24
+  parameter int MERGE_DEPTH = 28
 ) (
   input  logic            clk,
   input  logic            reset,
