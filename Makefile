@@ -126,3 +126,4 @@ ci-flow: ci-checks check-floorplan check-slvt early
 
 clean-flow:
 	rm -rf $(BUILD)
+include flow/backend.mk

@@ -1,0 +1,43 @@
+# Back end: scan chains, clock trees, routing and the final views
+
+SETUP_BACKEND := flow/setup.tcl $(SDC_FUNC)
+
+.PHONY: scan_stitch cts global_route detail_route finish route scan-shift clock-report
+
+scan_stitch: place
+	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
+	  --inputs $(BUILD)/placed.odb flow/scan_stitch.tcl $(SETUP_BACKEND) \
+	  --outputs $(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt -- \
+	  $(OPENROAD_RUN) flow/scan_stitch.tcl
+
+cts: scan_stitch
+	@$(STAGE) cts --stamp $(BUILD)/4_2_cts.sha256 --log $(BUILD)/logs/4_2_cts.log \
+	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
+	  $(OPENROAD_RUN) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) global_route --stamp $(BUILD)/5_1_global_route.sha256 --log $(BUILD)/logs/5_1_global_route.log \
+	  --inputs $(BUILD)/4_2_cts.odb flow/global_route.tcl $(SETUP_BACKEND) \
+	  --outputs $(BUILD)/5_1_global_route.odb -- \
+	  $(OPENROAD_RUN) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) detail_route --stamp $(BUILD)/5_2_detail_route.sha256 --log $(BUILD)/logs/5_2_detail_route.log \
+	  --inputs $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP_BACKEND) \
+	  --outputs $(BUILD)/5_2_detail_route.odb -- \
+	  $(OPENROAD_RUN) flow/detail_route.tcl
+
+finish: detail_route
+	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
+	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds runs/mpf_layout.png -- \
+	  $(OPENROAD_RUN) flow/finish.tcl
+
+route: finish
+
+# Checks on the built layout
+clock-report: cts
+	CLOCK_DB=$(BUILD)/4_2_cts.odb $(OPENROAD_RUN) scripts/clock_report.tcl
+
+scan-shift: finish
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt

@@ -1,0 +1,113 @@
+# Clock arrival at port registers and SRAMs
+#
+# Usage: CLOCK_DB=build/flow/mpf/4_2_cts.odb openroad -exit -no_init scripts/clock_report.tcl
+# Spread is the largest distance of one arrival from the mean of its group.
+
+# Load slow and fast views, pointing the flow setup's reads at the slow corner
+define_corners slow fast
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner slow $file
+}
+source flow/setup.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+foreach vt {LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+  }
+  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
+
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/4_2_cts.odb"}]
+if {![file exists $database]} {
+  error "clock report: no database $database"
+}
+read_db $database
+set ::clock_tree_built 1
+read_constraints
+
+# Use routed parasitics when the database has routes, else the placement estimate
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Collect the clock pins of the registers on functional port paths
+set inputs {}
+set outputs {}
+foreach port [get_ports {trig_* pf_* ring_in_* ring_out_* rst_n ring_rst_n}] {
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set port_pins {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set inst [get_cells -of_objects $pin]
+  if {[string match SDF* [get_property $inst ref_name]]} {
+    dict set port_pins [get_full_name $inst] [get_pins -of_objects $inst -filter "name == CLK"]
+  }
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+  if {[get_property $pin direction] eq "input" && [llength [get_ports -quiet [get_full_name $pin]]] == 0} {
+    set inst [get_cells -of_objects $pin]
+    dict set port_pins [get_full_name $inst] $pin
+  }
+}
+
+# Collect the SRAM clock pins
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+
+# Gather arrivals by clock and corner for a list of clock pins
+proc arrivals {pins} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      dict for {corner time} $corners {
+        dict lappend found "$clock $corner" [sta::time_sta_ui $time]
+      }
+    }
+  }
+  return $found
+}
+
+# Print insertion delay and spread for each group
+file mkdir $build/reports
+set report [open $build/reports/clock.rpt w]
+set header [format "%-16s %-9s %-5s %6s %9s %9s %9s %9s" group clock corner pins "min ps" "max ps" "mean ps" "spread ps"]
+puts $header
+puts $report $header
+set registers [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
+foreach {group pins} [list "port registers" [dict values $port_pins] SRAMs $sram_pins "all registers" $registers] {
+  dict for {key values} [arrivals $pins] {
+    lassign $key clock corner
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    set line [format "%-16s %-9s %-5s %6d %9.1f %9.1f %9.1f %9.1f" $group $clock $corner [llength $values] \
+      $low $high $mean $spread]
+    puts $line
+    puts $report $line
+  }
+}
+close $report
+
+# Report the tool's own skew figures
+report_clock_skew -setup
+report_clock_skew -hold
