@@ -36,7 +36,10 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7/mpf/base
 SDC_FUNC := constraints/mpf_func.sdc constraints/mpf_crossings.sdc
 SETUP := flow/setup.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan macros pins scan taps pdn global_place resize detail_place place report \
+# Function checks of the sign-off command, with their own output folder
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-function ci-model all synth floorplan macros pins scan taps pdn global_place resize detail_place place report \
 	check-floorplan check-slvt ci-flow ci-checks early clean-flow
 
 all: place report
@@ -123,6 +126,16 @@ early: place
 	signoff run signoff/mpf.toml --early $(BUILD)/placed.odb --out build/signoff/mpf.early
 
 ci-flow: ci-checks check-floorplan check-slvt early
+
+# Model, generated cases, testbench and mutants, four-state reset check
+ci-function:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(PYTHON) model/gen_cases.py --check
+	signoff run signoff/mpf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/mpf.function
+	scripts/reset_xcheck.sh
+
+# Test command of the continuous integration
+ci: ci-function ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)

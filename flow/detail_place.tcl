@@ -10,4 +10,9 @@ optimize_mirroring
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
+# Tie the supplies of the buffers and resized cells that repair added
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $build/placed.odb

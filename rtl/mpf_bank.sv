@@ -19,7 +19,8 @@ module mpf_bank
   logic [ROW_WIDTH-1:0] row;
 
   // Select the one request aimed at this bank
-  // The scheduler keeps the selects one-hot, so an AND-OR is enough and no priority is needed.
+  // Two ports meet on a bank only with the same row, and never with the write port, so an
+  // AND-OR is enough and no priority is needed.
   always_comb begin
     row = {ROW_WIDTH{write_select}} & write_row;
     for (int p = 0; p < PORTS; p++) begin

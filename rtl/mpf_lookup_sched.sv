@@ -45,6 +45,8 @@ module mpf_lookup_sched
   logic                      older_upper [CONTEXTS][CONTEXTS];
   logic [CONTEXTS-1:0]       older [CONTEXTS];
 
+  localparam logic [CONTEXTS-1:0] EVEN_CONTEXTS = 16'h5555;
+
   logic                      root_grant;
   logic [PORTS-1:0]          root_port;
 
@@ -77,8 +79,8 @@ module mpf_lookup_sched
   logic                      root_train;
   logic                      root_lookup;
 
-  // Age order of contexts
-  // Only the upper triangle is stored; a new tree is younger than every live one.
+  // Track the age order of contexts
+  // Only the upper triangle is stored, because a new tree is younger than every live one.
   always_ff @(posedge clk) begin
     for (int a = 0; a < CONTEXTS; a++) begin
       for (int j = 0; j < CONTEXTS; j++) begin
@@ -150,17 +152,24 @@ module mpf_lookup_sched
       end
     end
 
-    always_comb begin
-      group_any = '0;
-      group_bank[p][0] = '0;
-      group_bank[p][1] = '0;
-      group_row[p][0] = '0;
-      group_row[p][1] = '0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        group_any[c % 2] = group_any[c % 2] | eligible[c];
-        group_bank[p][c % 2] = group_bank[p][c % 2] | ({4{group_pick[c]}} & node_bank[p][c]);
-        group_row[p][c % 2] = group_row[p][c % 2] | ({ROW_WIDTH{group_pick[c]}} & addr_row(node_addr[p][c]));
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      logic [3:0]           bank;
+      logic [ROW_WIDTH-1:0] row;
+
+      always_comb begin
+        bank = '0;
+        row = '0;
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (c % 2 == g) begin
+            bank = bank | ({4{group_pick[c]}} & node_bank[p][c]);
+            row = row | ({ROW_WIDTH{group_pick[c]}} & addr_row(node_addr[p][c]));
+          end
+        end
       end
+
+      assign group_any[g] = |(eligible & (g == 0 ? EVEN_CONTEXTS : ~EVEN_CONTEXTS));
+      assign group_bank[p][g] = bank;
+      assign group_row[p][g] = row;
     end
 
     // Compare the two group picks by age
@@ -314,25 +323,31 @@ module mpf_lookup_sched
     logic [ADDR_WIDTH-13:0] node_high;
     logic [3:0]             node_low;
     logic [ADDR_WIDTH-1:0]  node_word;
+    logic [3:0]             node_context;
+    logic [1:0]             node_depth_sum;
+    logic [COUNT_WIDTH-1:0] node_conf_sum;
 
     always_comb begin
       node_high = port_root[p] ? root_addr[ADDR_WIDTH-1:12] : '0;
       node_low = port_root[p] ? root_addr[3:0] : '0;
-      port_context[p] = port_root[p] ? root_context : '0;
-      port_depth[p] = '0;
-      port_conf[p] = port_root[p] ? COUNT_MAX : '0;
+      node_context = port_root[p] ? root_context : '0;
+      node_depth_sum = '0;
+      node_conf_sum = port_root[p] ? COUNT_MAX : '0;
       node_word = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
         node_word = node_addr[p][c];
         node_high = node_high | ({(ADDR_WIDTH-12){port_node[p][c]}} & node_word[ADDR_WIDTH-1:12]);
         node_low = node_low | ({4{port_node[p][c]}} & node_word[3:0]);
-        port_context[p] = port_context[p] | ({4{port_node[p][c]}} & 4'(c));
-        port_depth[p] = port_depth[p] | ({2{port_node[p][c]}} & node_depth[p][c]);
-        port_conf[p] = port_conf[p] | ({COUNT_WIDTH{port_node[p][c]}} & node_conf[p][c]);
+        node_context = node_context | ({4{port_node[p][c]}} & 4'(c));
+        node_depth_sum = node_depth_sum | ({2{port_node[p][c]}} & node_depth[p][c]);
+        node_conf_sum = node_conf_sum | ({COUNT_WIDTH{port_node[p][c]}} & node_conf[p][c]);
       end
     end
 
     assign port_addr[p] = {node_high, port_row[p], node_low};
+    assign port_context[p] = node_context;
+    assign port_depth[p] = node_depth_sum;
+    assign port_conf[p] = node_conf_sum;
     assign port_train[p] = port_root[p] & root_train;
     assign port_lookup[p] = port_root[p] ? root_lookup : (|port_node[p]);
   end

@@ -15,7 +15,7 @@ package mpf_pkg;
   localparam int SUCCESSORS = 4;
   localparam int SUCCESSOR_WIDTH = DELTA_WIDTH + COUNT_WIDTH;
 
-  // Entry layout
+  // Place the entry fields
   localparam int ENTRY_VALID = 127;
   localparam int ENTRY_TAG_HIGH = 126;
   localparam int ENTRY_TAG_LOW = 109;

@@ -89,7 +89,7 @@ module mpf_rank
   logic [1:0][DELTA_WIDTH-1:0]    add_delta;
   logic [1:0][COUNT_WIDTH-1:0]    add_conf;
 
-  // Stage X: follow the request to the SRAM
+  // Follow the request to the SRAM in stage X
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -111,7 +111,7 @@ module mpf_rank
   assign train_read_issued = read_valid & read_root & read_train;
   assign train_read_addr = read_addr;
 
-  // Stage R: capture the returned entry
+  // Capture the returned entry in stage R
   always_ff @(posedge clk) begin
     if (reset) begin
       rank_valid <= 1'b0;
@@ -134,7 +134,7 @@ module mpf_rank
   assign train_read_valid = rank_valid & rank_root & rank_train;
   assign train_read_entry = rank_entry;
 
-  // Stage K: check the tag
+  // Check the tag in stage K
   assign tag_hit = rank_entry[ENTRY_VALID] & (rank_entry[ENTRY_TAG_HIGH:ENTRY_TAG_LOW] == addr_tag(rank_addr));
   assign tag_miss = rank_valid & ~tag_hit;
 
@@ -224,7 +224,7 @@ module mpf_rank
     add_conf <= select_conf;
   end
 
-  // Stage A: add the deltas and hash the children
+  // Add the deltas and hash the children in stage A
   for (genvar k = 0; k < 2; k++) begin : g_child
     assign child_addr[k] = add_addr + {{(ADDR_WIDTH-DELTA_WIDTH){add_delta[k][DELTA_WIDTH-1]}}, add_delta[k]};
     assign child_bank[k] = bank_hash(child_addr[k]);

@@ -50,15 +50,18 @@ module mpf_xbar
   // Return the read entries without the spare bit
   for (genvar p = 0; p < PORTS; p++) begin : g_return
     logic [ENTRY_WIDTH-1:0] word;
+    logic [ENTRY_WIDTH-2:0] data;
 
     always_comb begin
-      return_data[p] = '0;
+      data = '0;
       word = '0;
       for (int b = 0; b < BANKS; b++) begin
         word = bank_data[b];
-        return_data[p] = return_data[p] | ({(ENTRY_WIDTH-1){return_select[p][b]}} & word[ENTRY_WIDTH-1:1]);
+        data = data | ({(ENTRY_WIDTH-1){return_select[p][b]}} & word[ENTRY_WIDTH-1:1]);
       end
     end
+
+    assign return_data[p] = data;
   end
 
 endmodule
