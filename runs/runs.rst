@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at SS with placement
+parasitics and ideal clocks unless the stage says otherwise. Slacks are in ps,
+areas are cell area plus macros over the core.
+
+===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
+Run  Commit      Stage        MERGE_DEPTH    WNS      TNS     Hold WNS   Overflow  DRC   Area (um2), core util.
+===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
+1    (snapshot)  placed       32             -128.2   -128.9  +11.3      not run   --    30,660, 55.8%
+2    ad58d1e     placed       24             +21.5    0.0     --         not run   --    30,823, 58%
+3    d2abba3     placed       28             +5.4     0.0     +11.4      not run   --    31,243, 58%
+===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
+
+Run 1 used the RTL as it stood before the engine was committed (a snapshot of
+the working tree), so it cannot be rebuilt from a commit. Run 2's hold slack was
+not recorded. TNS of run 1 is in ns. A clock tree and a trial global route were
+built on a copy of run 1's placement while the back-end stages were written;
+they are described in ``backend_trials.rst``.
+
+Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
+``backend_trials.rst``.
