@@ -146,15 +146,18 @@ upheld and fixed.
        again.
      - high
      - A history entry expires 256 to 512 cycles after its handshake.
-     - ``merger``
+     - ``merger``, and the ``history`` case of ``cases``
    * - 2
      - When level-1 reads are granted out of trigger order, a later trigger's
        result can replace the held entry before the earlier trigger's update
        is made, and that update writes back the wrong entry.
      - high
      - Level-1 reads are granted in trigger order, at most one a cycle, and
-       the update unit takes their results in that order.
-     - ``training``
+       the update unit takes their results in that order. The next level-1
+       read is served ahead of every other slot, because at its tree's age
+       priority the queueing model fell to 2.30 cycles per trigger.
+     - ``training``, the ``held_entry`` case of ``cases``, ``workload``
+       (1.801 cycles per trigger)
    * - 3
      - Gating the handshake outputs with an asynchronous reset pin lets them
        change at any time, including next to a clock edge of a neighbour that
@@ -165,5 +168,5 @@ upheld and fixed.
        paths from the pins through the gates to the ports are timed against
        port budgets (``rst_n`` 400 ps, ``ring_rst_n`` 4 ns) instead of being
        excepted.
-     - Timing run (port budgets), ``reset_core``, ``reset_ring``,
-       ``reset_both``
+     - Placed timing of run 1 (``rst_n`` to ``trig_ready`` met by 44 ps),
+       ``reset_core``, ``reset_ring``, ``reset_both``

@@ -245,9 +245,12 @@ The executing node handles the frame as follows.
   passes flits 1 to 3 unchanged.
 * A write takes effect when flit 2 arrives, and flits 1 and 2 pass unchanged.
 * The status flit is replaced with the node's status code.
-* An unknown address, a write to a read-only register or an invalid opcode
-  gives status 3 and has no effect. A read that does not return status 1
-  returns data 0.
+* An unknown address or a write to a read-only register gives status 3 and has
+  no effect, and a read of that kind returns data 0.
+* An invalid opcode gives status 3 and has no effect. Flits 1 and 2 pass
+  unchanged.
+* The status of a write is decided when its header arrives, and the write
+  takes effect on flit 2.
 
 Framing recovery
 ----------------
@@ -260,6 +263,14 @@ after the fourth flit of a frame is dropped in the same way. Dropped flits leave
 ``ring_out_valid`` low. A write whose flit 2 has arrived has taken effect even
 if the frame is cut afterwards. A reset of one node therefore never shifts the
 framing of the nodes after it.
+
+The node also drops the flits sampled on the first three ``ring_clk`` edges
+that see ``ring_rst_n`` high, because its reset pipeline is still releasing. A
+header sampled on the fourth edge or later executes normally, so you must start
+a frame no earlier than four ``ring_clk`` edges after releasing the reset. The
+same holds for ``trig_valid`` and ``pf_ready`` after ``rst_n``: the block sees
+them only while the pin is high, so nothing is accepted or counted during a
+reset.
 
 Port timing budgets
 ===================

@@ -234,7 +234,9 @@ COUNTER0 to COUNTER7 (0x10 to 0x17)
 
 Each register returns the value of its counter at the last completed snapshot,
 or 0 if none has completed since the ring reset. While STATUS bit 0 is 0 a read
-returns status 2 and data 0.
+returns status 2 and data 0. STATUS bit 3 clears when the ring sees the core
+unconfigured. A snapshot requested while the core is in reset is acknowledged
+without a copy, so the registers keep the previous snapshot.
 
 Counters
 ========
@@ -313,4 +315,5 @@ The executing node writes one of these codes into the status flit.
    * - 3
      - error
      - Unknown address, write to a read-only register or invalid opcode.
-       Nothing was done and read data is 0.
+       Nothing was done. Read data is 0, except that an invalid opcode leaves
+       flits 1 and 2 as they came.

@@ -323,6 +323,22 @@ trigger order is served first, at most one a cycle, and the other ready slots
 follow, oldest tree first. Level-1 reads therefore keep trigger order among
 themselves without holding back the trees behind them.
 
+Slot s of context c always uses port (c + s) mod 4, so a child lands in a fixed
+slot and no port needs a 64-to-1 select. Each port picks the oldest ready node
+among the even contexts and among the odd ones, takes the older of the two,
+and falls back on the other when the first loses a bank clash. Two ports may
+take one bank in the same cycle when they read the same row, and they then
+share the read. Stage S registers only the bank, row and grant; the node's
+address, confidence and depth are taken from its slot in stage X, since the
+slot does not change while its lookup is in flight.
+
+A context is freed once only depth-2 lookups of its tree remain in flight,
+because their results need no slot. A table clear still waits until every
+lookup has returned. The training write of the pair (P, Q) reaches the SRAM
+four cycles after Q's level-1 grant, so the scheduler learns its bank from a
+register one cycle ahead, and the held entry is refreshed from that write and
+the two before it.
+
 Latency
 =======
 
@@ -443,9 +459,10 @@ The output register always holds the head entry. When it is empty or its entry
 is being taken, it loads the next queued entry, or if none, the first survivor
 of the current cycle straight from the compare.
 
-``MERGE_DEPTH`` is 32 as planned and may be set from 24 to 48 after the first
-synthesis. Throughput does not depend on it, because the merger never stalls a
-tree.
+``MERGE_DEPTH`` is 28. The range of 24 to 48 was allowed, and the depth was
+set from the first synthesis to the one nearest 50,000 logic cells (run 3 in
+the run records: 47,884 at 24, 49,814 at 28, 51,586 at 32). Throughput does not
+depend on it, because the merger never stalls a tree.
 
 Configuration and counters
 ==========================
@@ -675,10 +692,13 @@ The macro arrangement below sets a lower bound on both sides.
    H >= 2 x 84 um + 12 um gap              = 180 um
    W >= 4 x (2 x 16.72 um + 20 um) + 70 um = 283.8 um
 
-The planned outline is therefore about 288 x 180 um (51,840 um2). At that size
-the macros fill 43% of the core, and 56% leaves about 6,560 um2 for standard
-cells, or about 0.14 um2 a cell at 46,000 cells (estimate). The outline is set
-from the first synthesis's cell area with the formula above. When it comes out
+The planned outline was about 288 x 180 um (51,840 um2). At that size the
+macros fill 43% of the core, and 56% leaves about 6,560 um2 for standard cells.
+The outline is set from the synthesized cell area with the formula above. The
+synthesis of run 3 gave 7,592 um2 of cells and 22,472 um2 of macros, so the
+core is 293.06 x 183.60 um (aspect 1.596, 55.9%). The height is snapped to
+2.16 um, a whole number of rows and of M4 tracks, so that SRAMs flush with both
+edges keep their pins on track. The outline is fixed at RTL freeze. When it comes out
 larger, the extra height goes into the mid-height gap and the extra width into
 the spine and channels. When it comes out smaller, the lower bound holds and
 the utilization starts below 56%. 56% is the high end for a block with this
@@ -768,30 +788,43 @@ its budget.
 Size and timing budget
 ======================
 
-The cell counts are estimates at ``MERGE_DEPTH`` 32. The first synthesis counts
-the cells, and ``MERGE_DEPTH`` is then set within 24 to 48 to come nearest
-50,000.
+The plan estimated 46,000 cells at ``MERGE_DEPTH`` 32. The synthesis of run 3
+counted the units at ``MERGE_DEPTH`` 28, with the flow's hierarchical synthesis
+(cells include buffers).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - Unit
-     - Cells (estimate)
-   * - Merger (256 entry and 28 cross compares of 34 bits, inserts, output)
+     - Plan estimate
+     - Run 3
+   * - Merger (entries, compares, select, output)
      - 20,000
-   * - Contexts and scheduler
+     - 18,611
+   * - Contexts (``mpf_expand``) and scheduler
      - 9,000
+     - 14,785
    * - Crossbar, return path, bank request select
      - 6,000
-   * - Rank units
+     - 6,472
+   * - Rank units (four)
      - 4,000
+     - 6,325
    * - Update unit
      - 2,500
-   * - Trigger input, counters, ring and crossings
+     - 3,541
+   * - Trigger input, counters, ring, register file and top
      - 4,500
+     - 5,679
    * - Total
      - 46,000
+     - 55,413 (49,814 without buffers and ties)
+
+The contexts and scheduler came out larger than planned, because each port
+picks between the oldest even and the oldest odd context and keeps the other as
+a fallback when it loses a bank clash. Without the fallback, strided streams
+fell short of one trigger every two cycles.
 
 The timing budget of one stage at SS follows from the clock.
 
