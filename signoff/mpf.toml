@@ -140,47 +140,48 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [power]
-# Bumps in a 4 x 2 checkerboard of VDD and VSS over the 296 x 186 um core, each fed as three points
-# on every M9 strap of its net under a 16 um pad
+# Bumps in a 4 x 2 checkerboard of VDD and VSS over the core, each fed as three points on every
+# M9 strap of its net under a 16 um pad. The points are copied from the list that the power-grid
+# stage (flow/pdn.tcl) writes for the current outline, 2_6_power_sources.txt.
 sources.VDD = [
-  ["M9", 42.660, 40.600],
-  ["M9", 42.660, 48.600],
-  ["M9", 42.660, 56.600],
-  ["M9", 31.860, 40.600],
-  ["M9", 31.860, 48.600],
-  ["M9", 31.860, 56.600],
-  ["M9", 118.260, 133.480],
-  ["M9", 118.260, 141.480],
-  ["M9", 118.260, 149.480],
-  ["M9", 107.460, 133.480],
-  ["M9", 107.460, 141.480],
-  ["M9", 107.460, 149.480],
-  ["M9", 193.860, 40.600],
-  ["M9", 193.860, 48.600],
-  ["M9", 193.860, 56.600],
-  ["M9", 183.060, 40.600],
-  ["M9", 183.060, 48.600],
-  ["M9", 183.060, 56.600],
-  ["M9", 258.660, 133.480],
-  ["M9", 258.660, 141.480],
-  ["M9", 258.660, 149.480],
+  ["M9", 42.660, 40.060],
+  ["M9", 42.660, 48.060],
+  ["M9", 42.660, 56.060],
+  ["M9", 31.860, 40.060],
+  ["M9", 31.860, 48.060],
+  ["M9", 31.860, 56.060],
+  ["M9", 118.260, 131.860],
+  ["M9", 118.260, 139.860],
+  ["M9", 118.260, 147.860],
+  ["M9", 107.460, 131.860],
+  ["M9", 107.460, 139.860],
+  ["M9", 107.460, 147.860],
+  ["M9", 183.060, 40.060],
+  ["M9", 183.060, 48.060],
+  ["M9", 183.060, 56.060],
+  ["M9", 258.660, 131.860],
+  ["M9", 258.660, 139.860],
+  ["M9", 258.660, 147.860],
 ]
 sources.VSS = [
-  ["M9", 37.260, 133.480],
-  ["M9", 37.260, 141.480],
-  ["M9", 37.260, 149.480],
-  ["M9", 112.860, 40.600],
-  ["M9", 112.860, 48.600],
-  ["M9", 112.860, 56.600],
-  ["M9", 188.460, 133.480],
-  ["M9", 188.460, 141.480],
-  ["M9", 188.460, 149.480],
-  ["M9", 264.060, 40.600],
-  ["M9", 264.060, 48.600],
-  ["M9", 264.060, 56.600],
-  ["M9", 253.260, 40.600],
-  ["M9", 253.260, 48.600],
-  ["M9", 253.260, 56.600],
+  ["M9", 37.260, 131.860],
+  ["M9", 37.260, 139.860],
+  ["M9", 37.260, 147.860],
+  ["M9", 112.860, 40.060],
+  ["M9", 112.860, 48.060],
+  ["M9", 112.860, 56.060],
+  ["M9", 188.460, 131.860],
+  ["M9", 188.460, 139.860],
+  ["M9", 188.460, 147.860],
+  ["M9", 177.660, 131.860],
+  ["M9", 177.660, 139.860],
+  ["M9", 177.660, 147.860],
+  ["M9", 264.060, 40.060],
+  ["M9", 264.060, 48.060],
+  ["M9", 264.060, 56.060],
+  ["M9", 253.260, 40.060],
+  ["M9", 253.260, 48.060],
+  ["M9", 253.260, 56.060],
 ]
 
 [routing]
