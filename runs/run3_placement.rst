@@ -45,3 +45,10 @@ reports), clock tree, hold at FF, shift-mode timing with stitched chains.
 Picture: ``run3_placed.png`` (merger red, rank units orange, contexts green,
 scheduler blue, crossbar purple, update unit brown, trigger input pink,
 counters olive, ring and register file cyan, SRAMs dark grey).
+
+The floorplan and scan check was also run on this run's database from before
+scan flop replacement (``2_3_pins.odb``), as a bad input, and failed as it
+should::
+
+  check: FAIL no scan flops
+  check: FAILED with 7656 failures
