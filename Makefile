@@ -112,7 +112,7 @@ report: place
 
 # Floorplan and Vt checks
 check-floorplan: place
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl $(BUILD)/placed.odb
+	CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 check-slvt: place
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/placed.odb
