@@ -119,7 +119,7 @@ check-slvt: place
 
 # Continuous integration: synthesis through placement, then the early sign-off checks
 ci-checks: place
-	$(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_checks.log
+	$(OPENROAD_RUN) flow/ci_checks.tcl > $(BUILD)/logs/ci_checks.log 2>&1; status=$$?; cat $(BUILD)/logs/ci_checks.log; exit $$status
 	$(PYTHON) flow/sdc_warnings.py $(BUILD)/logs/ci_checks.log
 
 early: place
