@@ -119,7 +119,10 @@ module mpf_tb;
   logic [1:0]  enforce_limit;
   longint      prefetch_edges [$];
   logic [33:0] prefetch_lines [$];
+  longint      trigger_edges [$];
+  logic [33:0] trigger_lines [$];
   bit          record_prefetches;
+  bit          bank_taken [16];
   bit          used_index [int];
   logic [33:0] overflow_roots [$];
   logic [31:0] shadow [8];
@@ -181,6 +184,10 @@ module mpf_tb;
         end
         trigger_count++;
         last_trigger_edge = cycle;
+        if (record_prefetches) begin
+          trigger_edges.push_back(cycle);
+          trigger_lines.push_back(trig_addr);
+        end
       end
       if (prefetch_taken) begin
         model.on_prefetch(pf_addr, pf_conf, pf_depth, cycle);
@@ -760,6 +767,21 @@ module mpf_tb;
     end
   endtask
 
+  // Pick a fresh line on a bank not yet taken
+  function automatic logic [33:0] line_on_free_bank(input logic [33:0] base);
+    logic [33:0] line;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      line = random_line(base, 20);
+      if (!used_index.exists(model.index_of(line)) && !bank_taken[model.bank_of(line)]) begin
+        used_index[model.index_of(line)] = 1;
+        bank_taken[model.bank_of(line)] = 1;
+        return line;
+      end
+    end
+    fail("no free bank left for a test line");
+    return line;
+  endfunction
+
   // Look up one line and check its tree
   task automatic probe(input logic [33:0] line, input string where);
     send_trigger(line, SOURCE_LOOKUP, 2);
@@ -985,7 +1007,134 @@ module mpf_tb;
     record_prefetches = 0;
     $display("FIGURE latency_first_cycles %0d", first_worst);
     $display("FIGURE latency_last_cycles %0d", last_worst);
+    run_latency_neighbours();
     check_counters("latency", 1);
+  endtask
+
+  // Find the recorded handshake edge of a line, or -1
+  function automatic longint edge_of(input logic [33:0] line, input bit trigger);
+    if (trigger) begin
+      foreach (trigger_lines[i]) begin
+        if (trigger_lines[i] == line) begin
+          return trigger_edges[i];
+        end
+      end
+    end else begin
+      foreach (prefetch_lines[i]) begin
+        if (prefetch_lines[i] == line) begin
+          return prefetch_edges[i];
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Compare a prefetch with its place in the latency table
+  function automatic void expect_edge(input string where, input logic [33:0] line, input longint origin, input longint offset);
+    longint seen;
+    seen = edge_of(line, 0);
+    if (seen < 0) begin
+      fail($sformatf("%s: prefetch 0x%09h never came", where, line));
+    end else if (seen - origin != offset) begin
+      fail($sformatf("%s: prefetch 0x%09h after %0d cycles, expected %0d", where, line, seen - origin, offset));
+    end
+  endfunction
+
+  // Trees next to younger trees and level-1 reads
+  // Every line of a round sits on its own bank, so the trees meet only on the
+  // lookup ports. Each round takes three contexts, which walks the context
+  // allocation over all sixteen starting points.
+  task automatic run_latency_neighbours();
+    logic [33:0] older [16][6];
+    logic [33:0] younger [16][4];
+    logic [33:0] chain [16][6];
+    edge_t       edges [$];
+
+    // Build the older and younger trees
+    // The older tree has one depth-3 node, below the weaker child of S2 (slot
+    // 3). The younger tree follows five cycles later, so its S2 (slot 2 of the
+    // next context) wants the same port in the same cycle.
+    for (int r = 0; r < 16; r++) begin
+      logic [33:0] base;
+      base = {4'(r % 8 + 8), 30'h0} + (34'(r) << 22);
+      bank_taken = '{default: 0};
+      for (int i = 0; i < 6; i++) begin
+        older[r][i] = line_on_free_bank(base);
+      end
+      for (int i = 0; i < 4; i++) begin
+        younger[r][i] = line_on_free_bank(base);
+      end
+      edges.push_back('{older[r][0], older[r][1], 2});
+      edges.push_back('{older[r][0], older[r][2], 1});
+      edges.push_back('{older[r][2], older[r][3], 2});
+      edges.push_back('{older[r][2], older[r][4], 1});
+      edges.push_back('{older[r][4], older[r][5], 1});
+      edges.push_back('{younger[r][0], younger[r][1], 2});
+      edges.push_back('{younger[r][0], younger[r][2], 1});
+    end
+
+    // Build the chains and their untrained neighbours
+    for (int r = 0; r < 16; r++) begin
+      logic [33:0] base;
+      base = {4'(r % 8 + 8), 30'h0} + (34'(r) << 22) + 34'h0_0020_0000;
+      bank_taken = '{default: 0};
+      for (int i = 0; i < 6; i++) begin
+        chain[r][i] = line_on_free_bank(base);
+      end
+      edges.push_back('{chain[r][0], chain[r][1], 1});
+      edges.push_back('{chain[r][1], chain[r][2], 1});
+      edges.push_back('{chain[r][2], chain[r][3], 1});
+    end
+    $display("%0t latency: training 32 rounds of trees with neighbours", $time);
+    train_edges(edges, 0);
+    wait_quiet(40);
+
+    // Check the older tree against a younger one on the same port
+    record_prefetches = 1;
+    for (int r = 0; r < 16; r++) begin
+      longint origin;
+      string where;
+      where = $sformatf("older tree %0d", r);
+      prefetch_edges.delete();
+      prefetch_lines.delete();
+      trigger_edges.delete();
+      trigger_lines.delete();
+      post_trigger(older[r][0], SOURCE_LOOKUP, 4);
+      post_trigger(younger[r][0], SOURCE_LOOKUP, 4);
+      post_trigger(younger[r][3], SOURCE_LOOKUP, 1);
+      wait_triggers();
+      settle(where);
+      origin = edge_of(older[r][0], 1);
+      if (edge_of(younger[r][0], 1) - origin != 5) begin
+        fail($sformatf("%s: younger trigger taken %0d cycles after the older one, expected 5", where, edge_of(younger[r][0], 1) - origin));
+      end
+      expect_edge(where, older[r][5], origin, 18);
+    end
+
+    // Check a chain against level-1 reads of untrained lines beside it
+    for (int r = 0; r < 16; r++) begin
+      longint origin;
+      string where;
+      where = $sformatf("chain %0d", r);
+      prefetch_edges.delete();
+      prefetch_lines.delete();
+      trigger_edges.delete();
+      trigger_lines.delete();
+      post_trigger(chain[r][0], SOURCE_LOOKUP, 4);
+      post_trigger(chain[r][4], SOURCE_LOOKUP, 4);
+      post_trigger(chain[r][5], SOURCE_LOOKUP, 0);
+      wait_triggers();
+      settle(where);
+      origin = edge_of(chain[r][0], 1);
+      expect_edge(where, chain[r][1], origin, 8);
+      expect_edge(where, chain[r][2], origin, 13);
+      expect_edge(where, chain[r][3], origin, 18);
+      if (edge_of(chain[r][4], 1) - origin != 5) begin
+        fail($sformatf("%s: first neighbour taken %0d cycles after the chain, expected 5", where, edge_of(chain[r][4], 1) - origin));
+      end
+    end
+    record_prefetches = 0;
+    $display("%0t latency: neighbour rounds done", $time);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1574,6 +1723,29 @@ module mpf_tb;
     end
     wait_quiet(100);
     void'(model.check_drained("after mid-traffic changes"));
+
+    // Clear the table after every context has run full trees
+    // The clear waits for every lookup to return, so a lookup that is never
+    // retired holds trig_ready low for good.
+    $display("%0t config: table clear after full trees", $time);
+    reg_write(REG_COMMAND, 32'h1);
+    wait_transfer();
+    model.clear_table();
+    begin
+      longint asked;
+      asked = cycle;
+      send_trigger(roots[0], SOURCE_LOOKUP, 0);
+      $display("%0t config: first trigger taken %0d cycles after the clear transfer", $time, cycle - asked);
+      if (cycle - asked > 400) begin
+        fail($sformatf("config: trigger taken %0d cycles after the clear transfer, limit 400", cycle - asked));
+      end
+    end
+    wait_quiet(60);
+    foreach (roots[t]) begin
+      send_trigger(roots[t], SOURCE_LOOKUP, 25);
+    end
+    wait_quiet(60);
+    void'(model.check_drained("after the table clear"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2104,6 +2276,76 @@ module mpf_tb;
     // Both resets in each cycle of a transfer
     $display("%0t reset_both: both resets in each cycle of a transfer", $time);
     reset_in_transfer(1, 1, 72, 1);
+    write_during_held_transfer();
+  endtask
+
+  // A write behind a transfer the core has not yet taken
+  // The core is held in reset while the ring requests a transfer, and a
+  // THRESHOLD write lands behind that request. The ring is then reset before
+  // the write's own transfer can start, so the core must run on the values
+  // of the held transfer (the reset values) until the ring's push.
+  task automatic write_during_held_transfer();
+    logic [31:0] value;
+    logic [1:0]  code;
+    bit          complete;
+    logic [33:0] t;
+    logic [33:0] s;
+    logic [33:0] a;
+    logic [33:0] b;
+
+    $display("%0t reset_both: THRESHOLD write behind a held transfer, then a ring reset", $time);
+    configure(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    wait_quiet(40);
+
+    // Hold the core in reset until the ring requests a transfer
+    @(core_edge);
+    rst_n <= 0;
+    repeat (12) @(ring.ring_edge);
+    ring.write(REG_THRESHOLD, 32'h777, code, complete);
+    if (!complete || code != CODE_OK) begin
+      fail($sformatf("THRESHOLD write with the core in reset gave status %0d", code));
+    end
+    ring.read(REG_STATUS, value, code, complete);
+    if (!complete || code != CODE_OK || value[1:0] != 2'b10) begin
+      fail($sformatf("STATUS with the core in reset reads 0x%08h (status %0d), expected a busy transfer", value, code));
+    end
+    ring.wait_idle();
+
+    // Reset the ring and release the core in the same ring cycle
+    // The core takes the waiting transfer within a few core cycles, long
+    // before the ring reset drops the request at its fourth edge.
+    @(ring.ring_edge);
+    ring_rst_n <= 0;
+    @(core_edge);
+    rst_n <= 1;
+    model.set_config(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+    model.mode = MODE_EXACT;
+
+    // Train and probe a chain of count 1 while the ring stays in reset
+    t = fresh_line(34'h3_4000_0000, 20);
+    s = fresh_line(34'h3_4000_0000, 20);
+    a = fresh_line(34'h3_4000_0000, 20);
+    b = fresh_line(34'h3_4000_0000, 20);
+    send_trigger(t, 8'h00, 0);
+    send_trigger(s, 8'h00, 30);
+    send_trigger(a, 8'h00, 30);
+    send_trigger(b, 8'h00, 30);
+    send_trigger(breaker(b), 8'h00, 30);
+    send_trigger(t, 8'h00, 30);
+    wait_quiet(60);
+    if (ring_rst_n !== 1'b0) begin
+      fail("ring reset ended before the chain was probed");
+    end
+    void'(model.check_drained("write behind a held transfer"));
+
+    // Release the ring and take its push of the reset values
+    @(ring.ring_edge);
+    ring_rst_n <= 1;
+    repeat (4) @(ring.ring_edge);
+    shadow_defaults();
+    wait_transfer();
+    expect_register(REG_THRESHOLD, 32'h111);
+    $display("%0t reset_both: ring push after the held transfer done", $time);
   endtask
 
   // ---------------------------------------------------------------------------
