@@ -24,6 +24,7 @@ run have not been completed.
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | SDC accepted by the early sign-off run in both modes | early sign-off, run 3 |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, commit ac0157e |
 | Latency without contention | first 10 cycles, last 22 | 8 and 21 | bench `latency`, commit ac0157e |
+| Testbench quality | 90% lines and branches, mutants caught | coverage passed; 30 of 30 and 20 of 20 mutants caught | sign-off function checks, commit b3f691f |
 | SLVT share | 28% of cells at most | 21.6% of 58,712 cells | run 3 |
 | Outline | 1.6:1 from 56% utilization | 293.06 x 183.60 um core, 1.596, 55.9% | run 3 |
 | Size | about 50,000 logic cells | 49,814 logic cells (`MERGE_DEPTH` 28) | run 3 synthesis |
@@ -71,7 +72,6 @@ result is rebuilt from the committed files.
   The first trials are recorded in `runs/backend_trials.rst`.
 - Static IR drop with the bump array, power from the workload, DRC, LVS, equivalence and crossings:
   not run yet.
-- Mutant survivors that still need sharper tests: the configuration transfer register's load
-  condition (`mpf_regs`), a rank result-valid into the contexts (`mpf_expand`), and three scheduler
-  selection terms (`mpf_lookup_sched`). The sign-off bar passed with them.
+- The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
+  `signoff/pending` and the design holds itself to the plan.
 - The kit-update ECO has not started.
