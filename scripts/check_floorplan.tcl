@@ -239,7 +239,14 @@ proc loads {net} {
 }
 
 # Follow a net back through repair buffers to the net that feeds them
+# Remember each answer, because every flop asks again for the same scan enable net.
 proc source_net {net} {
+  global source_cache
+  if {[info exists source_cache($net)]} { return $source_cache($net) }
+  set source_cache($net) [find_source_net $net]
+  return $source_cache($net)
+}
+proc find_source_net {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
