@@ -871,8 +871,7 @@ Estimates and open points
 
 These figures are estimates until a run measures them.
 
-* The core outline and ``MERGE_DEPTH``, both fixed from the first synthesis.
-* The cell counts per unit.
+* The core outline, set from run 3's synthesis and fixed only at RTL freeze.
 * Every figure that rests on the typical-only SRAM view, which are the SRAM
   timing, the X and R path delays, and the hold need at the SRAM inputs.
 * The static drop with two sites per net, measured by the static drop check.
