@@ -21,3 +21,6 @@ they are described in ``backend_trials.rst``.
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``.
+
+The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
+that ``scripts/dump_instances.tcl`` writes from the run's placed database.
