@@ -30,6 +30,8 @@ module mpf_merge #(
   logic [MERGE_DEPTH-1:0][3:0]       offset;
   logic [MERGE_DEPTH-1:0]            next_in_line;
   logic [MERGE_DEPTH-1:0]            entry_write;
+  logic [MERGE_DEPTH-1:0]            entry_gate;
+  logic                              any_candidate;
   logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_write_data;
   logic [MERGE_DEPTH-1:0]            entry_issue;
   logic [MERGE_DEPTH-1:0][7:0]       entry_match;
@@ -87,17 +89,18 @@ module mpf_merge #(
   // Store the entries
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
     mpf_merge_entry u_entry (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .write      (entry_write[e]),
-      .write_data (entry_write_data[e]),
-      .issue      (entry_issue[e]),
-      .tick       (tick),
-      .cand_addr  (cand_addr),
-      .match      (entry_match[e]),
-      .queued     (entry_queued[e]),
-      .data       (entry_data[e])
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .gate_enable (entry_gate[e]),
+      .write       (entry_write[e]),
+      .write_data  (entry_write_data[e]),
+      .issue       (entry_issue[e]),
+      .tick        (tick),
+      .cand_addr   (cand_addr),
+      .match       (entry_match[e]),
+      .queued      (entry_queued[e]),
+      .data        (entry_data[e])
     );
   end
 
@@ -159,6 +162,9 @@ module mpf_merge #(
     end
   end
 
+  // Open the clock of the four entries after the tail when any candidate is valid
+  assign any_candidate = |cand_valid;
+
   // Steer lanes onto entries
   // When MERGE_DEPTH is not a multiple of four, a slot that wraps past the
   // last entry leaves its lane, so entries 0 to 2 then take their slot directly.
@@ -175,6 +181,7 @@ module mpf_merge #(
     end
 
     assign entry_write[e] = |(offset[e] & slot_used);
+    assign entry_gate[e] = any_candidate & (|offset[e]);
     assign entry_issue[e] = handshake & head[e];
   end
 

@@ -4,6 +4,7 @@ module mpf_merge_entry (
   input  logic            clk,
   input  logic            reset,
   input  logic            scan_en,
+  input  logic            gate_enable,
   input  logic            write,
   input  logic [38:0]     write_data,
   input  logic            issue,
@@ -18,16 +19,21 @@ module mpf_merge_entry (
   logic [1:0] age;
   logic       valid;
 
-  // Gate the line record on writes
+  // Gate the line record
+  // The gate opens on an early superset of the write, taken from flops, and
+  // the exact write selects the data. The write settles too late in the cycle
+  // for the gate's enable, which is clocked ahead of the registers.
   mpf_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (write),
+    .enable    (gate_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
 
   always_ff @(posedge gated_clk) begin
-    data <= write_data;
+    if (write) begin
+      data <= write_data;
+    end
   end
 
   // Track queued and history state
