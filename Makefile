@@ -140,3 +140,18 @@ ci: ci-function ci-flow
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
+
+# Full sign-off from a clean checkout: the layout and its views, the sign-off command, then the
+# checks that the command does not make
+.PHONY: signoff signoff-scripts
+signoff: finish views
+	-signoff run signoff/mpf.toml --out build/signoff/mpf; echo $$? > build/signoff/mpf.status
+	$(MAKE) --no-print-directory signoff-scripts
+	@status=$$(cat build/signoff/mpf.status); echo "signoff: command exit status $$status"; exit $$status
+
+signoff-scripts: finish
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	scripts/reset_xcheck.sh
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.odb
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CLOCK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) scripts/clock_report.tcl

@@ -1,8 +1,8 @@
 # Back end: scan chains, clock trees, routing and the final views
 
-SETUP_BACKEND := flow/setup.tcl $(SDC_FUNC)
+SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
-.PHONY: scan_stitch cts global_route detail_route finish route scan-shift clock-report
+.PHONY: scan_stitch cts cts_repair global_route detail_route finish route scan-shift clock-report
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -15,9 +15,14 @@ cts: scan_stitch
 	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
 
-global_route: cts
+cts_repair: cts
+	@$(STAGE) cts_repair --stamp $(BUILD)/4_3_repair.sha256 --log $(BUILD)/logs/4_3_repair.log \
+	  --inputs $(BUILD)/4_2_cts.odb flow/cts_repair.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_3_repair.odb -- \
+	  $(OPENROAD_RUN) flow/cts_repair.tcl
+
+global_route: cts_repair
 	@$(STAGE) global_route --stamp $(BUILD)/5_1_global_route.sha256 --log $(BUILD)/logs/5_1_global_route.log \
-	  --inputs $(BUILD)/4_2_cts.odb flow/global_route.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/4_3_repair.odb flow/global_route.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/5_1_global_route.odb -- \
 	  $(OPENROAD_RUN) flow/global_route.tcl
 
@@ -41,3 +46,24 @@ clock-report: cts
 
 scan-shift: finish
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+
+# Hand-off views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views views_layout $(addprefix views_,$(VIEW_CORNERS))
+
+views_layout: finish
+	@$(STAGE) views_layout --stamp $(BUILD)/7_views.sha256 --log $(BUILD)/logs/7_views.log \
+	  --inputs $(BUILD)/final.odb flow/views.tcl $(SETUP) \
+	  --outputs $(BUILD)/views/mpf.lef $(BUILD)/views/mpf.v $(BUILD)/views/mpf.spef $(BUILD)/views/mpf.sdc -- \
+	  $(OPENROAD_RUN) flow/views.tcl
+
+# Write each corner's timing model in a session of its own. With several corners loaded, the fast
+# model takes the slow clock-to-output and hides hold misses at the next level.
+$(addprefix views_,$(VIEW_CORNERS)): views_%: views_layout
+	@$(STAGE) views_$* --stamp $(BUILD)/7_views_$*.sha256 --log $(BUILD)/logs/7_views_$*.log \
+	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_liberty.tcl $(SETUP) \
+	  --outputs $(BUILD)/views/mpf_$*.lib -- \
+	  env VIEW_CORNER=$* $(OPENROAD_RUN) flow/views_liberty.tcl
+
+views: $(addprefix views_,$(VIEW_CORNERS))

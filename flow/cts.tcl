@@ -1,24 +1,6 @@
-# Clock trees and timing repair
+# Clock trees
 
-# Load the slow views for setup through the flow setup, and the fast views for hold. The flow setup
-# reads its Liberty without a corner, which a two-corner session refuses, so its reads are pointed
-# at the slow corner here.
-define_corners slow fast
-rename read_liberty read_liberty_corner
-proc read_liberty {file} {
-  read_liberty_corner -corner slow $file
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_corner read_liberty
-foreach vt {LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-  }
-  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
+source flow/setup_corners.tcl
 
 read_db $build/4_1_scan.odb
 read_constraints
@@ -40,47 +22,48 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
-# Build both trees from x12 buffers, in leaf clusters of up to 40 sinks (one merger entry or
-# context slot behind its gate)
+# Build both trees from x12 buffers, in leaf clusters of up to 20 sinks within 30 um, with the
+# levels of gated and free branches balanced. Clusters of 40 within 60 um left leaf buffers of
+# 58 to 96 ps and 124 ps of setup skew into the merger entries (run 4).
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -balance_levels \
   -apply_ndr none
-repair_clock_nets
-detailed_placement
 
-# Find the ungated leaf nets of a clock, below its buffers
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
+# Find the nets one level above the register leaves: each drives a buffer whose output reaches
+# scan flops directly. The gates' branches are left out, since they are built shallower.
+proc leaf_parent_nets {net} {
+  set parents {}
+  set drives_leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[leaf_nets $output]
-      }
-    } elseif {[string match SDF* $master]} {
-      set registers 1
-    }
-  }
-  if {$registers} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net [$iterm getInst]]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend parents {*}[leaf_parent_nets $output]
+    foreach sink [$output getITerms] {
+      if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+        set drives_leaf 1
+        break
       }
     }
   }
-  return $leaves
+  if {$drives_leaf} {
+    lappend parents $net
+  }
+  return $parents
 }
 
-# Hang each SRAM on the nearest leaf buffer of the register tree
+# Give each SRAM its own x12 buffer beside its clock pin, driven from the nearest leaf parent. The
+# buffer then stands at the depth of the leaf buffers, so the SRAM is clocked with the registers,
+# and no leaf net carries a long wire to a macro.
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $srams {
   lassign $entry inst root
   set pin [$inst findITerm clk]
@@ -89,52 +72,57 @@ foreach entry $srams {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set nearest 1e12
-  foreach leaf [leaf_nets $root] {
-    lassign $leaf net driver
-    set buffer [$driver getBBox]
-    set distance [expr {abs(([$buffer xMin] + [$buffer xMax]) / 2 - $x) + abs(([$buffer yMin] + [$buffer yMax]) / 2 - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set best $net
+  foreach net [leaf_parent_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$driver xMin] + [$driver xMax]) / 2 - $x) + abs(([$driver yMin] + [$driver yMax]) / 2 - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf buffer found for [$inst getName]"
+    error "cts: no leaf parent net found for [$inst getName]"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {double($nearest) / $dbu}]]
+
+  # Place the buffer in the channel, 3 um off the pin edge that faces it
+  set name [string map {/ _ . _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$name"]
+  set macro [$inst getBBox]
+  if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+    set buffer_x [expr {[$macro xMin] - 3 * $dbu - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "clknet_sram_$name"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  puts [format "cts: %s on %s, buffer %.1f um from its parent" [$inst getName] [$best getName] [expr {double($nearest) / $dbu}]]
 }
 
-# Time with the built tree. The SDC places the port budgets at the mean register arrival once
-# clock_tree_built is set, so it is read again here.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-
-# Leave scan_en free, so that shift paths get hold repair. The functional constraints hold it at 0,
-# which would leave the chains untimed.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# Repair setup, then hold with a margin for the flat and extracted timing of sign-off
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+# Join the supplies of the new buffers and legalize them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+repair_clock_nets
 detailed_placement
 check_placement
 
-# Report after repair
+# Report the tree with its clock estimate
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-puts "cts: after repair"
+report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_wns -min
-report_clock_skew
-report_design_area
 
 write_db $build/4_2_cts.odb

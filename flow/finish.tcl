@@ -5,7 +5,7 @@ read_db $build/5_2_detail_route.odb
 read_constraints
 
 # Fill every row
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
 # Join the supply pins of every cell, fill included

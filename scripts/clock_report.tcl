@@ -3,23 +3,7 @@
 # Usage: CLOCK_DB=build/flow/mpf/4_2_cts.odb openroad -exit -no_init scripts/clock_report.tcl
 # Spread is the largest distance of one arrival from the mean of its group.
 
-# Load slow and fast views, pointing the flow setup's reads at the slow corner
-define_corners slow fast
-rename read_liberty read_liberty_corner
-proc read_liberty {file} {
-  read_liberty_corner -corner slow $file
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_corner read_liberty
-foreach vt {LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-  }
-  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-  read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
+source flow/setup_corners.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/4_2_cts.odb"}]
 if {![file exists $database]} {
