@@ -40,7 +40,7 @@ SETUP := flow/setup.tcl $(SDC_FUNC)
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-model all synth floorplan macros pins scan taps pdn global_place resize detail_place place report \
-	check-floorplan check-slvt ci-flow ci-checks early clean-flow
+	check-floorplan check-slvt power-sources check-power-sources ci-flow ci-checks early clean-flow
 
 all: place report
 
@@ -125,7 +125,14 @@ ci-checks: place
 early: place
 	signoff run signoff/mpf.toml --early $(BUILD)/placed.odb --out build/signoff/mpf.early
 
-ci-flow: ci-checks check-floorplan check-slvt early
+# Bump feed points of the sign-off configuration, generated from the power-grid stage
+power-sources: pdn
+	$(PYTHON) scripts/power_sources.py $(BUILD)/2_6_power_sources.txt
+
+check-power-sources: pdn
+	$(PYTHON) scripts/power_sources.py $(BUILD)/2_6_power_sources.txt --check
+
+ci-flow: ci-checks check-floorplan check-slvt check-power-sources early
 
 # Model, generated cases, testbench and mutants, four-state reset check
 ci-function:
@@ -150,6 +157,7 @@ signoff: finish views
 	@status=$$(cat build/signoff/mpf.status); echo "signoff: command exit status $$status"; exit $$status
 
 signoff-scripts: finish
+	$(PYTHON) scripts/power_sources.py $(BUILD)/2_6_power_sources.txt --check
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 	scripts/reset_xcheck.sh
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.odb

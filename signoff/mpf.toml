@@ -141,8 +141,9 @@ load_ff = 4.0
 
 [power]
 # Bumps in a 4 x 2 checkerboard of VDD and VSS over the core, each fed as three points on every
-# M9 strap of its net under a 16 um pad. The points are copied from the list that the power-grid
-# stage (flow/pdn.tcl) writes for the current outline, 2_6_power_sources.txt.
+# M9 strap of its net under a 16 um pad. The lists are generated: scripts/power_sources.py copies
+# them from 2_6_power_sources.txt, which the power-grid stage (flow/pdn.tcl) writes for the current
+# outline (make power-sources; CI fails when they differ).
 sources.VDD = [
   ["M9", 42.660, 40.060],
   ["M9", 42.660, 48.060],
@@ -156,6 +157,9 @@ sources.VDD = [
   ["M9", 107.460, 131.860],
   ["M9", 107.460, 139.860],
   ["M9", 107.460, 147.860],
+  ["M9", 193.860, 40.060],
+  ["M9", 193.860, 48.060],
+  ["M9", 193.860, 56.060],
   ["M9", 183.060, 40.060],
   ["M9", 183.060, 48.060],
   ["M9", 183.060, 56.060],
@@ -173,9 +177,6 @@ sources.VSS = [
   ["M9", 188.460, 131.860],
   ["M9", 188.460, 139.860],
   ["M9", 188.460, 147.860],
-  ["M9", 177.660, 131.860],
-  ["M9", 177.660, 139.860],
-  ["M9", 177.660, 147.860],
   ["M9", 264.060, 40.060],
   ["M9", 264.060, 48.060],
   ["M9", 264.060, 56.060],
