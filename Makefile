@@ -21,6 +21,9 @@ BUILD ?= build/flow/mpf
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export PROJECT PLATFORM_DIR BUILD THREADS MERGE_DEPTH
+
+# Draw pictures without a display
+export QT_QPA_PLATFORM := offscreen
 export FLOW_RTL_FILES := $(RTL_FILES)
 
 STAGE = $(PYTHON) flow/stage.py

@@ -2,7 +2,7 @@
 
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
-.PHONY: scan_stitch cts cts_repair global_route detail_route finish route scan-shift clock-report
+.PHONY: scan_stitch cts cts_hold cts_repair global_route detail_route finish route scan-shift clock-report
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -15,14 +15,21 @@ cts: scan_stitch
 	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
 
-cts_repair: cts
-	@$(STAGE) cts_repair --stamp $(BUILD)/4_3_repair.sha256 --log $(BUILD)/logs/4_3_repair.log \
-	  --inputs $(BUILD)/4_2_cts.odb flow/cts_repair.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_3_repair.odb -- \
+cts_hold: cts
+	@$(STAGE) cts_hold --stamp $(BUILD)/4_3_hold.sha256 --log $(BUILD)/logs/4_3_hold.log \
+	  --inputs $(BUILD)/4_2_cts.odb flow/cts_repair.tcl flow/setup_corner.tcl $(SETUP) --outputs $(BUILD)/4_3_hold.odb -- \
+	  env FLOW_CORNER=fast REPAIR_INPUT=$(BUILD)/4_2_cts.odb REPAIR_OUTPUT=$(BUILD)/4_3_hold.odb \
+	  $(OPENROAD_RUN) flow/cts_repair.tcl
+
+cts_repair: cts_hold
+	@$(STAGE) cts_repair --stamp $(BUILD)/4_4_repair.sha256 --log $(BUILD)/logs/4_4_repair.log \
+	  --inputs $(BUILD)/4_3_hold.odb flow/cts_repair.tcl flow/setup_corner.tcl $(SETUP) --outputs $(BUILD)/4_4_repair.odb -- \
+	  env FLOW_CORNER=slow REPAIR_INPUT=$(BUILD)/4_3_hold.odb REPAIR_OUTPUT=$(BUILD)/4_4_repair.odb \
 	  $(OPENROAD_RUN) flow/cts_repair.tcl
 
 global_route: cts_repair
 	@$(STAGE) global_route --stamp $(BUILD)/5_1_global_route.sha256 --log $(BUILD)/logs/5_1_global_route.log \
-	  --inputs $(BUILD)/4_3_repair.odb flow/global_route.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/4_4_repair.odb flow/global_route.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/5_1_global_route.odb -- \
 	  $(OPENROAD_RUN) flow/global_route.tcl
 

@@ -1,8 +1,12 @@
-# Timing repair after the clock tree
+# Timing repair after the clock tree, one corner a session
 
-source flow/setup_corners.tcl
-
-read_db $build/4_2_cts.odb
+# Repair in a session of one corner. With the slow and fast views loaded together, hold repair had
+# not finished its first pass over 4,871 endpoints in 30 minutes (run 4); alone, the fast corner
+# took about 3.
+source flow/setup_corner.tcl
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
+read_db $input
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
@@ -11,16 +15,18 @@ set_wire_rc -clock -layer M5
 # which would leave the chains untimed.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-puts "repair: before"
+puts "repair: $corner corner, before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
 
-# Repair setup on the worst tenth of the endpoints, then hold with a margin for the flat and
-# extracted timing of sign-off. A first pass over every endpoint had not ended after 25 minutes.
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 3
+# Repair hold with a margin for the extracted timing of sign-off, and at the slow corner also setup
+# on its worst tenth of endpoints. A setup pass over every endpoint took over 20 minutes (run 4).
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 3
+}
 detailed_placement
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -29,12 +35,11 @@ global_connect
 
 # Report after repair
 estimate_parasitics -placement
-puts "repair: after"
+puts "repair: $corner corner, after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_clock_skew
 report_design_area
 
-write_db $build/4_3_repair.odb
+write_db $output

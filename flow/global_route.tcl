@@ -2,7 +2,7 @@
 
 source flow/setup_corners.tcl
 
-read_db $build/4_3_repair.odb
+read_db $build/4_4_repair.odb
 set ::clock_tree_built 1
 read_constraints
 file mkdir $build/reports

@@ -110,7 +110,9 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [clear_end [u_order [dict get $flops ring_clk] $strip]]
 
-# Find the net that a scan input port reaches, past its input buffer
+# Find the net that a scan input port reaches, past its input buffer. A port that the RTL leaves
+# unread has no buffer, so it gets one at the pin: without it, hold repair cannot delay the path
+# from the port to the first scan flop.
 proc input_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -126,7 +128,18 @@ proc input_net {port} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength $loads]} {
+    error "scan: $port already has loads"
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Drive a scan output from a chain's last QN in place of the RTL's constant. An output buffer,
@@ -207,6 +220,9 @@ foreach chain $chains {
 # Buffer scan_en and the long scan wires. The functional constraints hold scan_en at 0, which hides
 # its 7,900 loads from repair, so the case is lifted here.
 unset_case_analysis [get_ports scan_en]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
