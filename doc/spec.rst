@@ -668,6 +668,36 @@ merger entries, the tree contexts, the update unit's write-data register, the
 counters and the register file. Their scan enable is ``scan_en``, so every
 gated clock runs during shift.
 
+A gate's enable is checked against the gate's own clock, which arrives earlier
+than the registers' because the gated branch below it is shallow, so an enable
+must settle early in the cycle. A merger entry's gate therefore opens for the
+four entries after the tail whenever any candidate is valid, both taken from
+flops, and the exact write of the compare selects the data. On run 1's
+placement the exact write as a gate enable missed by 180 ps after the tree; in
+run 4 every gate enable has at least 150 ps of slack at SS.
+
+Clock trees
+-----------
+
+Both trees are built from ``BUFx12f_ASAP7_75t_L`` after scan stitching, with
+clock wires estimated on M5, where they are routed, rather than at the
+platform's default resistance. Leaf clusters hold up to 20 sinks within
+30 um, and the levels of gated and free branches are balanced. Each clock gate
+drives its own small tree, and the tree builder places the gates where their
+branches arrive with the free registers.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, because the
+tree builder would otherwise give them a macro tree of their own that arrives
+well before the registers. After the tree, each SRAM gets its own x12 buffer
+3 um from its clock pin, driven from the nearest net one level above the
+register leaves, so the SRAMs are clocked at the depth of the registers and no
+leaf net carries a long wire to a macro.
+
+The port budgets are referenced to the mean clock arrival at the registers
+once the tree is built, so the constraints are read again after it.
+``scripts/clock_report.tcl`` reports insertion delay and spread at the port
+registers, the SRAMs and all registers, at both corners.
+
 Floorplan
 =========
 

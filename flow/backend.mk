@@ -23,9 +23,9 @@ cts_hold: cts
 
 cts_repair: cts_hold
 	@$(STAGE) cts_repair --stamp $(BUILD)/4_4_repair.sha256 --log $(BUILD)/logs/4_4_repair.log \
-	  --inputs $(BUILD)/4_3_hold.odb flow/cts_repair.tcl flow/setup_corner.tcl $(SETUP) --outputs $(BUILD)/4_4_repair.odb -- \
+	  --inputs $(BUILD)/4_3_hold.odb flow/cts_slow.tcl flow/setup_corner.tcl $(SETUP) --outputs $(BUILD)/4_4_repair.odb -- \
 	  env FLOW_CORNER=slow REPAIR_INPUT=$(BUILD)/4_3_hold.odb REPAIR_OUTPUT=$(BUILD)/4_4_repair.odb \
-	  $(OPENROAD_RUN) flow/cts_repair.tcl
+	  $(OPENROAD_RUN) flow/cts_slow.tcl
 
 global_route: cts_repair
 	@$(STAGE) global_route --stamp $(BUILD)/5_1_global_route.sha256 --log $(BUILD)/logs/5_1_global_route.log \
