@@ -724,16 +724,30 @@ The macro arrangement below sets a lower bound on both sides.
 
 The planned outline was about 288 x 180 um (51,840 um2). At that size the
 macros fill 43% of the core, and 56% leaves about 6,560 um2 for standard cells.
-The outline is set from the synthesized cell area with the formula above. The
-synthesis of run 3 gave 7,592 um2 of cells and 22,472 um2 of macros, so the
-core is 293.06 x 183.60 um (aspect 1.596, 55.9%). The height is snapped to
-2.16 um, a whole number of rows and of M4 tracks, so that SRAMs flush with both
-edges keep their pins on track. The outline is fixed at RTL freeze. When it comes out
-larger, the extra height goes into the mid-height gap and the extra width into
-the spine and channels. When it comes out smaller, the lower bound holds and
-the utilization starts below 56%. 56% is the high end for a block with this
-many macros, chosen because the block is repeated twelve times in the channel
-strip.
+
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL
+(run 4): 7,828.5 um2 of cells and 22,471.7 um2 of macros give a core area of
+54,107 um2 at 56%. The height is snapped to 2.16 um, a whole number of rows and
+of M4 tracks, so that SRAMs flush with both edges keep their pins on track,
+and the width to the 0.054 um site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 294.246 x 183.600 um (aspect 1.603, starting utilization 56.1%)
+   * - Die
+     - 298.566 x 187.920 um, with 2.16 um for pins on every side
+   * - Core origin
+     - (2.16, 2.16) um
+
+The floorplan stage uses these figures and stops when the synthesized cells
+and macros no longer fill 55% to 57% of the core. 56% is the high end for a
+block with this many macros, chosen because the block is repeated twelve times
+in the channel strip.
 
 SRAM columns, channels and spine
 --------------------------------
@@ -896,12 +910,21 @@ cells is reported by the clock tree run.
 Logic density in the channels and spine stays low enough for cells to be
 upsized in place by the kit-update ECO within the same outline.
 
+RTL freeze
+==========
+
+The RTL is frozen at the state of commit 9d17c86, the last change of the
+first full pass, which opened the merger entry gates on an early superset of
+the write after the first clock tree. The outline above was fixed from that
+RTL's synthesis. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and is listed here with that
+reason. No RTL change has been made since the freeze.
+
 Estimates and open points
 =========================
 
 These figures are estimates until a run measures them.
 
-* The core outline, set from run 3's synthesis and fixed only at RTL freeze.
 * Every figure that rests on the typical-only SRAM view, which are the SRAM
   timing, the X and R path delays, and the hold need at the SRAM inputs.
 * The static drop with two sites per net, measured by the static drop check.

@@ -69,8 +69,8 @@ views_layout: finish
 # model takes the slow clock-to-output and hides hold misses at the next level.
 $(addprefix views_,$(VIEW_CORNERS)): views_%: views_layout
 	@$(STAGE) views_$* --stamp $(BUILD)/7_views_$*.sha256 --log $(BUILD)/logs/7_views_$*.log \
-	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_liberty.tcl $(SETUP) \
+	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_liberty.tcl flow/setup_corner.tcl $(SETUP) \
 	  --outputs $(BUILD)/views/mpf_$*.lib -- \
-	  env VIEW_CORNER=$* $(OPENROAD_RUN) flow/views_liberty.tcl
+	  env FLOW_CORNER=$* $(OPENROAD_RUN) flow/views_liberty.tcl
 
 views: $(addprefix views_,$(VIEW_CORNERS))

@@ -23,21 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 56% utilization at 1.6:1, width to height
-set utilization 0.56
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Use the outline fixed at RTL freeze. It was sized for 56% utilization at 1.6:1 from the frozen
+# RTL's synthesis, with the height snapped to 2.16 um (whole rows and M4 tracks, so that SRAMs flush
+# with both core edges keep their pins on track) and the width to the 0.054 um site.
+set width 294.246
+set height 183.600
 
-# Snap the height to 2.16 um, a whole number of 0.27 um rows and of 0.048 um M4 tracks, so that
-# SRAMs flush with both core edges keep their pins on track. The width keeps its exact value to the
-# site, so the snap shares its error between aspect and utilization.
-set step 2.16
-set height [expr {round(sqrt($core_area / $aspect) / $step) * $step}]
-set site_width 0.054
-set width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+# Stop when the synthesized cells no longer start near 56%, since the outline would then need to be
+# derived again
+set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$start < 0.55 || $start > 0.57} {
+  error [format "floorplan: cells and macros fill %.1f%% of the frozen core, outside 55 to 57%%" [expr {100 * $start}]]
+}
 
 # Leave one snap step between die and core for the pins
-set margin $step
+set margin 2.16
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan \

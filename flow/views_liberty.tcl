@@ -1,21 +1,7 @@
 # Timing model of one corner
 
-set corner $::env(VIEW_CORNER)
-set tags {slow SS typical TT fast FF}
-if {![dict exists $tags $corner]} {
-  error "views: VIEW_CORNER must be one of [dict keys $tags], not '$corner'"
-}
-
-# Load only this corner's cell views. The flow setup reads the SS files, so its reads are pointed at
-# the corner's files of the same name. The SRAM has a typical view only, which every corner reads.
-set tag [dict get $tags $corner]
-rename read_liberty read_liberty_kit
-proc read_liberty {file} {
-  read_liberty_kit [string map [list _SS_ _${::tag}_] $file]
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_kit read_liberty
+# Load only this corner's cell views
+source flow/setup_corner.tcl
 puts "views: $corner corner, [llength [get_libs *]] Liberty files"
 
 read_db $build/final.odb
