@@ -5,11 +5,9 @@ read_db $build/5_1_global_route.odb
 read_constraints
 file mkdir $build/reports
 
-# Route on M2 to M7 along the global guides
+# Route along the global guides, on the layers that read_constraints sets (M2 to M7)
 set drc_report $build/reports/5_2_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $drc_report \
   -save_guide_updates \
   -verbose 1
