@@ -1,10 +1,13 @@
 Run 4: first pass through the clock tree and routing
 ====================================================
 
-Run 4 takes the full design from synthesis to GDS with the back-end stages.
-It starts from commit 9d17c86, whose RTL opens each merger entry's clock gate
-on an early superset of its write, and the flow of the commits after it up to
-e728ead.
+Run 4 takes the full design from synthesis towards GDS with the back-end
+stages. Its RTL is that of commit 9d17c86, which opens each merger entry's
+clock gate on an early superset of its write, and its flow is that of commit
+51db322. The stages were rerun as the flow changed, each from the first stage
+whose inputs changed, so the database of every stage is the one that commit
+51db322 rebuilds. The floorplan of 7c0d93e takes the outline as fixed figures,
+equal to what the formula gave here.
 
 Synthesis and placement
 -----------------------
@@ -78,3 +81,29 @@ violation, and setup stood at -102.8 ps with a TNS of -69.4 ns on 1,399
 endpoints. Setup repair at SS alone had not finished its first pass over the
 worst tenth of the endpoints after 10 minutes and was stopped, so run 4 goes
 to routing with these setup misses.
+
+Routing
+-------
+
+Global routing of the repaired design used the adjustments above, needed
+12 extra iterations and 16 minutes, and ended without overflow on any layer
+(28.8% of the resources used). ``repair_antennas`` found nothing, since the
+kit's technology LEF has no antenna rules. With global-route parasitics the
+setup slack fell to -273.0 ps (TNS -174.2 ns) and hold to -60.9 ps::
+
+  tns max -174167.36
+  wns max -272.98
+  tns min -3252.63
+  wns min -60.93
+
+The worst path starts at ``u_update/write_next_bank[0]`` and ends at
+``u_sched/port_select[13]``: five buffers carry the bank number from the update
+unit to the scheduler (about 270 ps), a 24-load buffer gives a 124 ps XNOR,
+and an ``AO22x1`` drives 20.6 fF with a 177 ps slew near the end. The fix
+needs either a routed-database repair that finishes, or the compare of the
+write bank moved a stage earlier in the RTL, where the update unit would send
+a registered one-hot bank mask.
+
+The detailed router's first pass left 32,528 violations, most of them M2
+end-of-line keep-outs (10,407) and shorts (3,368 on M2); the first pass took
+23 minutes on 8 threads and 15 GB.

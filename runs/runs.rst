@@ -5,13 +5,16 @@ Each row is one run of the flow on the full design, at SS with placement
 parasitics and ideal clocks unless the stage says otherwise. Slacks are in ps,
 areas are cell area plus macros over the core.
 
-===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
-Run  Commit      Stage        MERGE_DEPTH    WNS      TNS     Hold WNS   Overflow  DRC   Area (um2), core util.
-===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
-1    (snapshot)  placed       32             -128.2   -128.9  +11.3      not run   --    30,660, 55.8%
-2    ad58d1e     placed       24             +21.5    0.0     --         not run   --    30,823, 58%
-3    d2abba3     placed       28             +5.4     0.0     +11.4      not run   --    31,243, 58%
-===  ==========  ===========  =============  =======  ======  =========  ========  ====  ======================
+===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
+Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overflow  DRC  Area (um2), core util.
+===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
+1    (snapshot)  placed        32           -128.2  -128.9    +11.3       not run   --   30,660, 55.8%
+2    ad58d1e     placed        24           +21.5   0.0       --          not run   --   30,823, 58%
+3    d2abba3     placed        28           +5.4    0.0       +11.4       not run   --   31,243, 58%
+4    51db322     placed        28           -75.1   -7,247    +11.7       0         --   31,604, 59%
+4    51db322     tree, hold    28           -102.8  -69,390   +14.1 (FF)  --        --   32,698, 61%
+4    51db322     global route  28           -273.0  -174,167  -60.9       0         --   32,698, 61%
+===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
 the working tree), so it cannot be rebuilt from a commit. Run 2's hold slack was
@@ -19,8 +22,11 @@ not recorded. TNS of run 1 is in ns. A clock tree and a trial global route were
 built on a copy of run 1's placement while the back-end stages were written;
 they are described in ``backend_trials.rst``.
 
+Run 4 has propagated clocks from the tree on, and its TNS is in ps. Its
+overflow at placement is from a trial global route of the placed database.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
-``backend_trials.rst``.
+``backend_trials.rst``, ``run4_backend.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

@@ -11,23 +11,25 @@ its own 100 MHz clock for configuration and event counters.
 The picture is run 3's placed design, coloured by unit: SRAMs dark grey in four bank groups, the
 merger red, the rank units orange, the tree contexts green, the scheduler blue, the crossbar purple.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and the full sign-off
-run have not been completed.
+**Status: not signed off.** Run 4 takes the frozen RTL through scan, clock trees, hold repair,
+global routing without overflow and detailed routing. Setup misses by 103 ps after the tree and by
+273 ps with global-route parasitics, in the scheduler's grant logic; the full sign-off run has not
+been completed yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | +5.4 ps setup slack, placement parasitics, ideal clocks | run 3, commit d2abba3 |
-| Hold, also at FF | no violation | +11.4 ps at SS, ideal clocks; FF not measured | run 3 |
-| Ring clock and scan shift | 100 MHz | constrained; no slack measured yet | early sign-off, run 3 |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | SDC accepted by the early sign-off run in both modes | early sign-off, run 3 |
-| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, commit ac0157e |
-| Latency without contention | first 10 cycles, last 22 | 8 and 21 | bench `latency`, commit ac0157e |
-| Testbench quality | 90% lines and branches, mutants caught | coverage passed; 30 of 30 and 20 of 20 mutants caught | sign-off function checks, commit b3f691f |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -273.0 ps setup slack (TNS -174.2 ns), global-route parasitics, propagated clocks; -102.8 ps after the tree with placement parasitics | run 4 |
+| Hold, also at FF | no violation | +14.05 ps at FF and +20.64 ps at SS after the tree, placement parasitics; -60.9 ps with global-route parasitics | run 4 |
+| Ring clock and scan shift | 100 MHz | constrained; met after the tree (worst ring path +849.9 ps at global route) | run 4 |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | port registers clocked at 366 to 400 ps at SS (spread 21 ps), budgets referenced to their mean | run 4, after the tree |
+| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, commit 9d17c86 |
+| Latency without contention | first 10 cycles, last 22 | 8 and 21 | bench `latency`, commit 9d17c86 |
+| Testbench quality | 90% lines and branches, mutants caught | 100% of 767 lines and 258 branches, no exclusion; 30 of 30 and 20 of 20 mutants caught | sign-off function checks, commit 9d17c86 |
 | SLVT share | 28% of cells at most | 21.6% of 58,712 cells | run 3 |
-| Outline | 1.6:1 from 56% utilization | 293.06 x 183.60 um core, 1.596, 55.9% | run 3 |
-| Size | about 50,000 logic cells | 49,814 logic cells (`MERGE_DEPTH` 28) | run 3 synthesis |
+| Outline | 1.6:1 from 56% utilization | fixed at RTL freeze: core 294.246 x 183.600 um (1.603, 56.1%), die 298.566 x 187.920 um | run 4 synthesis |
+| Size | about 50,000 logic cells | 52,045 logic cells, 57,943 with buffers and ties (`MERGE_DEPTH` 28) | run 4 synthesis |
 | Static IR drop | 3% per rail | not measured | |
 | Banned cells after the kit-update ECO | none | ECO not run | |
 
@@ -45,8 +47,11 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 27 minutes from a clean checkout): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts global_route detail_route finish` | the back-end stages (written, not yet closed) |
+| `make scan_stitch cts cts_hold cts_repair global_route detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), routing, fill and GDS |
+| `make views` | hand-off views in `build/flow/mpf/views`: abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner, each written in a session of its own |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml` and the project's own checks (scan shift, four-state reset, SLVT share, floorplan and scan targets, clock skew at the port registers, bump list) |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
+| `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` is ignored, and every
 result is rebuilt from the committed files.
@@ -68,10 +73,11 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the full sign-off run (both modes, all corners).
-  The first trials are recorded in `runs/backend_trials.rst`.
-- Static IR drop with the bump array, power from the workload, DRC, LVS, equivalence and crossings:
-  not run yet.
+- Setup timing: -273 ps with global-route parasitics (run 4). The worst paths run from the update
+  unit's write bank register through the scheduler's grant logic, and `repair_timing -setup` after
+  the tree did not finish a pass in 10 to 22 minutes; see `runs/run4_backend.rst`.
+- The full sign-off run (both modes, all corners), GDS, hand-off views, IR drop, power, DRC, LVS,
+  equivalence and crossings on run 4's layout.
 - The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
   `signoff/pending` and the design holds itself to the plan.
 - The kit-update ECO has not started.
