@@ -674,7 +674,7 @@ must settle early in the cycle. A merger entry's gate therefore opens for the
 four entries after the tail whenever any candidate is valid, both taken from
 flops, and the exact write of the compare selects the data. On run 1's
 placement the exact write as a gate enable missed by 180 ps after the tree; in
-run 4 every gate enable has at least 150 ps of slack at SS.
+run 4's first tree every gate enable had at least 150 ps of slack at SS.
 
 Clock trees
 -----------

@@ -1,6 +1,9 @@
 include = "signoff/mpf.limits.toml"
 design = "design.json"
 
+# A flat block of 70,000 cells with sixteen SRAMs: give each tool three times its default time-out
+patience = 3
+
 [files]
 synth = "build/flow/mpf/1_synth.v"
 odb = "build/flow/mpf/final.odb"
