@@ -80,4 +80,6 @@ result is rebuilt from the committed files.
   equivalence and crossings on run 4's layout.
 - The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
   `signoff/pending` and the design holds itself to the plan.
+- `signoff/pending` lists every known miss with its figure and run; checks that have not yet run on
+  a routed database are not listed there and stay open until the first full sign-off run.
 - The kit-update ECO has not started.
