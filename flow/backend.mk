@@ -2,7 +2,7 @@
 
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
-.PHONY: scan_stitch cts cts_hold cts_repair global_route detail_route finish route scan-shift clock-report
+.PHONY: scan_stitch cts cts_hold cts_repair global_route detail_route finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -42,10 +42,14 @@ detail_route: global_route
 finish: detail_route
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
 	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
-	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds runs/mpf_layout.png -- \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 
 route: finish
+
+# Layout picture of the final database, for the README
+layout-picture: finish
+	LAYOUT_DB=$(BUILD)/final.odb $(OPENROAD_RUN) scripts/layout_image.tcl
 
 # Checks on the built layout
 clock-report: cts

@@ -20,7 +20,8 @@ write_verilog $build/final.v
 
 # Stream the GDS with KLayout. Its technology file is written beside the DEF, because KLayout
 # finds the LEFs relative to the DEF's folder and drops the vias without an error when they are
-# missing. The SRAMs have no GDS and stay black boxes.
+# missing. The SRAMs have no GDS and stay black boxes, which the stream script allows only for the
+# cells that GDS_ALLOW_EMPTY names.
 set flow_home [file dirname [file dirname $platform]]
 set technology $build/klayout.lyt
 exec python3 $flow_home/util/generate_klayout_tech.py \
@@ -31,6 +32,7 @@ exec python3 $flow_home/util/generate_klayout_tech.py \
 set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) fakeram_256x128
 exec klayout -zz \
   -rd design_name=mpf \
   -rd in_def=$build/final.def \
@@ -39,15 +41,5 @@ exec klayout -zz \
   -rd out_file=$build/final.gds \
   -rd tech_file=$technology \
   -rd layer_map= \
-  -rd allow_empty=fakeram_256x128 \
   -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: streamed $build/final.gds ([file size $build/final.gds] bytes)"
-
-# Save a small layout picture
-file mkdir runs
-set picture runs/mpf_layout.png
-save_image -width 700 $picture
-puts "finish: layout picture $picture ([file size $picture] bytes)"
-if {[file size $picture] > 200000} {
-  error "finish: the layout picture is over 200 KB"
-}

@@ -6,13 +6,15 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
-![Placed design, run 3](runs/run3_placed.png)
+![Routed design, run 4](runs/mpf_layout.png)
 
-The picture is run 3's placed design, coloured by unit: SRAMs dark grey in four bank groups, the
-merger red, the rank units orange, the tree contexts green, the scheduler blue, the crossbar purple.
+The picture is run 4's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
+bank buses cross the SRAM columns on M6 to reach the spine in the middle. Supply straps, fill and the
+lower layers are hidden.
 
 **Status: not signed off.** Run 4 takes the frozen RTL through scan, clock trees, hold repair,
-global routing without overflow and detailed routing. Setup misses by 103 ps after the tree and by
+global routing without overflow and detailed routing with no violation left, to a GDS. Setup misses by 103 ps after the tree and by
 273 ps with global-route parasitics, in the scheduler's grant logic; the full sign-off run has not
 been completed yet.
 
