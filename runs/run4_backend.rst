@@ -105,5 +105,72 @@ write bank moved a stage earlier in the RTL, where the update unit would send
 a registered one-hot bank mask.
 
 The detailed router's first pass left 32,528 violations, most of them M2
-end-of-line keep-outs (10,407) and shorts (3,368 on M2); the first pass took
-23 minutes on 8 threads and 15 GB.
+end-of-line keep-outs (10,407) and shorts (3,368 on M2). The passes after it
+left 9,970, 8,702, 702, 146, 10, 1, 1 and 0 violations. Detailed routing took
+1 h 20 min on 8 threads with a peak of 16.4 GB, and left 1,105,248 um of wire
+and 1,000,122 vias::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 09:41:47, elapsed time = 01:19:32, memory = 14188.91 (MB), peak = 16359.31 (MB)
+  detail route: 0 violations
+
+Filling placed 604,332 filler cells. The first GDS stream stopped on the
+SRAMs, which have no layout: the stream script takes the cells that may stay
+empty from ``GDS_ALLOW_EMPTY`` only, and ignored the ``allow_empty`` setting
+that the stage gave it. With the variable set, the GDS was streamed (178 MB).
+The finish stage then stopped on its own check of the layout picture, which
+was 378 KB and showed little but the M8 and M9 straps; the picture is now
+drawn by ``scripts/layout_image.tcl`` and the finish stage ends after the
+stream.
+
+Sign-off
+--------
+
+The full ``signoff run signoff/mpf.toml`` on run 4's GDS and database took
+27 minutes and ended::
+
+  SIGNOFF FAIL mpf (not signed off): 24 passed; failed: ir, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============  =======  ==========================================================
+Check          Result   Figure
+=============  =======  ==========================================================
+bench          pass     1.801 cycles per trigger, 7.0 lookups, latency 8 and 21
+coverage       pass     100% of lines and branches
+mutants        pass     every mutant caught
+gatesim        pass     22 of 22 items on the synthesized and final netlists
+size           pass     52,045 cells, buffers and ties aside
+equiv          pass     final netlist equal to the synthesized one
+structure      pass
+crossings      pass
+placement      pass
+macros         pass
+grid           pass
+routing        pass     1,105,200 um of signal wire, no router marker
+power          pass     109.2 mW on the workload at TT, 100% of pins annotated
+ir             fail     4.84% on VDD and 5.74% on VSS, at the corner SRAMs
+drc            pass
+lvs            pass
+corners        pass
+parasitics     pass
+slack          open     setup -275.9 ps at SS (1,416 endpoints), hold -75.1 ps at FF
+clocks         fail     clock slew 209.7 ps at TT against 60 ps, 339 pins
+electrical     fail     543 pins over the 320 ps slew limit at SS
+sdc            pass
+constrained    pass
+exceptions     pass
+goals          pass
+record         error    no runs/signoff.csv row yet
+=============  =======  ==========================================================
+
+The setup misses are those of the global route, now extracted. The hold misses
+at FF (276 endpoints, worst a scan-input path from ``u_sched/port_select`` to a
+tree context flop) and the slew misses appeared with the routed parasitics:
+hold repair and ``repair_design`` last ran on placement estimates. The worst
+slew is ``u_update/_6272_/Y`` at 1.271 ns, and the crossbar's inputs from the
+SRAM read buses reach about 0.48 ns at SS. The clock slew misses sit on the
+branches behind the tree context gates. The drop is highest at the SRAMs in
+the corners of the core, farthest from the four bumps of each net.
+
+Not done in run 4: repair after global routing, the hand-off views, the
+project's own scan shift, SLVT, floorplan and clock checks on the final
+database, and ``make signoff`` from a clean checkout.

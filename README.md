@@ -14,25 +14,28 @@ bank buses cross the SRAM columns on M6 to reach the spine in the middle. Supply
 lower layers are hidden.
 
 **Status: not signed off.** Run 4 takes the frozen RTL through scan, clock trees, hold repair,
-global routing without overflow and detailed routing with no violation left, to a GDS. Setup misses by 103 ps after the tree and by
-273 ps with global-route parasitics, in the scheduler's grant logic; the full sign-off run has not
-been completed yet.
+global routing without overflow and detailed routing with no violation left, to a GDS. The full
+sign-off run on it passes 24 checks, among them DRC, LVS, equivalence, gate-level simulation,
+crossings and power, and fails setup and hold timing, clock and signal slew and static IR drop
+(`SIGNOFF FAIL`). Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -273.0 ps setup slack (TNS -174.2 ns), global-route parasitics, propagated clocks; -102.8 ps after the tree with placement parasitics | run 4 |
-| Hold, also at FF | no violation | +14.05 ps at FF and +20.64 ps at SS after the tree, placement parasitics; -60.9 ps with global-route parasitics | run 4 |
-| Ring clock and scan shift | 100 MHz | constrained; met after the tree (worst ring path +849.9 ps at global route) | run 4 |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | port registers clocked at 366 to 400 ps at SS (spread 21 ps), budgets referenced to their mean | run 4, after the tree |
-| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, commit 9d17c86 |
-| Latency without contention | first 10 cycles, last 22 | 8 and 21 | bench `latency`, commit 9d17c86 |
-| Testbench quality | 90% lines and branches, mutants caught | 100% of 767 lines and 258 branches, no exclusion; 30 of 30 and 20 of 20 mutants caught | sign-off function checks, commit 9d17c86 |
-| SLVT share | 28% of cells at most | 21.6% of 58,712 cells | run 3 |
-| Outline | 1.6:1 from 56% utilization | fixed at RTL freeze: core 294.246 x 183.600 um (1.603, 56.1%), die 298.566 x 187.920 um | run 4 synthesis |
-| Size | about 50,000 logic cells | 52,045 logic cells, 57,943 with buffers and ties (`MERGE_DEPTH` 28) | run 4 synthesis |
-| Static IR drop | 3% per rail | not measured | |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -275.9 ps setup slack on 1,416 of 17,604 endpoints, extracted | run 4 sign-off |
+| Hold, also at FF | no violation | -75.1 ps at FF on 276 endpoints, extracted; +14.05 ps after the tree on placement parasitics | run 4 sign-off |
+| Ring clock and scan shift | 100 MHz | met in both modes; the hold misses above also show in shift mode | run 4 sign-off |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met but for `rst_n` to `trig_ready`, 11.3 ps short at SS; port registers clocked at 366 to 400 ps at SS | run 4 sign-off |
+| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, run 4 sign-off |
+| Latency without contention | first 10 cycles, last 22 | 8 and 21 | bench `latency`, run 4 sign-off |
+| Testbench quality | 90% lines and branches, mutants caught | 100% of 767 lines and 258 branches, no exclusion; every mutant caught | run 4 sign-off |
+| SLVT share | 28% of cells at most | 19.2% of 73,306 cells on the final database | run 4, `scripts/slvt_share.py` |
+| Outline | 1.6:1 from 56% utilization | fixed at RTL freeze: core 294.246 x 183.600 um (1.603, 56.1%), die 298.566 x 187.920 um | run 4 |
+| Size | about 50,000 logic cells | 52,045 logic cells, 57,943 with buffers and ties (`MERGE_DEPTH` 28) | run 4 sign-off |
+| Power | none stated | 109.2 mW on the workload at TT, SRAMs at 3.5 mW each | run 4 sign-off |
+| Static IR drop | 3% per rail | 4.84% on VDD, 5.74% on VSS, four bumps per net | run 4 sign-off |
+| DRC, LVS, equivalence | clean | pass | run 4 sign-off |
 | Banned cells after the kit-update ECO | none | ECO not run | |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
@@ -75,11 +78,14 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup timing: -273 ps with global-route parasitics (run 4). The worst paths run from the update
-  unit's write bank register through the scheduler's grant logic, and `repair_timing -setup` after
-  the tree did not finish a pass in 10 to 22 minutes; see `runs/run4_backend.rst`.
-- The full sign-off run (both modes, all corners), GDS, hand-off views, IR drop, power, DRC, LVS,
-  equivalence and crossings on run 4's layout.
+- Setup timing: -275.9 ps extracted (run 4). The worst paths run from the update unit's write bank
+  register through the scheduler's grant logic, and `repair_timing -setup` after the tree did not
+  finish a pass in 10 to 22 minutes; see `runs/run4_backend.rst`.
+- Hold at FF, signal slew and clock slew after routing: the flow has no repair step after global
+  routing yet, so hold and slew were last repaired on placement estimates.
+- Static IR drop: the four bumps per net of the present array leave 4.8% and 5.7%.
+- The hand-off views and the project's own checks on the final database have not run on run 4,
+  and `make signoff` has not yet run from a clean checkout.
 - The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
   `signoff/pending` and the design holds itself to the plan.
 - `signoff/pending` lists every known miss with its figure and run; checks that have not yet run on
