@@ -1,4 +1,4 @@
-# Timing repair after the clock tree, one corner a session
+# Hold repair after the clock tree at the fast corner
 
 # Repair in a session of one corner. With the slow and fast views loaded together, hold repair had
 # not finished its first pass over 4,871 endpoints in 30 minutes (run 4); alone, the fast corner
@@ -21,12 +21,9 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
-# Repair hold with a margin for the extracted timing of sign-off, and at the slow corner also setup
-# on its worst tenth of endpoints. A setup pass over every endpoint took over 20 minutes (run 4).
+# Repair hold with a margin for the extracted timing of sign-off. The slow corner follows in a
+# session of its own (flow/cts_slow.tcl).
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 3
-}
 detailed_placement
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
