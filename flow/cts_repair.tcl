@@ -2,7 +2,7 @@
 
 # Repair in a session of one corner. With the slow and fast views loaded together, hold repair had
 # not finished its first pass over 4,871 endpoints in 30 minutes (run 4); alone, the fast corner
-# took about 3.
+# finished in 19.
 source flow/setup_corner.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
