@@ -121,9 +121,11 @@ First review
        alone (about 80 mA) gives about 24 mV of static drop against a limit
        of 21 mV, and 54 mV from a site at the south edge.
      - high
-     - A regular array of at least two sites per net, stated as a requirement
-       on the chip's bump map.
-     - Static drop check with those sites as power sources
+     - A regular array of sites, stated as a requirement on the chip's bump
+       map. Run 4 showed four sites per net (4.84% and 5.74%) to be too few,
+       so the array is a 4 x 4 checkerboard, eight sites per net.
+     - Static drop check with those sites as power sources: 1.98% on VDD and
+       2.15% on VSS on run 4's layout
 
 Second review
 =============

@@ -66,14 +66,16 @@ Power and bump map
 ==================
 
 The block's grid takes power from M9, and its static drop limit of 3% per
-rail is judged with the block fed at bump sites over it. The chip's bump map must place
-over every instance a regular array of eight sites in a checkerboard of VDD and
-VSS, four of each net, at the first, third, fifth and seventh eighths of the block's width
-and at a quarter and three quarters of its height (a 4 x 2 array of eight sites), or a denser array that
-contains those positions. Each site is taken as a 16 um pad over the M9 straps
-of its net. The block's sign-off uses exactly those sites as its power sources. The drop
-from the package to the sites belongs to the chip's budget and adds to the
-block's.
+rail is judged with the block fed at bump sites over it. The chip's bump map
+must place over every instance a regular array of sixteen sites in a
+checkerboard of VDD and VSS, eight of each net, at the first, third, fifth and
+seventh eighths of the block's width and of its height (a 4 x 4 array at about
+73.6 x 45.9 um), or a denser array that contains those positions. Each site is
+taken as a 16 um pad over the M9 straps of its net. The block's sign-off uses
+exactly those sites as its power sources. With them the drop is 1.98% on VDD
+and 2.15% on VSS (run 4's layout, 109.2 mW); with half of them, a 4 x 2 array,
+it was 4.84% and 5.74%. The drop from the package to the sites belongs to the
+chip's budget and adds to the block's.
 
 Counters
 ========

@@ -820,14 +820,14 @@ SRAMs alone draw 16 x 3.5 mW = 56 mW, about 80 mA at the nominal 0.7 V, and the
 limit of 3% per rail is 21 mV. With M8 and M9 at about 0.35 ohm a square, one
 site per net at the core centre gives about 24 mV and one at the south edge
 about 54 mV (estimates), so a single site fails on SRAM current alone. The
-block is therefore fed from a regular array of at least two sites per net. The
-sign-off run places one VDD and one VSS site at the centre of the west half and
-another pair at the centre of the east half, which halves the current per site
-and the distance it spreads. The drop with these sites and the standard-cell
-current from the workload activity is measured by the static drop check. The
-chip's bump map must provide at least this array over every instance of the
-block, and the drop from the package to these sites is the chip's own share of
-its budget.
+block is therefore fed from a regular array of sites. On run 4's layout, with
+109.2 mW from the workload, a 4 x 2 checkerboard of VDD and VSS sites (four per
+net) left 4.84% on VDD and 5.74% on VSS at the corner SRAMs, and a 4 x 4
+checkerboard (eight per net, about 73.6 x 45.9 um apart) leaves 1.98% and
+2.15%. The sign-off run uses the 4 x 4 array, and the chip's bump map must
+provide at least this array over every instance of the block, as the
+integration notes state. The drop from the package to these sites is the
+chip's own share of its budget.
 
 Size and timing budget
 ======================

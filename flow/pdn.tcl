@@ -58,17 +58,18 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# List the sign-off power sources: a 4 x 2 bump array in a checkerboard of VDD and VSS, one
-# bump at the centre of each eighth of the width and quarter of the height. Each bump feeds the
+# List the sign-off power sources: a 4 x 4 bump array in a checkerboard of VDD and VSS, one
+# bump at the centre of each eighth of the width and of the height. A 4 x 2 array left 4.8% and
+# 5.7% of static drop at the corner SRAMs (run 4). Each bump feeds the
 # M9 straps of its net under a 16 um pad, at three heights, because M9 is thin enough that one
 # point per bump overstates the drop.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set sources [open $build/2_6_power_sources.txt w]
 foreach column {1 3 5 7} {
-  foreach row {1 3} {
+  foreach row {1 3 5 7} {
     set x [expr {([$core xMin] + $column * [$core dx] / 8.0) / $dbu}]
-    set y [expr {([$core yMin] + $row * [$core dy] / 4.0) / $dbu}]
+    set y [expr {([$core yMin] + $row * [$core dy] / 8.0) / $dbu}]
     set net [expr {(($column - 1) / 2 + ($row - 1) / 2) % 2 ? "VSS" : "VDD"}]
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {

@@ -171,6 +171,41 @@ SRAM read buses reach about 0.48 ns at SS. The clock slew misses sit on the
 branches behind the tree context gates. The drop is highest at the SRAMs in
 the corners of the core, farthest from the four bumps of each net.
 
-Not done in run 4: repair after global routing, the hand-off views, the
-project's own scan shift, SLVT, floorplan and clock checks on the final
-database, and ``make signoff`` from a clean checkout.
+The project's own checks on the final database and netlist:
+
+* ``scripts/scan_shift_sim.sh``: all eight chains shift (``SCAN SHIFT PASS``,
+  128 bits compared on each, none wrong).
+* ``scripts/check_floorplan.tcl``: passed (keep-outs, pin edges and ring order,
+  routing layers, 7,654 scan flops with SE on ``scan_en``, chains of 1,064 and
+  206 flops).
+* ``scripts/slvt_share.py``: 19.2% SLVT of 73,306 cells, against 28%.
+* ``scripts/clock_report.tcl`` ran, but on the routed database it takes the
+  global-route estimate without the guides and gave arrivals about 150 ps
+  below the placement estimate, so its figures are not used here. The sign-off
+  clocks check judged skew and latency from extracted parasitics and passed
+  them; only clock slew failed.
+
+Not done in run 4: repair after global routing, the hand-off views, and
+``make signoff`` from a clean checkout.
+
+Bump array
+----------
+
+The drop was highest at the SRAMs in the corners, farthest from the four
+bumps of each net. The same ``power`` and ``ir`` checks on the same layout,
+with the bumps of a 4 x 4 checkerboard (eight per net, at the first, third,
+fifth and seventh eighths of the width and of the height) as power sources,
+passed::
+
+  drop/VDD 1.9787 % (at most 3), 13.9 mV at u_engine.u_xbar/g_bank[14].u_bank.u_sram/u_ram (288.046, 44.064)
+  drop/VSS 2.1484 % (at most 3), 15 mV at u_engine.u_xbar/g_bank[0].u_bank.u_sram/u_ram (10.52, 44.064)
+
+=========  ==============  ==============
+Array      VDD drop        VSS drop
+=========  ==============  ==============
+4 x 2      4.84%, 33.9 mV  5.74%, 40.2 mV
+4 x 4      1.98%, 13.9 mV  2.15%, 15.0 mV
+=========  ==============  ==============
+
+The power-grid stage now writes the 4 x 4 array, and the integration notes
+require it of the chip's bump map. The grid itself is unchanged.

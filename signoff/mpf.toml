@@ -148,44 +148,80 @@ load_ff = 4.0
 # them from 2_6_power_sources.txt, which the power-grid stage (flow/pdn.tcl) writes for the current
 # outline (make power-sources; CI fails when they differ).
 sources.VDD = [
-  ["M9", 42.660, 40.060],
-  ["M9", 42.660, 48.060],
-  ["M9", 42.660, 56.060],
-  ["M9", 31.860, 40.060],
-  ["M9", 31.860, 48.060],
-  ["M9", 31.860, 56.060],
-  ["M9", 118.260, 131.860],
-  ["M9", 118.260, 139.860],
-  ["M9", 118.260, 147.860],
-  ["M9", 107.460, 131.860],
-  ["M9", 107.460, 139.860],
-  ["M9", 107.460, 147.860],
-  ["M9", 193.860, 40.060],
-  ["M9", 193.860, 48.060],
-  ["M9", 193.860, 56.060],
-  ["M9", 183.060, 40.060],
-  ["M9", 183.060, 48.060],
-  ["M9", 183.060, 56.060],
-  ["M9", 258.660, 131.860],
-  ["M9", 258.660, 139.860],
-  ["M9", 258.660, 147.860],
+  ["M9", 42.660, 17.110],
+  ["M9", 42.660, 25.110],
+  ["M9", 42.660, 33.110],
+  ["M9", 31.860, 17.110],
+  ["M9", 31.860, 25.110],
+  ["M9", 31.860, 33.110],
+  ["M9", 42.660, 108.910],
+  ["M9", 42.660, 116.910],
+  ["M9", 42.660, 124.910],
+  ["M9", 31.860, 108.910],
+  ["M9", 31.860, 116.910],
+  ["M9", 31.860, 124.910],
+  ["M9", 118.260, 63.010],
+  ["M9", 118.260, 71.010],
+  ["M9", 118.260, 79.010],
+  ["M9", 107.460, 63.010],
+  ["M9", 107.460, 71.010],
+  ["M9", 107.460, 79.010],
+  ["M9", 118.260, 154.810],
+  ["M9", 118.260, 162.810],
+  ["M9", 118.260, 170.810],
+  ["M9", 107.460, 154.810],
+  ["M9", 107.460, 162.810],
+  ["M9", 107.460, 170.810],
+  ["M9", 193.860, 17.110],
+  ["M9", 193.860, 25.110],
+  ["M9", 193.860, 33.110],
+  ["M9", 183.060, 17.110],
+  ["M9", 183.060, 25.110],
+  ["M9", 183.060, 33.110],
+  ["M9", 193.860, 108.910],
+  ["M9", 193.860, 116.910],
+  ["M9", 193.860, 124.910],
+  ["M9", 183.060, 108.910],
+  ["M9", 183.060, 116.910],
+  ["M9", 183.060, 124.910],
+  ["M9", 258.660, 63.010],
+  ["M9", 258.660, 71.010],
+  ["M9", 258.660, 79.010],
+  ["M9", 258.660, 154.810],
+  ["M9", 258.660, 162.810],
+  ["M9", 258.660, 170.810],
 ]
 sources.VSS = [
-  ["M9", 37.260, 131.860],
-  ["M9", 37.260, 139.860],
-  ["M9", 37.260, 147.860],
-  ["M9", 112.860, 40.060],
-  ["M9", 112.860, 48.060],
-  ["M9", 112.860, 56.060],
-  ["M9", 188.460, 131.860],
-  ["M9", 188.460, 139.860],
-  ["M9", 188.460, 147.860],
-  ["M9", 264.060, 40.060],
-  ["M9", 264.060, 48.060],
-  ["M9", 264.060, 56.060],
-  ["M9", 253.260, 40.060],
-  ["M9", 253.260, 48.060],
-  ["M9", 253.260, 56.060],
+  ["M9", 37.260, 63.010],
+  ["M9", 37.260, 71.010],
+  ["M9", 37.260, 79.010],
+  ["M9", 37.260, 154.810],
+  ["M9", 37.260, 162.810],
+  ["M9", 37.260, 170.810],
+  ["M9", 112.860, 17.110],
+  ["M9", 112.860, 25.110],
+  ["M9", 112.860, 33.110],
+  ["M9", 112.860, 108.910],
+  ["M9", 112.860, 116.910],
+  ["M9", 112.860, 124.910],
+  ["M9", 188.460, 63.010],
+  ["M9", 188.460, 71.010],
+  ["M9", 188.460, 79.010],
+  ["M9", 188.460, 154.810],
+  ["M9", 188.460, 162.810],
+  ["M9", 188.460, 170.810],
+  ["M9", 264.060, 17.110],
+  ["M9", 264.060, 25.110],
+  ["M9", 264.060, 33.110],
+  ["M9", 253.260, 17.110],
+  ["M9", 253.260, 25.110],
+  ["M9", 253.260, 33.110],
+  ["M9", 264.060, 108.910],
+  ["M9", 264.060, 116.910],
+  ["M9", 264.060, 124.910],
+  ["M9", 253.260, 108.910],
+  ["M9", 253.260, 116.910],
+  ["M9", 253.260, 124.910],
 ]
 
 [routing]
