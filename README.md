@@ -16,8 +16,9 @@ lower layers are hidden.
 **Status: not signed off.** Run 4 takes the frozen RTL through scan, clock trees, hold repair,
 global routing without overflow and detailed routing with no violation left, to a GDS. The full
 sign-off run on it passes 24 checks, among them DRC, LVS, equivalence, gate-level simulation,
-crossings and power, and fails setup and hold timing, clock and signal slew and static IR drop
-(`SIGNOFF FAIL`). Each miss stands in `signoff/pending` with its figure.
+crossings and power, and fails setup and hold timing and clock and signal slew (`SIGNOFF FAIL`). Its static drop
+failed with a 4 x 2 bump array and passes with the 4 x 4 array that the integration notes now
+require. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ crossings and power, and fails setup and hold timing, clock and signal slew and 
 | Outline | 1.6:1 from 56% utilization | fixed at RTL freeze: core 294.246 x 183.600 um (1.603, 56.1%), die 298.566 x 187.920 um | run 4 |
 | Size | about 50,000 logic cells | 52,045 logic cells, 57,943 with buffers and ties (`MERGE_DEPTH` 28) | run 4 sign-off |
 | Power | none stated | 109.2 mW on the workload at TT, SRAMs at 3.5 mW each | run 4 sign-off |
-| Static IR drop | 3% per rail | 4.84% on VDD, 5.74% on VSS, four bumps per net | run 4 sign-off |
+| Static IR drop | 3% per rail | 1.98% on VDD, 2.15% on VSS, fed from a 4 x 4 bump checkerboard (4.84% and 5.74% from a 4 x 2 array) | run 4 layout, `power` and `ir` checks |
 | DRC, LVS, equivalence | clean | pass | run 4 sign-off |
 | Banned cells after the kit-update ECO | none | ECO not run | |
 
@@ -83,7 +84,6 @@ result is rebuilt from the committed files.
   finish a pass in 10 to 22 minutes; see `runs/run4_backend.rst`.
 - Hold at FF, signal slew and clock slew after routing: the flow has no repair step after global
   routing yet, so hold and slew were last repaired on placement estimates.
-- Static IR drop: the four bumps per net of the present array leave 4.8% and 5.7%.
 - The hand-off views and the project's own checks on the final database have not run on run 4,
   and `make signoff` has not yet run from a clean checkout.
 - The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
