@@ -185,6 +185,9 @@ The project's own checks on the final database and netlist:
   clocks check judged skew and latency from extracted parasitics and passed
   them; only clock slew failed.
 
+A second full run with ``--record`` gave the same verdict and figures and wrote
+``runs/signoff.csv``, so the ``record`` check has its reference.
+
 Not done in run 4: repair after global routing, the hand-off views, and
 ``make signoff`` from a clean checkout.
 
