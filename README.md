@@ -50,7 +50,7 @@ which is the project's sign-off and judges every check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 27 minutes from a clean checkout): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | the test command (about 31 minutes from a clean checkout, with an empty HOME): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), routing, fill and GDS |
