@@ -2,7 +2,7 @@
 
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
-.PHONY: scan_stitch cts cts_hold cts_repair global_route detail_route finish route scan-shift clock-report layout-picture
+.PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -33,9 +33,34 @@ global_route: cts_repair
 	  --outputs $(BUILD)/5_1_global_route.odb -- \
 	  $(OPENROAD_RUN) flow/global_route.tcl
 
-detail_route: global_route
+# Repair with global-route parasitics, one corner a session: clock buffers, constants and slew at
+# SS, hold at FF, then hold and a bounded setup repair at SS
+SETUP_ROUTE_REPAIR := flow/route_common.tcl flow/setup_corner.tcl $(SETUP)
+
+route_fix: global_route
+	@$(STAGE) route_fix --stamp $(BUILD)/5_1_1_fix.sha256 --log $(BUILD)/logs/5_1_1_fix.log \
+	  --inputs $(BUILD)/5_1_global_route.odb flow/route_fix.tcl $(SETUP_ROUTE_REPAIR) \
+	  --outputs $(BUILD)/5_1_1_fix.odb -- \
+	  env FLOW_CORNER=slow REPAIR_INPUT=$(BUILD)/5_1_global_route.odb REPAIR_OUTPUT=$(BUILD)/5_1_1_fix.odb \
+	  $(OPENROAD_RUN) flow/route_fix.tcl
+
+route_hold: route_fix
+	@$(STAGE) route_hold --stamp $(BUILD)/5_1_2_hold.sha256 --log $(BUILD)/logs/5_1_2_hold.log \
+	  --inputs $(BUILD)/5_1_1_fix.odb flow/route_hold.tcl $(SETUP_ROUTE_REPAIR) \
+	  --outputs $(BUILD)/5_1_2_hold.odb -- \
+	  env FLOW_CORNER=fast REPAIR_INPUT=$(BUILD)/5_1_1_fix.odb REPAIR_OUTPUT=$(BUILD)/5_1_2_hold.odb \
+	  $(OPENROAD_RUN) flow/route_hold.tcl
+
+route_repair: route_hold
+	@$(STAGE) route_repair --stamp $(BUILD)/5_1_3_repair.sha256 --log $(BUILD)/logs/5_1_3_repair.log \
+	  --inputs $(BUILD)/5_1_2_hold.odb flow/route_setup.tcl $(SETUP_ROUTE_REPAIR) \
+	  --outputs $(BUILD)/5_1_3_repair.odb $(BUILD)/reports/5_1_repair_timing.rpt -- \
+	  env FLOW_CORNER=slow REPAIR_INPUT=$(BUILD)/5_1_2_hold.odb REPAIR_OUTPUT=$(BUILD)/5_1_3_repair.odb \
+	  $(OPENROAD_RUN) flow/route_setup.tcl
+
+detail_route: route_repair
 	@$(STAGE) detail_route --stamp $(BUILD)/5_2_detail_route.sha256 --log $(BUILD)/logs/5_2_detail_route.log \
-	  --inputs $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_1_3_repair.odb flow/detail_route.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/5_2_detail_route.odb -- \
 	  $(OPENROAD_RUN) flow/detail_route.tcl
 

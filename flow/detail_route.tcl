@@ -1,7 +1,7 @@
 # Detailed route
 
 source flow/setup.tcl
-read_db $build/5_1_global_route.odb
+read_db $build/5_1_3_repair.odb
 read_constraints
 file mkdir $build/reports
 

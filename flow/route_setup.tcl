@@ -1,0 +1,38 @@
+# Hold at the slow corner and a bounded setup repair after global routing
+
+# Sign-off of run 4 found 60 hold misses at SS as well as at FF, so hold is repaired here again
+# with the slow corner loaded, after the fast corner's session (flow/route_hold.tcl).
+#
+# Setup repair with global-route parasitics made about 25 moves a minute on run 4's database
+# (1,408 endpoints, worst -273.0 ps): the worst slack reached -125 ps after 380 moves and stayed
+# there to move 590, on the merger entries. It is bounded by a count of moves, which keeps the
+# stage repeatable at a fixed thread count; buffers are not removed, so the hold buffers stay.
+source flow/setup_corner.tcl
+source flow/route_common.tcl
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
+set setup_moves 400
+file mkdir $build/reports
+route_load $input
+route_report before
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+route_update
+route_report "after hold repair"
+
+global_route -start_incremental
+repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
+route_update
+route_report "after setup repair"
+
+# Report the paths that the next stages inherit
+set report $build/reports/5_1_repair_timing.rpt
+report_tns -max > $report
+report_wns -max >> $report
+report_tns -min >> $report
+report_wns -min >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+write_db $output
