@@ -54,12 +54,19 @@ puts "route repair: moved $moved clock buffers to the centre of their loads"
 route_update
 route_report "after the clock buffers"
 
+# Repair slew and capacitance with the routed estimate
+global_route -start_incremental
+repair_design -verbose
+route_update
+route_report "after repair_design"
+
 # Give each load of a constant its own tie cell. Synthesis left constants as a tie cell and
 # buffers, and the one that holds bit 0 of the SRAM write data low drove all sixteen SRAMs across
 # the core (run 4: 1.27 ns of slew at SS, the worst pin of the sign-off); repair_design skips
 # constant nets. The buffers go, and each load gets a tie at its pin, which the legalizer then
 # moves beside it. (repair_tie_fanout stopped with a floating point exception in the
-# legalizer here.)
+# legalizer here.) This step comes last in the session: after cells are made and removed
+# through the database, the resizer stops on an inconsistent parasitics state (EST-0104).
 global_route -start_incremental
 set removed 0
 set ties 0
@@ -120,10 +127,4 @@ foreach net [$block getNets] {
 puts "route repair: removed $removed buffers behind tie cells, placed $ties tie cells"
 route_update
 route_report "after the tie cells"
-
-# Repair slew and capacitance with the routed estimate
-global_route -start_incremental
-repair_design -verbose
-route_update
-route_report "after repair_design"
 write_db $output
