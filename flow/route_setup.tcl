@@ -4,14 +4,16 @@
 # with the slow corner loaded, after the fast corner's session (flow/route_hold.tcl).
 #
 # Setup repair with global-route parasitics made about 25 moves a minute on run 4's database
-# (1,408 endpoints, worst -273.0 ps): the worst slack reached -125 ps after 380 moves and stayed
-# there to move 590, on the merger entries. It is bounded by a count of moves, which keeps the
-# stage repeatable at a fixed thread count; buffers are not removed, so the hold buffers stay.
+# after repair_design (1,408 endpoints, worst -273.0 ps): the worst slack reached -125 ps after
+# 380 moves and stayed there to move 590, on the merger entries. With the hold buffers of the fast
+# corner in, it made about 8 moves a minute and stood at -117 ps after 230 moves, so a full pass
+# cannot fit in a stage. It is bounded by a count of moves, which keeps the stage repeatable at a
+# fixed thread count; buffers are not removed, so the hold buffers stay.
 source flow/setup_corner.tcl
 source flow/route_common.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
-set setup_moves 400
+set setup_moves 200
 file mkdir $build/reports
 route_load $input
 route_report before
