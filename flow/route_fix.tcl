@@ -15,7 +15,7 @@ file mkdir $build/reports
 route_load $input
 route_report before
 
-# Move far clock buffers to the centre of their loads
+# Move far clock buffers to the centre of their loads' clock pins
 set block [ord::get_db_block]
 global_route -start_incremental
 set moved 0
@@ -26,9 +26,12 @@ foreach net [$block getNets] {
   set sum_y 0.0
   set loads 0
   foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    # Pin places, so that an SRAM's buffer is judged against the SRAM's clock pin and not the
+    # middle of the macro
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "route repair: no place for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       set driver_x $x
@@ -44,9 +47,10 @@ foreach net [$block getNets] {
   set centre_y [expr {$sum_y / $loads}]
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / 1000.0}]
   if {$distance > 12.0} {
-    set box [$driver getBBox]
-    $driver setLocation [expr {int($centre_x - ([$box xMax] - [$box xMin]) / 2.0)}] \
-      [expr {int($centre_y - ([$box yMax] - [$box yMin]) / 2.0)}]
+    # Put the buffer's output pin on the centre
+    lassign [$driver getLocation] origin_x origin_y
+    $driver setLocation [expr {int($centre_x - ($driver_x - $origin_x))}] \
+      [expr {int($centre_y - ($driver_y - $origin_y))}]
     incr moved
   }
 }
