@@ -693,6 +693,12 @@ well before the registers. After the tree, each SRAM gets its own x12 buffer
 register leaves, so the SRAMs are clocked at the depth of the registers and no
 leaf net carries a long wire to a macro.
 
+After global routing, each clock buffer that stands more than 12 um from the
+centre of its loads is moved back to that centre and legalized. The clock tree
+stage had left the buffers of many gated branches beside an SRAM column, 25 to
+35 um from their flops in the channel between the columns, and their nets then
+detoured around the SRAMs and broke the 60 ps clock slew limit.
+
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.
 ``scripts/clock_report.tcl`` reports insertion delay and spread at the port

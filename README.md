@@ -53,10 +53,11 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 31 minutes from a clean checkout, with an empty HOME): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), routing, fill and GDS |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS), detailed routing, fill and GDS |
 | `make views` | hand-off views in `build/flow/mpf/views`: abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner, each written in a session of its own |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml` and the project's own checks (scan shift, four-state reset, SLVT share, floorplan and scan targets, clock skew at the port registers, bump list) |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
+| `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` is ignored, and every
