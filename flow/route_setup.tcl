@@ -5,15 +5,17 @@
 #
 # Setup repair with global-route parasitics made about 25 moves a minute on run 4's database
 # after repair_design (1,408 endpoints, worst -273.0 ps): the worst slack reached -125 ps after
-# 380 moves and stayed there to move 590, on the merger entries. With the hold buffers of the fast
-# corner in, it made about 8 moves a minute and stood at -117 ps after 230 moves, so a full pass
-# cannot fit in a stage. It is bounded by a count of moves, which keeps the stage repeatable at a
-# fixed thread count; buffers are not removed, so the hold buffers stay.
+# 380 passes and stayed there to pass 590, on the merger entries. With the hold buffers of the
+# fast corner in, it made 7 to 12 passes a minute and stood at -127 ps after 150 passes, so a
+# full repair cannot fit in a stage. It is bounded by a count of passes (-max_passes; the
+# -max_iterations bound did not stop it, at 224 passes for a bound of 200), and the last-gasp
+# phase that follows the bound is skipped, which keeps the stage repeatable at a fixed thread
+# count. Buffers are not removed, so the hold buffers stay.
 source flow/setup_corner.tcl
 source flow/route_common.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
-set setup_moves 200
+set setup_passes 150
 file mkdir $build/reports
 route_load $input
 route_report before
@@ -24,7 +26,7 @@ route_update
 route_report "after hold repair"
 
 global_route -start_incremental
-repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
+repair_timing -setup -skip_buffer_removal -max_passes $setup_passes -skip_last_gasp -verbose
 route_update
 route_report "after setup repair"
 
