@@ -5,17 +5,19 @@
 #
 # Setup repair with global-route parasitics made about 25 moves a minute on run 4's database
 # after repair_design (1,408 endpoints, worst -273.0 ps): the worst slack reached -125 ps after
-# 380 passes and stayed there to pass 590, on the merger entries. With the hold buffers of the
-# fast corner in, it made 7 to 12 passes a minute and stood at -127 ps after 150 passes, so a
-# full repair cannot fit in a stage. It is bounded by a count of passes (-max_passes; the
-# -max_iterations bound did not stop it, at 224 passes for a bound of 200), and the last-gasp
-# phase that follows the bound is skipped, which keeps the stage repeatable at a fixed thread
-# count. Buffers are not removed, so the hold buffers stay.
+# 380 iterations and stayed there to iteration 590, on the merger entries, with no end in sight.
+# Neither -max_iterations nor -max_passes bounded the whole repair: the release build ran past
+# 224 and 270 iterations with bounds of 200 and 150, while a trial on one endpoint (-repair_tns 0)
+# did stop at its -max_passes, so both seem to count per endpoint. The repair is therefore
+# bounded by its endpoints and their passes: the worst tenth of the failing endpoints,
+# two passes each, and no last-gasp phase. That keeps the stage short and repeatable at a fixed
+# thread count. Buffers are not removed, so the hold buffers stay.
 source flow/setup_corner.tcl
 source flow/route_common.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
-set setup_passes 150
+set setup_endpoint_percent 10
+set setup_passes 2
 file mkdir $build/reports
 route_load $input
 route_report before
@@ -26,7 +28,8 @@ route_update
 route_report "after hold repair"
 
 global_route -start_incremental
-repair_timing -setup -skip_buffer_removal -max_passes $setup_passes -skip_last_gasp -verbose
+repair_timing -setup -skip_buffer_removal -repair_tns $setup_endpoint_percent \
+  -max_passes $setup_passes -skip_last_gasp -verbose
 route_update
 route_report "after setup repair"
 
