@@ -33,6 +33,14 @@ repair_timing -setup -skip_buffer_removal -repair_tns $setup_endpoint_percent \
 route_update
 route_report "after setup repair"
 
+# Setup repair resizes and buffers without a slew check of its own: run 5's first release build
+# left 11 pins over the slew limit at SS after this stage (worst 335.6 ps on a cell that the
+# repair had placed), so slew and capacitance are repaired once more before the reports.
+global_route -start_incremental
+repair_design -verbose
+route_update
+route_report "after repair_design"
+
 # Report the paths that the next stages inherit
 set report $build/reports/5_1_repair_timing.rpt
 report_tns -max > $report
