@@ -40,6 +40,7 @@ module mpf_update
   logic [DELTA_WIDTH-1:0]  pair_delta;
   logic                    pair_delta_ok;
   logic                    pair_has_previous;
+  logic                    pair_write;
   logic [3:0]              pair_bank;
 
   logic [ENTRY_WIDTH-1:0]  incoming;
@@ -102,8 +103,10 @@ module mpf_update
     if (reset) begin
       have_previous <= 1'b0;
       pair_valid <= 1'b0;
+      pair_write <= 1'b0;
     end else begin
       pair_valid <= issued;
+      pair_write <= issued & have_previous & difference_ok;
       if (clear_start) begin
         have_previous <= 1'b0;
       end else if (issued) begin
@@ -131,7 +134,10 @@ module mpf_update
     end
   end
 
-  assign do_write = pair_valid & pair_has_previous & pair_delta_ok;
+  // The write decision is registered in the pair stage, equal to pair_valid & pair_has_previous &
+  // pair_delta_ok. It masks the written bank for every pending node of the scheduler, and the AND
+  // of the three registers ahead of that fan-out was the worst setup path after routing (run 5).
+  assign do_write = pair_write;
   assign write_next_valid = do_write;
   assign write_next_bank = held_bank;
 
