@@ -924,7 +924,19 @@ first full pass, which opened the merger entry gates on an early superset of
 the write after the first clock tree. The outline above was fixed from that
 RTL's synthesis. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and is listed here with that
-reason. No RTL change has been made since the freeze.
+reason. Changes since the freeze:
+
+* Commit ef45682, ``mpf_update``: the training write decision is a register
+  of the pair stage (``pair_write``, loaded with ``issued & have_previous &
+  difference_ok``) in place of the AND of ``pair_valid``,
+  ``pair_has_previous`` and ``pair_delta_ok`` after it. Reason: run 5's
+  timing after global routing and its repair (a report of the route-repair
+  stage), whose worst setup paths, 164 endpoints at -219 ps after the
+  route-fix step, ran from ``pair_delta_ok`` through that AND and a 64-load
+  buffer tree into the scheduler's bank mask. The function is the same a
+  cycle earlier, so the cycle behaviour does not change; the testbench,
+  coverage, mutants and the four-state reset check pass on it. The outline
+  stays as fixed.
 
 Estimates and open points
 =========================
