@@ -14,6 +14,13 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 4    51db322     placed        28           -75.1   -7,247    +11.7       0         --   31,604, 59%
 4    51db322     tree, hold    28           -102.8  -69,390   +14.1 (FF)  --        --   32,698, 61%
 4    51db322     global route  28           -273.0  -174,167  -60.9       0         --   32,698, 61%
+4    51db322     sign-off      28           -275.9  -224,100  -75.1 (FF)  --        0    --
+5    7563e6f     global route  28           -273.0  -174,167  -41.9       0         --   --
+5    7563e6f     route repair  28           -139.8  -81,551   +27.4       --        --   --
+5    7563e6f     detail route  28           --      --        --          --        26   stopped
+6    02cd947     placed        28           -28.5   -1,143    --          --        --   --
+6    02cd947     global route  28           -316.2  -256,295  -71.1       0         --   --
+6    02cd947     route repair  28           -175.6  -90,413   --          --        --   --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -24,9 +31,19 @@ they are described in ``backend_trials.rst``.
 
 Run 4 has propagated clocks from the tree on, and its TNS is in ps. Its
 overflow at placement is from a trial global route of the placed database.
+Its sign-off row is the extracted timing of the sign-off command (hold at
+FF); the DRC column there is the router's count.
+
+Runs 5 and 6 are ``make signoff`` from clean checkouts with 8 threads. Run 5
+has the RTL of run 4 and the repair stages after global routing; its hold
+column is at SS after the hold repair at FF. Its detailed routing had 26
+violations left at its twentieth iteration and was stopped there, so it has no
+GDS and no sign-off. Run 6 has the registered training write decision of
+commit ef45682 and a detailed routing bounded at 15 iterations.
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
-``backend_trials.rst``, ``run4_backend.rst``.
+``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
+``run6_signoff.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

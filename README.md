@@ -6,26 +6,26 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
-![Routed design, run 4](runs/mpf_layout.png)
+![Routed design, run 6](runs/mpf_layout.png)
 
-The picture is run 4's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is run 6's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle. Supply straps, fill and the
 lower layers are hidden.
 
-**Status: not signed off.** Run 4 takes the frozen RTL through scan, clock trees, hold repair,
-global routing without overflow and detailed routing with no violation left, to a GDS. The full
-sign-off run on it passes 24 checks, among them DRC, LVS, equivalence, gate-level simulation,
-crossings and power, and fails setup and hold timing and clock and signal slew (`SIGNOFF FAIL`). Its static drop
-failed with a 4 x 2 bump array and passes with the 4 x 4 array that the integration notes now
-require. Each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Run 6 (`make signoff` from a clean checkout, commit 02cd947) reaches a
+verdict on every check in both modes: `SIGNOFF FAIL`, 24 checks pass (DRC, equivalence, gate-level
+simulation, crossings, power, static drop among them); routing and LVS fail on 53 router violations
+in one spot over the SRAM of bank 9; setup (-210.6 ps at SS), hold (-3.1 ps at FF), clock slew
+(10 pins) and signal slew (182 pins at SS) are open. Each miss stands in `signoff/pending`;
+`runs/run6_signoff.rst` and `runs/run5_release.rst` give the diagnosis. The picture above is run 6.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -275.9 ps setup slack on 1,416 of 17,604 endpoints, extracted | run 4 sign-off |
-| Hold, also at FF | no violation | -75.1 ps at FF on 276 endpoints, extracted; +14.05 ps after the tree on placement parasitics | run 4 sign-off |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -210.6 ps setup slack on 1,405 of 17,606 endpoints, extracted | run 6 sign-off |
+| Hold, also at FF | no violation | -3.1 ps at FF on 9 endpoints, extracted | run 6 sign-off |
 | Ring clock and scan shift | 100 MHz | met in both modes; the hold misses above also show in shift mode | run 4 sign-off |
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met but for `rst_n` to `trig_ready`, 11.3 ps short at SS; port registers clocked at 366 to 400 ps at SS | run 4 sign-off |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger | bench `workload`, run 4 sign-off |
@@ -50,14 +50,16 @@ which is the project's sign-off and judges every check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 31 minutes from a clean checkout, with an empty HOME): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | the test command (about 22 minutes from a clean checkout, with an empty HOME, on the machine of run 6): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS), detailed routing, fill and GDS |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
 | `make views` | hand-off views in `build/flow/mpf/views`: abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner, each written in a session of its own |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml` and the project's own checks (scan shift, four-state reset, SLVT share, floorplan and scan targets, clock skew at the port registers, bump list) |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
+| `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
+| `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` is ignored, and every
