@@ -82,15 +82,12 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup timing: -275.9 ps extracted (run 4). The worst paths run from the update unit's write bank
-  register through the scheduler's grant logic, and `repair_timing -setup` after the tree did not
-  finish a pass in 10 to 22 minutes; see `runs/run4_backend.rst`.
-- Hold at FF, signal slew and clock slew after routing: the flow has no repair step after global
-  routing yet, so hold and slew were last repaired on placement estimates.
-- The hand-off views and the project's own checks on the final database have not run on run 4,
-  and `make signoff` has not yet run from a clean checkout.
+- Setup: -210.6 ps at SS (run 6), every failing path launching on the later clock: the merger
+  entry gates' registers arrive up to 170 ps apart against the register tree. A fix needs one
+  branch point for the merger's gates and registers and a shallower tree (`runs/run5_release.rst`).
+- Routing and LVS: 53 router violations over the SRAM of bank 9 (M6 shorts between crossbar read
+  buses and the context slots' gated clock roots); the router is bounded at 15 iterations.
+- Clock slew (10 pins at TT), signal slew (182 pins at SS) and hold (9 scan inputs at FF, -3.1 ps).
+- No ECO stage on the routed database yet, and the kit-update ECO has not started.
 - The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
   `signoff/pending` and the design holds itself to the plan.
-- `signoff/pending` lists every known miss with its figure and run; checks that have not yet run on
-  a routed database are not listed there and stay open until the first full sign-off run.
-- The kit-update ECO has not started.
