@@ -91,3 +91,8 @@ max = 10
 [[goal]]
 figure = "bench_latency_last_cycles"
 max = 22
+
+# outline fixed at RTL freeze: die 298.566 x 187.920 um, core 294.246 x 183.600 um (1.6:1, 56% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 56107

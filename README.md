@@ -89,5 +89,3 @@ result is rebuilt from the committed files.
   buses and the context slots' gated clock roots); the router is bounded at 15 iterations.
 - Clock slew (10 pins at TT), signal slew (182 pins at SS) and hold (9 scan inputs at FF, -3.1 ps).
 - No ECO stage on the routed database yet, and the kit-update ECO has not started.
-- The locked size ceiling (`cells = 100000`) is twice the specification's planned size; it stands in
-  `signoff/pending` and the design holds itself to the plan.
