@@ -22,16 +22,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
-# Build both trees from x12 buffers, in leaf clusters of up to 20 sinks within 30 um, with the
-# levels of gated and free branches balanced. Clusters of 40 within 60 um left leaf buffers of
-# 58 to 96 ps and 124 ps of setup skew into the merger entries (run 4).
+# Build both trees from x12 buffers, in leaf clusters of up to 20 sinks within 30 um. Clusters of 40
+# within 60 um left leaf buffers of 58 to 96 ps and 124 ps of setup skew into the merger entries
+# (run 4).
+#
+# No delay buffers are added in front of the register tree. The builder put six of them (about
+# 120 ps) at its root to match the late arrival of the gated branches, so every path between two
+# registers carried them unshared, and the 5% derate on that length alone cost about 12 ps. On run
+# 6's placement with the merger's gates removed they raised the worst slack after the tree from
+# -86.5 to -95.8 ps (trials in runs/run7_clock_tree.rst).
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \
-  -balance_levels \
+  -delay_buffer_derate 0 \
   -apply_ndr none
 
 # Find the nets one level above the register leaves: each drives a buffer whose output reaches

@@ -1,8 +1,9 @@
 # Failing setup paths by family, with the clock skew that each family carries
 #
 # Usage: CLOCK_DB=build/flow/mpf/5_1_1_fix.odb openroad -exit -no_init scripts/setup_skew.tcl
-# Reads a globally routed database with the global-route estimate at one corner (default SS, where
-# setup is judged) and takes the worst path to each failing endpoint. A family is the start and
+# Reads a globally routed database with the global-route estimate (or, with ESTIMATE=placement, a
+# database after the clock tree with the placement estimate) at one corner (default SS, where setup
+# is judged) and takes the worst path to each failing endpoint. A family is the start and
 # end register names with their indices removed. For each family it prints the endpoints, the
 # worst slack, and the launch clock's late arrival less the capture clock's early arrival (the
 # skew against the path, in ps; positive when the launch clock is the later one), as mean, least
@@ -20,7 +21,14 @@ if {![file exists $database]} {
 read_db $database
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -global_routing
+
+# Use the placement estimate on a database from before global routing
+if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "placement"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 
 # Take the path ends first: a later timing query can free them
 set ends {}
