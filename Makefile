@@ -150,6 +150,7 @@ ci: ci-function ci-flow
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include flow/eco.mk
 
 # Full sign-off from a clean checkout: the layout and its views, the sign-off command, then the
 # checks that the command does not make
