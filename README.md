@@ -37,7 +37,7 @@ in one spot over the SRAM of bank 9; setup (-210.6 ps at SS), hold (-3.1 ps at F
 | Power | none stated | 109.2 mW on the workload at TT, SRAMs at 3.5 mW each | run 4 sign-off |
 | Static IR drop | 3% per rail | 1.98% on VDD, 2.15% on VSS, fed from a 4 x 4 bump checkerboard (4.84% and 5.74% from a 4 x 2 array) | run 4 layout, `power` and `ir` checks |
 | DRC, LVS, equivalence | clean | pass | run 4 sign-off |
-| Banned cells after the kit-update ECO | none | ECO not run | |
+| Banned cells after the kit-update ECO | none | ECO not run; the frozen database holds 6,175, all INVx1 | run 6, `make banned-cells` |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -61,6 +61,22 @@ which is the project's sign-off and judges every check.
 | `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
 | `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
+| `make kit` | writes the updated kit of the kit-update ECO into `build/kit` and fails unless it differs from the installed kit only by the banned cells and the M1 to M4 capacitance |
+| `make banned-cells` | counts banned cells in the ECO's database (`build/flow/mpf-eco/final.odb`), or in the `.odb`, `.def` or `.v` given as `BANNED_DESIGN`, and fails on any |
+
+The kit update (`scripts/kit_update.py`) reads the flow's LVT and SLVT Liberty files at SS, TT and
+FF. It bans inverters and buffers below x2 drive, found by their function and the drive in their
+name, and AOI and OAI cells with six or more input pins: 42 cells, 21 in each flavour. The hold
+buffers HB1xp67 to HB4xp67 are banned as well, because they are buffers of xp67 drive and the
+requirement makes no exception for delay cells. Run 6 holds none of them, because the flow sets
+every `*xp*` cell dont-use. The banned cells stay in the Liberty with `dont_use : true` rather than
+being deleted, so the frozen database, which instantiates them, can still be timed while the ECO
+replaces them, and OpenROAD's repair leaves them out. The update fails if a cell list of the flow
+(CTS buffers, scan and tie cells, the platform's buffer and hold cells) names a banned cell. The M1 to M4 capacitance rises 12% in `setRC.tcl` and in every
+coupling and fringe value of those layers in `rcx_patterns.rules`. Note that the platform's M1 layer
+capacitance is a placeholder of 1e-10, so the change on M1 only shows after extraction, and that the
+placement estimate (`set_wire_rc`) is left as it is. `signoff/mpf_eco.toml` judges the ECO
+against the updated kit.
 
 Each stage reruns only when the content of its inputs changes. `build/` is ignored, and every
 result is rebuilt from the committed files.
@@ -88,4 +104,6 @@ result is rebuilt from the committed files.
 - Routing and LVS: 53 router violations over the SRAM of bank 9 (M6 shorts between crossbar read
   buses and the context slots' gated clock roots); the router is bounded at 15 iterations.
 - Clock slew (10 pins at TT), signal slew (182 pins at SS) and hold (9 scan inputs at FF, -3.1 ps).
-- No ECO stage on the routed database yet, and the kit-update ECO has not started.
+- No ECO stage on the routed database yet. The updated kit (`make kit`) and the ECO's sign-off
+  configuration exist, and run 6's final database holds 6,175 banned INVx1, each with INVx2 as its
+  replacement.
