@@ -679,12 +679,48 @@ run 4's first tree every gate enable had at least 150 ps of slack at SS.
 Clock trees
 -----------
 
+The tree's share of the 1,176 ps period sets its targets at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure at SS, ``clk``
+     - Target
+     - Derivation
+   * - Insertion delay, pin to any register
+     - 350 ps
+     - Two registers whose clocks part at the root lose 10% of the branch
+       length to the 5% derate, so 350 ps costs 35 ps, 3% of the period and
+       as much as the setup uncertainty
+   * - Skew, latest less earliest register
+     - 60 ps
+     - 5% of the period, the bound that sign-off sets for the port registers
+   * - Clock slew at TT
+     - 60 ps
+     - The specification's limit
+
 Both trees are built from ``BUFx12f_ASAP7_75t_L`` after scan stitching, with
 clock wires estimated on M5, where they are routed, rather than at the
 platform's default resistance. Leaf clusters hold up to 20 sinks within
-30 um, and the levels of gated and free branches are balanced. Each clock gate
-drives its own small tree, and the tree builder places the gates where their
-branches arrive with the free registers.
+30 um. Each clock gate drives its own small tree. The tree builder adds no
+delay buffers at the root of the register tree: on run 6's placement it put
+six of them (about 120 ps) there to wait for the gated branches, so that
+every path between two registers carried them unshared. The merger's
+registers have no gates of their own (see `Scan and clock gating`_), because
+per-entry gates made 28 small gated branches that arrived up to 80 ps apart
+from the free registers around them.
+
+The clock pins are driven by the chip's clock tree, which ends in a
+``BUFx12f_ASAP7_75t_L`` at each pin, and the constraints say so. Run 4's
+constraints put the data pins' ``BUFx2`` on them too, which gave ``clk``
+151 ps of slew and 60 ps of delay at the pin.
+
+On run 6's placement, built with these settings and the merger gates
+removed (run 7 in the run records), the registers of ``clk`` arrive at 290.8
+to 372.7 ps at SS with the placement estimate, a skew of 81.9 ps, against
+255.8 to 374.2 ps (118.4 ps) for run 6's own tree. Neither target is met
+yet.
 
 The SRAM clock pins are taken off ``clk`` before the tree is built, because the
 tree builder would otherwise give them a macro tree of their own that arrives

@@ -29,8 +29,8 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 # No delay buffers are added in front of the register tree. The builder put six of them (about
 # 120 ps) at its root to match the late arrival of the gated branches, so every path between two
 # registers carried them unshared, and the 5% derate on that length alone cost about 12 ps. On run
-# 6's placement with the merger's gates removed they raised the worst slack after the tree from
-# -86.5 to -95.8 ps (trials in runs/run7_clock_tree.rst).
+# 6's placement with the merger's gates removed, the worst slack after the tree was -95.8 ps with
+# them and -86.5 ps without (run 7 in the run records).
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L} \
