@@ -2,17 +2,21 @@
 Banyoles-MPF register map
 ==========================
 
-You reach the registers of ``mpf`` over the register ring, one 32-bit register
-per frame, by word address. Bits not listed read 0, and writes to them are
-ignored. Reset values apply after ``ring_rst_n``. A core reset leaves every
-register as it is.
+The register file of ``mpf`` sits in the ring domain and is reached over the
+register ring, one 32-bit register per frame, by word address. The hop count of
+the frame picks the block, and the interface document gives the frame format.
+Bits not listed read 0, and writes to them are ignored. Reset values apply
+after ``ring_rst_n``. A core reset leaves every register as it is.
 
 Map
 ===
 
+Access is RW (read and write), RO (read only) or WO (write only, reads 0 with
+status 1).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 16 50
+   :widths: 16 26 10 48
 
    * - Address
      - Name
@@ -44,19 +48,21 @@ Map
      - Lookup source filter
    * - 0x06
      - COMMAND
-     - WO, reads 0
+     - WO
      - Table clear and counter snapshot
    * - 0x07
      - STATUS
      - RO
-     - Core and crossing state
+     - Core, transfer and snapshot state
    * - 0x10 to 0x17
      - COUNTER0 to COUNTER7
      - RO
-     - Event counters from the last snapshot
+     - Event counters at the last snapshot
 
-Any other address gives status 3. Every write to a RW register starts a
-configuration transfer to the core.
+Any other address, and a write to a RO register, gives status 3 and has no
+effect. Every write to a RW register starts a configuration transfer to the
+core, even when it writes the value already held. The core uses the new value
+once STATUS bit 1 reads 0 in a read that follows the write's returned status.
 
 Registers
 =========
@@ -75,7 +81,7 @@ ID (0x00)
    * - [31:0]
      - id
      - 0x4D504601
-     - Constant
+     - Constant ("MPF" and version 1)
 
 CONTROL (0x01)
 --------------
@@ -101,7 +107,8 @@ THRESHOLD (0x02)
 ----------------
 
 A candidate at depth ``d`` is eligible when its confidence is at least
-``threshold[d]`` and ``d`` is at most the depth limit.
+``threshold<d>`` and ``d`` is at most the depth limit. A threshold of 0 acts
+as 1.
 
 .. list-table::
    :header-rows: 1
@@ -136,16 +143,16 @@ DEPTH_LIMIT (0x03)
      - Reset
      - Meaning
    * - [1:0]
-     - limit
+     - depth_limit
      - 3
      - Deepest candidate depth. At 0 no tree starts, and training triggers
        make only their training-only read.
 
-TRAIN_SOURCE (0x04) and LOOKUP_SOURCE (0x05)
---------------------------------------------
+TRAIN_SOURCE (0x04)
+-------------------
 
 A filter passes a trigger when ``(trig_src & mask) == (match & mask)``, so the
-reset values pass every source.
+reset values of both filters pass every source.
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +163,36 @@ reset values pass every source.
      - Reset
      - Meaning
    * - [7:0]
-     - match
+     - train_match
      - 0
-     - Source value to match
+     - Source value that training accepts
    * - [15:8]
-     - mask
+     - train_mask
      - 0
-     - Source bits that are compared
+     - Source bits that the training filter compares
+
+LOOKUP_SOURCE (0x05)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - [7:0]
+     - lookup_match
+     - 0
+     - Source value that starts a tree
+   * - [15:8]
+     - lookup_mask
+     - 0
+     - Source bits that the lookup filter compares
 
 COMMAND (0x06)
 --------------
-
-A read returns 0 with status 1. A write with both bits set does both.
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +209,22 @@ A read returns 0 with status 1. A write with both bits set does both.
    * - [1]
      - snapshot
      - 0
-     - Write 1 to copy every counter into the snapshot
+     - Write 1 to copy every counter into the COUNTER registers
 
-While STATUS bit 0 is 0, a COMMAND write returns status 2 and does nothing. A
-clear stops trigger admission, lets the trees in flight finish and then clears
-all 4,096 entries in 256 core cycles. Clear commands that meet a running
-transfer or clear merge into one clear after the last of them. A snapshot
-command while STATUS bit 2 is 1 is ignored and returns status 1.
+A write with both bits set does both. While STATUS bit 0 is 0, a COMMAND
+write returns status 2 and does nothing. The status is decided when the header
+arrives, and the command takes effect with flit 2.
+
+A clear travels to the core as a flag in a configuration transfer, so it also
+sets STATUS bit 1. The core stops trigger admission, lets the trees in flight
+finish and then clears all 4,096 entries in 256 core cycles. Clear commands
+that meet a running transfer or a running clear merge into one clear after the
+last of them.
+
+A snapshot command while STATUS bit 2 is 1 is not lost. The ring keeps one
+snapshot pending and starts it once the running one has ended, and further
+commands before that start merge into it. STATUS bit 2 stays 1 until the
+pending snapshot is done.
 
 STATUS (0x07)
 -------------
@@ -204,10 +238,9 @@ STATUS (0x07)
      - Reset
      - Meaning
    * - [0]
-     - core_configured
-     - 0
+     - configured
+     - --
      - The core is out of reset and has taken a configuration transfer
-       (synchronized, so it lags the core by up to four ring cycles)
    * - [1]
      - transfer_busy
      - 1
@@ -215,28 +248,40 @@ STATUS (0x07)
    * - [2]
      - snapshot_busy
      - 0
-     - A counter snapshot is running
+     - A counter snapshot is running or pending
    * - [3]
      - snapshot_valid
      - 0
-     - The counter registers hold a completed snapshot
+     - The COUNTER registers hold a completed snapshot
 
-Bit 1 is set by every RW write (and by a clear command) at the moment the
-write takes effect, and by the ring's own transfers after its reset and
-whenever it sees the core unconfigured. It clears when the four-phase
-handshake has ended and no transfer is pending. Bit 1 reads 1 after reset
-because the ring pushes its reset values. A configuration write is therefore
-in force in the core once bit 1 reads 0 in a read that follows the write's
-returned status.
+Bit 0 follows the core through a two-stage synchronizer, so it lags the core by
+up to four ring cycles and keeps its value across a ring reset. Bit 1 is set
+when a RW write or a clear command takes effect, by the ring's own transfer
+after its reset and whenever it sees the core unconfigured. It clears when the
+four-phase handshake has ended and no transfer is pending. Bit 1 therefore
+reads 1 after a ring reset, because the ring pushes its reset values to the
+core. Bit 3 clears when a snapshot starts and when the ring sees the core
+unconfigured.
 
 COUNTER0 to COUNTER7 (0x10 to 0x17)
 -----------------------------------
 
-Each register returns the value of its counter at the last completed snapshot,
-or 0 if none has completed since the ring reset. While STATUS bit 0 is 0 a read
-returns status 2 and data 0. STATUS bit 3 clears when the ring sees the core
-unconfigured. A snapshot requested while the core is in reset is acknowledged
-without a copy, so the registers keep the previous snapshot.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - [31:0]
+     - count
+     - 0
+     - Value of the counter at the last completed snapshot
+
+A COUNTER register reads 0 while STATUS bit 3 is 0, which includes the time
+after a ring reset until the first snapshot completes. While STATUS bit 0 is 0
+a read returns status 2 and data 0.
 
 Counters
 ========
@@ -276,8 +321,8 @@ Several events can be counted in one cycle (up to four lookups, for example).
 Reading the counters
 ====================
 
-The counters run on ``clk`` and cannot be read across the crossing one by one,
-so you read a snapshot.
+The counters run on ``clk`` and cannot be read across the crossing one at a
+time, so you read a snapshot.
 
 #. Write COMMAND with bit 1 set. STATUS bit 2 rises and bit 3 falls.
 #. The core copies all eight counters at one ``clk`` edge and acknowledges.
@@ -285,10 +330,18 @@ so you read a snapshot.
 #. Read COUNTER0 to COUNTER7. The values belong to one instant and stay until
    the next snapshot.
 
-Reading a counter register has no side effect. Events reach the counters a few
+Reading a COUNTER register has no side effect. Events reach the counters a few
 cycles after they happen, so a snapshot can miss the last few cycles of
 traffic. Take it while the block is idle when you need exact totals, and take
 differences modulo 2^32 between two snapshots for a rate.
+
+A snapshot that meets a core reset is acknowledged after the release without a
+copy, because the core copies only on a request that rises while it runs.
+STATUS bit 3 can then end as 0 or as 1, depending on whether the ring sees the
+acknowledge before or after the core's new configuration. If it ends as 1, the
+COUNTER registers hold the copy taken before the reset, which is undefined
+when no snapshot had completed since power-up. After a core reset, wait for
+STATUS bit 0 to read 1 and take a new snapshot before you use the counters.
 
 Status codes
 ============
@@ -303,17 +356,65 @@ The executing node writes one of these codes into the status flit.
      - Name
      - Meaning
    * - 0
-     - not executed
+     - none
      - No node reached hop count 0. The sender sets this code.
    * - 1
      - ok
      - The access was done
    * - 2
-     - core in reset
+     - core reset
      - A COMMAND write or COUNTER read while STATUS bit 0 is 0. Nothing was
        done and read data is 0.
    * - 3
      - error
-     - Unknown address, write to a read-only register or invalid opcode.
-       Nothing was done. Read data is 0, except that an invalid opcode leaves
-       flits 1 and 2 as they came.
+     - Unknown address, write to a RO register or invalid opcode. Nothing was
+       done. Read data is 0, except that an invalid opcode leaves flits 1 and 2
+       as they came.
+
+How the map was checked
+=======================
+
+``scripts/check_register_map.py`` compares this document with ``rtl/mpf_regs.sv``
+and with the register accesses of the testbench (``tb/mpf_tb.sv``). It fails on
+any difference, and when it cannot find one of the RTL or testbench statements
+that it reads. It compares the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Compared with
+   * - Address of every register
+     - The RTL's ``ADDRESS_*`` parameters and counter decode, and the
+       testbench's ``REG_*`` parameters
+   * - Access of every register
+     - The RTL's status decode (which addresses accept a write, which a read)
+       and its read multiplexer (which addresses return data)
+   * - Bits of every field
+     - The RTL's write decode, its read multiplexer, the STATUS word and the
+       COMMAND bit decode
+   * - Reset of every field
+     - The RTL's reset assignments and ``BLOCK_ID``, and the reset words that
+       the testbench's ``ring`` test expects at 0x00 to 0x06
+   * - Writable bits of every register
+     - The masks with which the testbench's ``ring`` test checks write and
+       read-back
+   * - Status codes
+     - The RTL's ``STATUS_*`` and the testbench's ``CODE_*`` parameters
+
+You run it from the top of the repository with ``python3
+scripts/check_register_map.py``, and it passes on this document. It was seen to
+fail on copies with one change each: the reset of ``threshold2`` set to 2 in
+this document, the CONTROL write fields swapped in the RTL, the THRESHOLD mask
+of the testbench widened to 0x7777, and the RTL's STATUS word renamed so that
+the script could not find it.
+
+The behaviour in the text (commands, snapshots, STATUS bits, status codes) was
+read against ``mpf_regs.sv``, ``mpf_ring.sv`` and ``mpf_core_config.sv``, and
+the counter order and events against ``mpf_counters.sv`` and the event outputs
+of the units. The script does not check the text. The testbench's ``ring`` run
+exercises the reset values, write and read-back of every RW register, the
+status codes, hop counts, cut frames and accesses while the core is in reset.
+No testbench run covers a snapshot command while a snapshot is running or a
+core reset during a snapshot.
