@@ -18,6 +18,7 @@ a. Merger gates removed                -95.8     -58.7     278.6 to 360.5      8
 b. As a, no delay buffers at the root  -86.5     -57.1     290.8 to 372.7      81.9
 c. As a, ``-no_insertion_delay``       --        --        --                  --
 d. As b, one branch for merger, rank   -138.4    -53.5     --                  --
+e. As b, one gate for all 28 entries   -124.3    -118.7    --                  --
 =====================================  ========  ========  ==================  =========
 
 Trial c stopped in the tree's own net repair with ``[ERROR EST-0104]
@@ -35,6 +36,12 @@ rest of the tree was no longer balanced against that branch.
       64    -86.5    36.8    33.5    40.4  u_engine.u_update/write_next_bank[] -> u_engine.u_sched/port_select[]
     1092    -65.9    55.7    43.7    65.6  u_engine.g_rank[].u_rank/cand_addr[] -> u_merge/g_entry[].u_entry.data[]
    setup skew: 1383 of 1383 paths launch on the later clock; 1100 would pass with the skew taken away
+
+Trial e kept one of the 28 gates and put every entry's record registers
+behind it, the merger's first RTL change for this run. Its 1,092 registers
+then form one gated branch whose arrival differs from the free registers
+around them, and the total after the tree was twice that of trial b, so the
+merger's RTL has no gate on its entries.
 
 Removing the merger gates took 32 ps off the worst slack and 25 ns off the
 total, and the removal of the delay buffers 9 ps more, so both went into the
