@@ -141,6 +141,7 @@ ci-flow: ci-checks check-floorplan check-slvt check-power-sources early
 ci-function:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) scripts/check_register_map.py
 	signoff run signoff/mpf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/mpf.function
 	scripts/reset_xcheck.sh
 
