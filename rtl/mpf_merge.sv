@@ -23,6 +23,20 @@ module mpf_merge #(
   localparam int WIDTH = 39;
 
   logic [7:0][WIDTH-1:0]             cand_record;
+  logic [MERGE_DEPTH-1:0][7:0]       entry_match;
+  logic [7:0]                        hit;
+  logic [7:0][7:0]                   staged_match;
+  logic [7:0]                        staged_hit;
+  logic [7:0][7:0]                   precedes;
+  logic [7:0][7:0]                   same;
+  logic [7:0]                        shadowed;
+  logic [7:0]                        survive;
+  logic [7:0]                        duplicate;
+  logic [7:0]                        staged_survive;
+  logic [7:0][WIDTH-1:0]             staged_record;
+  logic [8*2-1:0]                    staged_depth;
+  logic [7:0]                        staged_duplicate;
+  logic [7:0]                        staged_insert;
   logic [MERGE_DEPTH-1:0]            head;
   logic [MERGE_DEPTH-1:0]            tail;
   logic [MERGE_DEPTH-1:0]            head_next;
@@ -30,18 +44,15 @@ module mpf_merge #(
   logic [MERGE_DEPTH-1:0][3:0]       offset;
   logic [MERGE_DEPTH-1:0]            next_in_line;
   logic [MERGE_DEPTH-1:0]            entry_write;
-  logic [MERGE_DEPTH-1:0]            entry_gate;
-  logic                              any_candidate;
   logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_write_data;
   logic [MERGE_DEPTH-1:0]            entry_issue;
-  logic [MERGE_DEPTH-1:0][7:0]       entry_match;
   logic [MERGE_DEPTH-1:0]            entry_queued;
   logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_data;
-  logic [7:0]                        hit;
+  logic                              entry_enable;
+  logic                              entry_clk;
   logic [3:0]                        slot_free;
   logic [3:0]                        slot_used;
   logic [4:0]                        insert_count;
-  logic [7:0]                        duplicate;
   logic [7:0]                        overflow;
   logic [3:0][7:0]                   insert_select;
   logic [3:0][WIDTH-1:0]             insert_data;
@@ -86,21 +97,32 @@ module mpf_merge #(
     end
   end
 
+  // Gate the entry records
+  // One gate serves every entry and opens whenever a survivor is staged, which
+  // comes straight from flops. The exact write of each entry selects its data.
+  assign entry_enable = |staged_survive;
+
+  mpf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
   // Store the entries
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
     mpf_merge_entry u_entry (
-      .clk         (clk),
-      .reset       (reset),
-      .scan_en     (scan_en),
-      .gate_enable (entry_gate[e]),
-      .write       (entry_write[e]),
-      .write_data  (entry_write_data[e]),
-      .issue       (entry_issue[e]),
-      .tick        (tick),
-      .cand_addr   (cand_addr),
-      .match       (entry_match[e]),
-      .queued      (entry_queued[e]),
-      .data        (entry_data[e])
+      .clk        (clk),
+      .gated_clk  (entry_clk),
+      .reset      (reset),
+      .write      (entry_write[e]),
+      .write_data (entry_write_data[e]),
+      .issue      (entry_issue[e]),
+      .tick       (tick),
+      .cand_addr  (cand_addr),
+      .match      (entry_match[e]),
+      .queued     (entry_queued[e]),
+      .data       (entry_data[e])
     );
   end
 
@@ -112,17 +134,80 @@ module mpf_merge #(
     end
   end
 
-  // Select survivors and their slots
+  // Compare candidates with the staged survivors
+  // Last cycle's survivors reach their entries only at the end of this cycle,
+  // so the candidates also meet every staged survivor that will be written.
+  // A staged survivor that overflows is never written and matches nothing.
+  for (genvar i = 0; i < 8; i++) begin : g_staged
+    for (genvar j = 0; j < 8; j++) begin : g_survivor
+      assign staged_match[i][j] = staged_insert[j] & (staged_record[j][38:5] == cand_addr[i*34 +: 34]);
+    end
+    assign staged_hit[i] = |staged_match[i];
+  end
+
+  // Order candidates by depth, then port and slot
+  // precedes[i][j] is set when candidate j comes before candidate i.
+  for (genvar i = 0; i < 8; i++) begin : g_order
+    for (genvar j = 0; j < 8; j++) begin : g_other
+      if (j < i) begin : g_lower
+        assign precedes[i][j] = cand_depth[j*2 +: 2] <= cand_depth[i*2 +: 2];
+      end else if (j > i) begin : g_higher
+        assign precedes[i][j] = cand_depth[j*2 +: 2] < cand_depth[i*2 +: 2];
+      end else begin : g_self
+        assign precedes[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // Compare candidates with each other
+  for (genvar i = 0; i < 8; i++) begin : g_cross
+    for (genvar j = 0; j < 8; j++) begin : g_other
+      if (j < i) begin : g_pair
+        assign same[i][j] = cand_addr[i*34 +: 34] == cand_addr[j*34 +: 34];
+      end else if (j > i) begin : g_mirror
+        assign same[i][j] = same[j][i];
+      end else begin : g_self
+        assign same[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // Keep the first of equal candidates that nothing holds yet
+  for (genvar i = 0; i < 8; i++) begin : g_survive
+    assign shadowed[i] = |(precedes[i] & same[i] & cand_valid);
+    assign survive[i] = cand_valid[i] & !hit[i] & !staged_hit[i] & !shadowed[i];
+  end
+
+  assign duplicate = cand_valid & ~survive;
+
+  // Stage the survivors with their records
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_survive <= 8'd0;
+      staged_duplicate <= 8'd0;
+    end else begin
+      staged_survive <= survive;
+      staged_duplicate <= duplicate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_record <= cand_record;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_staged_depth
+    assign staged_depth[i*2 +: 2] = staged_record[i][1:0];
+  end
+
+  // Select slots for the staged survivors
   mpf_merge_select u_select (
-    .cand_valid    (cand_valid),
-    .cand_addr     (cand_addr),
-    .cand_depth    (cand_depth),
-    .hit           (hit),
+    .survive       (staged_survive),
+    .depth         (staged_depth),
     .slot_free     (slot_free),
-    .duplicate     (duplicate),
-    .overflow      (overflow),
     .slot_used     (slot_used),
-    .insert_select (insert_select)
+    .insert_select (insert_select),
+    .inserted      (staged_insert),
+    .overflow      (overflow)
   );
 
   // Gather the record for each slot
@@ -130,15 +215,14 @@ module mpf_merge #(
     always_comb begin
       insert_data[r] = '0;
       for (int i = 0; i < 8; i++) begin
-        insert_data[r] = insert_data[r] | ({WIDTH{insert_select[r][i]}} & cand_record[i]);
+        insert_data[r] = insert_data[r] | ({WIDTH{insert_select[r][i]}} & staged_record[i]);
       end
     end
   end
 
   // Rotate slots onto the four entry lanes
   // Slot r lands in lane (tail + r) mod 4, so each lane gathers its record
-  // straight from the candidates and drives only every fourth entry. This
-  // keeps the late insert selects off a second mux and a wide fan-out.
+  // straight from the staged survivors and drives only every fourth entry.
   always_comb begin
     tail_lane = 4'd0;
     for (int e = 0; e < MERGE_DEPTH; e++) begin
@@ -157,13 +241,10 @@ module mpf_merge #(
     always_comb begin
       lane_data[l] = '0;
       for (int i = 0; i < 8; i++) begin
-        lane_data[l] = lane_data[l] | ({WIDTH{lane_select[l][i]}} & cand_record[i]);
+        lane_data[l] = lane_data[l] | ({WIDTH{lane_select[l][i]}} & staged_record[i]);
       end
     end
   end
-
-  // Open the clock of the four entries after the tail when any candidate is valid
-  assign any_candidate = |cand_valid;
 
   // Steer lanes onto entries
   // When MERGE_DEPTH is not a multiple of four, a slot that wraps past the
@@ -181,7 +262,6 @@ module mpf_merge #(
     end
 
     assign entry_write[e] = |(offset[e] & slot_used);
-    assign entry_gate[e] = any_candidate & (|offset[e]);
     assign entry_issue[e] = handshake & head[e];
   end
 
@@ -225,9 +305,11 @@ module mpf_merge #(
   end
 
   // Run the history epoch
+  // The epoch starts one count back, so that every tick falls a cycle later
+  // after reset, in step with the writes and handshakes of the insert stage.
   always_ff @(posedge clk) begin
     if (reset) begin
-      epoch <= 8'd0;
+      epoch <= 8'hFF;
     end else begin
       epoch <= epoch + 8'd1;
     end
@@ -238,7 +320,7 @@ module mpf_merge #(
   // Load the output register
   // The output register always holds a copy of the head entry. When it is
   // empty or being taken, it loads the next queued entry, or else the first
-  // survivor of this cycle straight from the compare, because the latency
+  // staged survivor straight from the insert stage, because the latency
   // budget leaves no cycle for a register in between.
   assign handshake = out_valid & pf_ready;
   assign load = !out_valid | pf_ready;
@@ -264,13 +346,14 @@ module mpf_merge #(
 
   // Count dropped candidates
   // Hold the drop vectors for a cycle before counting them, to keep the adders
-  // off the compare path. The counters only see the events two cycles late.
+  // off the insert path. Duplicates are staged with the survivors, so both
+  // kinds reach the counters two cycles after their insert stage.
   always_ff @(posedge clk) begin
     if (reset) begin
       duplicate_held <= 8'd0;
       overflow_held <= 8'd0;
     end else begin
-      duplicate_held <= duplicate;
+      duplicate_held <= staged_duplicate;
       overflow_held <= overflow;
     end
   end

@@ -2,9 +2,8 @@
 
 module mpf_merge_entry (
   input  logic            clk,
+  input  logic            gated_clk,
   input  logic            reset,
-  input  logic            scan_en,
-  input  logic            gate_enable,
   input  logic            write,
   input  logic [38:0]     write_data,
   input  logic            issue,
@@ -15,21 +14,13 @@ module mpf_merge_entry (
   output logic [38:0]     data
 );
 
-  logic       gated_clk;
   logic [1:0] age;
-  logic       valid;
+  logic       expiring;
+  logic       visible;
 
-  // Gate the line record
-  // The gate opens on an early superset of the write, taken from flops, and
-  // the exact write selects the data. The write settles too late in the cycle
-  // for the gate's enable, which is clocked ahead of the registers.
-  mpf_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (gate_enable),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk)
-  );
-
+  // Store the line record
+  // The clock comes from the merger's one gate for all entries, and the
+  // exact write selects the data.
   always_ff @(posedge gated_clk) begin
     if (write) begin
       data <= write_data;
@@ -54,11 +45,15 @@ module mpf_merge_entry (
     end
   end
 
-  assign valid = queued | (age != 2'd0);
-
   // Compare with every candidate
+  // The entry is compared as it will be after this cycle, because the insert
+  // stage runs a cycle behind the compare. An entry that a staged survivor
+  // overwrites now, or that expires at this tick, no longer matches.
+  assign expiring = tick & !queued & (age == 2'd1);
+  assign visible = (queued | (age != 2'd0)) & !expiring & !write;
+
   for (genvar i = 0; i < 8; i++) begin : g_compare
-    assign match[i] = valid & (data[38:5] == cand_addr[i*34 +: 34]);
+    assign match[i] = visible & (data[38:5] == cand_addr[i*34 +: 34]);
   end
 
 endmodule

@@ -1108,7 +1108,7 @@ module mpf_tb;
       if (edge_of(younger[r][0], 1) - origin != 5) begin
         fail($sformatf("%s: younger trigger taken %0d cycles after the older one, expected 5", where, edge_of(younger[r][0], 1) - origin));
       end
-      expect_edge(where, older[r][5], origin, 18);
+      expect_edge(where, older[r][5], origin, 19);
     end
 
     // Check a chain against level-1 reads of untrained lines beside it
@@ -1126,9 +1126,9 @@ module mpf_tb;
       wait_triggers();
       settle(where);
       origin = edge_of(chain[r][0], 1);
-      expect_edge(where, chain[r][1], origin, 8);
-      expect_edge(where, chain[r][2], origin, 13);
-      expect_edge(where, chain[r][3], origin, 18);
+      expect_edge(where, chain[r][1], origin, 9);
+      expect_edge(where, chain[r][2], origin, 14);
+      expect_edge(where, chain[r][3], origin, 19);
       if (edge_of(chain[r][4], 1) - origin != 5) begin
         fail($sformatf("%s: first neighbour taken %0d cycles after the chain, expected 5", where, edge_of(chain[r][4], 1) - origin));
       end
