@@ -1556,7 +1556,302 @@ module mpf_tb;
     // Fill the queue with pf_ready low, then drain it
     $display("%0t merger: overflow", $time);
     run_overflow(34'h1_3000_0000, 24);
+
+    // Meet the survivors of the insert stage
+    $display("%0t merger: output register loaded from the insert stage", $time);
+    run_merge_bypass(34'h1_4000_0000);
+    $display("%0t merger: copy staged in the cycle before", $time);
+    run_merge_staged(34'h1_5000_0000, 4);
+    run_merge_staged(34'h1_6000_0000, 6);
+    $display("%0t merger: copy of a staged survivor that overflowed", $time);
+    run_merge_overflowed(34'h1_7000_0000);
+    $display("%0t merger: equal copies in two cycles with the queue full", $time);
+    run_merge_full(34'h1_8000_0000);
     check_counters("merger", 1);
+  endtask
+
+  // Count the recorded prefetches of a line
+  function automatic int times_issued(input logic [33:0] line);
+    int n;
+    n = 0;
+    foreach (prefetch_lines[i]) begin
+      if (prefetch_lines[i] == line) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Record a merger case from a quiet output
+  task automatic begin_case();
+    wait_quiet(40);
+    prefetch_edges.delete();
+    prefetch_lines.delete();
+    trigger_edges.delete();
+    trigger_lines.delete();
+    record_prefetches = 1;
+  endtask
+
+  // Check the distance between two trigger handshakes
+  // The merger cases below rely on exact cycles, so a trigger taken late
+  // would leave them testing nothing.
+  function automatic void expect_spacing(input string where, input logic [33:0] first, input logic [33:0] second,
+                                         input longint cycles);
+    longint seen;
+    seen = edge_of(second, 1) - edge_of(first, 1);
+    if (seen != cycles) begin
+      fail($sformatf("%s: triggers taken %0d cycles apart, expected %0d", where, seen, cycles));
+    end
+  endfunction
+
+  function automatic void expect_times(input string where, input logic [33:0] line, input int times);
+    if (times_issued(line) != times) begin
+      fail($sformatf("%s: prefetch 0x%09h issued %0d times, expected %0d", where, line, times_issued(line), times));
+    end
+  endfunction
+
+  // Read the duplicate and overflow counters
+  task automatic read_drops(output longint duplicates, output longint overflow);
+    snapshot();
+    duplicates = counters[4];
+    overflow = counters[5];
+  endtask
+
+  task automatic expect_drops(input string where, input longint duplicates, input longint overflow,
+                              input longint duplicates_before, input longint overflow_before);
+    longint duplicates_after;
+    longint overflow_after;
+    read_drops(duplicates_after, overflow_after);
+    if (duplicates_after - duplicates_before != duplicates || overflow_after - overflow_before != overflow) begin
+      fail($sformatf("%s: %0d duplicates and %0d overflow counted, expected %0d and %0d", where,
+                     duplicates_after - duplicates_before, overflow_after - overflow_before, duplicates, overflow));
+    end
+  endtask
+
+  // Load the output register from the insert stage
+  // Tree t offers s1 and s2 in one cycle to an empty queue, so s1 goes
+  // straight to the output register and s2 to an entry. Trees u and v, one
+  // cycle apart, each offer one line, and v's line arrives while u's is being
+  // taken, so it also goes straight to the register.
+  task automatic run_merge_bypass(input logic [33:0] base);
+    logic [33:0] t;
+    logic [33:0] s1;
+    logic [33:0] s2;
+    logic [33:0] u;
+    logic [33:0] v;
+    logic [33:0] p;
+    logic [33:0] q;
+    longint origin;
+
+    bank_taken = '{default: 0};
+    t = line_on_free_bank(base);
+    s1 = line_on_free_bank(base);
+    s2 = line_on_free_bank(base);
+    u = line_on_free_bank(base);
+    v = line_on_free_bank(base);
+    p = line_on_free_bank(base);
+    q = line_on_free_bank(base);
+    train_pair(t, s1, 0);
+    train_pair(t, s1, 0);
+    train_pair(t, s2, 0);
+    train_pair(u, p, 0);
+    train_pair(v, q, 0);
+    wait_triggers();
+
+    begin_case();
+    send_trigger(t, SOURCE_LOOKUP, 2);
+    settle("bypass, two survivors");
+    origin = edge_of(t, 1);
+    expect_edge("bypass, first survivor", s1, origin, 9);
+    expect_edge("bypass, second survivor", s2, origin, 10);
+
+    begin_case();
+    post_trigger(u, SOURCE_LOOKUP, 2);
+    post_trigger(v, SOURCE_LOOKUP, 0);
+    wait_triggers();
+    settle("bypass behind a handshake");
+    expect_spacing("bypass behind a handshake", u, v, 1);
+    origin = edge_of(u, 1);
+    expect_edge("bypass behind a handshake", p, origin, 9);
+    expect_edge("bypass behind a handshake", q, origin, 10);
+    record_prefetches = 0;
+  endtask
+
+  // Drop a copy of the survivor staged in the cycle before
+  // Tree a offers x at depth 2, 12 cycles after its trigger, and tree b
+  // offers it at depth 1, 7 cycles after its own. Taken 4 cycles after a,
+  // b's copy is staged when a's is compared. Taken 6 cycles after, a's copy
+  // is staged when b's is compared. The later copy is a duplicate.
+  task automatic run_merge_staged(input logic [33:0] base, input int spacing);
+    logic [33:0] a;
+    logic [33:0] y;
+    logic [33:0] x;
+    logic [33:0] b;
+    longint duplicates;
+    longint overflow;
+    string where;
+
+    where = $sformatf("copy staged before, trees %0d cycles apart", spacing);
+    bank_taken = '{default: 0};
+    a = line_on_free_bank(base);
+    y = line_on_free_bank(base);
+    x = line_on_free_bank(base);
+    b = line_on_free_bank(base);
+    train_pair(a, y, 0);
+    train_pair(y, x, 0);
+    train_pair(b, x, 0);
+    wait_triggers();
+
+    begin_case();
+    read_drops(duplicates, overflow);
+    post_trigger(a, SOURCE_LOOKUP, 2);
+    post_trigger(b, SOURCE_LOOKUP, spacing - 1);
+    wait_triggers();
+    settle(where);
+    expect_spacing(where, a, b, spacing);
+    expect_times(where, x, 1);
+    expect_edge(where, x, edge_of(a, 1), (spacing + 7 < 12 ? spacing + 7 : 12) + 2);
+    expect_drops(where, 1, 0, duplicates, overflow);
+    record_prefetches = 0;
+  endtask
+
+  // Keep a copy of a staged survivor that overflowed
+  // Tree t1 offers a1 to a4 at depth 2 in the same cycle as tree t2 offers b1
+  // and b2 at depth 1, so two of the six overflow: a1 and a2 or a3 and a4,
+  // by port. In the next cycle tree t3 offers a1 and a3. The one that
+  // overflowed must be inserted, and the other is a duplicate.
+  task automatic run_merge_overflowed(input logic [33:0] base);
+    logic [33:0] t1;
+    logic [33:0] s1;
+    logic [33:0] s2;
+    logic [33:0] a [4];
+    logic [33:0] t2;
+    logic [33:0] b1;
+    logic [33:0] b2;
+    logic [33:0] t3;
+    longint duplicates;
+    longint overflow;
+    string where;
+
+    where = "copy of an overflowed survivor";
+    bank_taken = '{default: 0};
+    t1 = line_on_free_bank(base);
+    s1 = line_on_free_bank(base);
+    s2 = line_on_free_bank(base);
+    for (int i = 0; i < 4; i++) begin
+      a[i] = line_on_free_bank(base);
+    end
+    t2 = line_on_free_bank(base);
+    b1 = line_on_free_bank(base);
+    b2 = line_on_free_bank(base);
+    t3 = line_on_free_bank(base);
+    train_pair(t1, s1, 0);
+    train_pair(t1, s1, 0);
+    train_pair(t1, s2, 0);
+    train_pair(s1, a[0], 0);
+    train_pair(s1, a[0], 0);
+    train_pair(s1, a[1], 0);
+    train_pair(s2, a[2], 0);
+    train_pair(s2, a[2], 0);
+    train_pair(s2, a[3], 0);
+    train_pair(t2, b1, 0);
+    train_pair(t2, b1, 0);
+    train_pair(t2, b2, 0);
+    train_pair(t3, a[0], 0);
+    train_pair(t3, a[0], 0);
+    train_pair(t3, a[2], 0);
+    wait_triggers();
+
+    begin_case();
+    model.mode = MODE_LOOSE;
+    read_drops(duplicates, overflow);
+    post_trigger(t1, SOURCE_LOOKUP, 2);
+    post_trigger(t2, SOURCE_LOOKUP, 4);
+    post_trigger(t3, SOURCE_LOOKUP, 0);
+    wait_triggers();
+    wait_quiet(40);
+    expect_spacing(where, t1, t2, 5);
+    expect_spacing(where, t1, t3, 6);
+    expect_times(where, a[0], 1);
+    expect_times(where, a[2], 1);
+    if (times_issued(a[1]) + times_issued(a[3]) != 1) begin
+      fail($sformatf("%s: a2 issued %0d times and a4 %0d times, expected one of them once", where,
+                     times_issued(a[1]), times_issued(a[3])));
+    end
+    if (prefetch_lines.size() != 7) begin
+      fail($sformatf("%s: %0d prefetches, expected 7", where, prefetch_lines.size()));
+    end
+    expect_drops(where, 1, 2, duplicates, overflow);
+    $display("%0t merger: %s overflowed, and %s came back from tree t3", $time,
+             times_issued(a[1]) == 0 ? "a1 and a2" : "a3 and a4", times_issued(a[1]) == 0 ? "a1" : "a3");
+    record_prefetches = 0;
+    model.mode = MODE_EXACT;
+  endtask
+
+  // Overflow equal copies in two cycles running
+  // With the queue full, tree b's copy of x overflows, so tree a's copy in
+  // the next cycle is compared with nothing and overflows too.
+  task automatic run_merge_full(input logic [33:0] base);
+    edge_t       edges [$];
+    edge_t       all_edges [$];
+    logic [33:0] roots [$];
+    logic [33:0] root;
+    int          counts [14];
+    logic [33:0] a;
+    logic [33:0] y;
+    logic [33:0] x;
+    logic [33:0] b;
+    longint duplicates;
+    longint overflow;
+    string where;
+
+    where = "copies with the queue full";
+    counts = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0};
+    for (int t = 0; t < 4; t++) begin
+      make_tree(base, 0, counts, root, edges);
+      roots.push_back(root);
+      foreach (edges[i]) begin
+        all_edges.push_back(edges[i]);
+      end
+    end
+    bank_taken = '{default: 0};
+    a = line_on_free_bank(base + 34'h0_0800_0000);
+    y = line_on_free_bank(base + 34'h0_0800_0000);
+    x = line_on_free_bank(base + 34'h0_0800_0000);
+    b = line_on_free_bank(base + 34'h0_0800_0000);
+    all_edges.push_back('{a, y, 1});
+    all_edges.push_back('{y, x, 1});
+    all_edges.push_back('{b, x, 1});
+    train_edges(all_edges, 0);
+
+    // Fill the queue with 40 lines behind a stalled output
+    begin_case();
+    model.mode = MODE_LOOSE;
+    pf_ready_percent = 0;
+    foreach (roots[t]) begin
+      post_trigger(roots[t], SOURCE_LOOKUP, 20);
+    end
+    wait_triggers();
+    wait_cycles(60);
+    read_drops(duplicates, overflow);
+    post_trigger(a, SOURCE_LOOKUP, 2);
+    post_trigger(b, SOURCE_LOOKUP, 3);
+    wait_triggers();
+    wait_cycles(40);
+    expect_spacing(where, a, b, 4);
+    expect_drops(where, 0, 3, duplicates, overflow);
+    if (!pf_valid) begin
+      fail($sformatf("%s: pf_valid low with a full queue", where));
+    end
+    pf_ready_percent = 100;
+    wait_quiet(60);
+    expect_times(where, x, 0);
+    expect_times(where, y, 0);
+    if (prefetch_lines.size() != 28) begin
+      fail($sformatf("%s: %0d prefetches drained, expected the 28 queued", where, prefetch_lines.size()));
+    end
+    record_prefetches = 0;
+    model.mode = MODE_EXACT;
   endtask
 
   // Many fresh trees behind a stalled output
