@@ -172,3 +172,37 @@ upheld and fixed.
        excepted.
      - Placed timing of run 1 (``rst_n`` to ``trig_ready`` met by 44 ps),
        ``reset_core``, ``reset_ring``, ``reset_both``
+
+After the RTL freeze
+====================
+
+Run 6's timing led to one more change, made after the RTL freeze and listed
+with it in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The merger's insert cone, from an entry's age through the entry
+       compare, the survive bits, ranking, slot selection and the lane mux to
+       another entry's record, is 1,043 ps of data path at SS against the
+       1,176 ps period, and in run 6 the 1,092 endpoints from the rank units'
+       candidates to the entry records miss setup by up to 278.6 ps at global
+       routing. Registering the survivors to split that cone lets a candidate
+       equal to a survivor staged in the cycle before find no entry yet, so
+       the line is prefetched twice, and a candidate equal to a staged
+       survivor that overflows must still be kept.
+     - high
+     - The merger compares and inserts in two stages, and the compare stage
+       also checks the candidates against the staged survivors that the
+       insert stage writes. One clock gate serves all entry records.
+     - ``merger``, with copies staged in the cycle before in both orders, a
+       copy of an overflowed survivor, equal copies with the queue full and
+       the output register loaded from the insert stage; ``latency`` (9 and
+       22 cycles)

@@ -183,8 +183,8 @@ Each trigger gives at most ten prefetches, at depths 1 to 3. Prefetches of one
 trigger leave in the order they were inserted into the merger (lower depth
 first), but prefetches of different triggers can interleave, and you must not
 rely on any order within one depth. Without contention the first prefetch of a
-trigger is sampled 8 edges after the trigger handshake (limit 10) and the last
-depth-3 prefetch 21 edges after it (limit 22). The specification's latency
+trigger is sampled 9 edges after the trigger handshake (limit 10) and the last
+depth-3 prefetch 22 edges after it (limit 22). The specification's latency
 table gives every step.
 
 Register ring

@@ -360,27 +360,32 @@ as follows.
      - cycle 1
    * - Level 1 (T) in S to A
      - cycles 2 to 6
-   * - Depth-1 candidates merged and loaded into the output register
+   * - Depth-1 candidates compared in the merger
      - cycle 7
+   * - Depth-1 survivors inserted and loaded into the output register
+     - cycle 8
    * - Depth-1 prefetch handshakes
-     - edges 8 and 9
+     - edges 9 and 10
    * - Level 2 (S1, S2) in S to A
      - cycles 7 to 11
    * - Depth-2 prefetch handshakes
-     - edges 13 to 16
+     - edges 14 to 17
    * - Level 3 (four depth-2 nodes) in S to A
      - cycles 12 to 16
-   * - Depth-3 candidates merged
-     - cycle 17
+   * - Depth-3 candidates compared and inserted
+     - cycles 17 and 18
    * - Depth-3 prefetch handshakes
-     - edges 18 to 21
+     - edges 19 to 22
 
-The first prefetch falls at edge 8 against a limit of 10, and the last
-depth-3 prefetch at edge 21 against a limit of 22. The merge compare loads an
-empty output register directly, so ``pf_valid`` rises in the cycle after the
-merge. A stage added to the loop would cost three cycles at depth 3, and a
-register between the merge compare and the output would cost one, so either
-must be paid for elsewhere.
+The first prefetch falls at edge 9 against a limit of 10, and the last
+depth-3 prefetch at edge 22, which is the limit. The lookup loop is not
+affected by the merger, so every lookup keeps its cycle, and only the
+insert and the prefetch handshakes fall one cycle later than they did with a
+single-cycle merger (edges 8 and 21). The insert stage loads an empty output
+register directly, so ``pf_valid`` rises in the cycle after the insert. A
+stage added to the loop would cost three cycles at depth 3, and one more
+register between the merger and the output would cost one, so neither fits
+within the limit.
 
 Throughput
 ==========
@@ -438,17 +443,22 @@ address with its confidence and depth. Entries between the head and the tail
 are queued and leave in order, one a cycle, on ``pf_ready``. An entry that has
 left stays valid as history.
 
-Each cycle the rank units offer up to eight candidates (two per port). Every
-candidate is compared in that cycle with every valid entry and with the other
-candidates.
+The merger has two stages, compare and insert, one cycle each. Each cycle
+the rank units offer up to eight candidates (two per port), and the compare
+stage checks every candidate against every valid entry, against the staged
+survivors of the cycle before and against the other candidates.
 
 * A candidate equal to a valid entry, queued or history, is dropped as a
-  duplicate.
+  duplicate. So is a candidate equal to a staged survivor that the insert
+  stage is writing.
 * Of equal candidates in one cycle, only the first in the order depth, port,
   successor slot survives, and the others are duplicates.
-* Up to four survivors are inserted at the tail into entries that are not
-  queued, lower depth first, then port, then slot. Survivors beyond four, or
-  beyond the entries free, are dropped as overflow.
+
+The stage register holds all eight candidate records with their survive bits.
+In the next cycle the insert stage inserts up to four staged survivors at the
+tail into entries that are not queued, lower depth first, then port, then
+slot. Survivors beyond four, or beyond the entries free, are dropped as
+overflow.
 
 A history entry becomes invalid 256 to 512 cycles after its handshake, and
 earlier if the tail reuses its slot. Expiry is driven by a free-running 8-bit
@@ -457,7 +467,39 @@ repeats would find its lines in history forever and never be prefetched again.
 
 The output register always holds the head entry. When it is empty or its entry
 is being taken, it loads the next queued entry, or if none, the first survivor
-of the current cycle straight from the compare.
+that the insert stage writes in that cycle.
+
+Duplicates and overflow are held for a cycle after the insert stage before
+they are counted, to keep the adders off the insert path.
+
+Staged survivors
+----------------
+
+A staged survivor is written only at the end of the insert stage, so the
+compare stage must see it in the meantime. The candidates are therefore also
+compared with the eight staged records, each masked by whether the insert
+stage writes it. A staged survivor that overflows is never written, so its
+line must remain free to be offered again. Every input of these 64
+comparators comes from a flop.
+
+For the same reason each entry is compared as it will be at the end of the
+cycle. An entry that the insert stage is overwriting no longer matches, and
+neither does a history entry that expires at this cycle's epoch tick. The
+epoch counter resets to 255, so every tick falls one cycle later than with a
+single-cycle merger. With these rules the merger issues the same prefetches
+and counts the same duplicates and overflow as a single-cycle merger, each one
+cycle later.
+
+The stages are split at the survive bits because that is where the single
+merger cycle of run 4 divided about evenly. Its worst path after clock tree
+synthesis, from entry 18's age through the entry compare, the survive bits,
+ranking, slot selection and the lane mux to entry 5's record, was 1,043 ps of
+data path at SS against the 1,176 ps period. It reached the select unit 524 ps
+after its launching clock edge and spent 598 ps from there to the entry.
+Ranking in the compare stage would have let the stage register hold only the
+four selected records and halved the staged comparators, but it would have
+kept about 780 ps of run 4's path, up to the slot selects, in the compare
+stage.
 
 ``MERGE_DEPTH`` is 28. The range of 24 to 48 was allowed, and the depth was
 set from the first synthesis to the one nearest 50,000 logic cells (run 3 in
@@ -664,17 +706,32 @@ Shift works whatever the reset pins do, because every reset is synchronous and
 sits in the functional data path that ``scan_en`` bypasses.
 
 Clock gates are ``mpf_clock_gate`` instances (``ICGx1_ASAP7_75t_L``) on the
-merger entries, the tree contexts, the update unit's write-data register, the
-counters and the register file. Their scan enable is ``scan_en``, so every
-gated clock runs during shift.
+merger's entry records, the tree contexts, the update unit's write-data
+register, the counters and the register file. Their scan enable is
+``scan_en``, so every gated clock runs during shift.
 
 A gate's enable is checked against the gate's own clock, which arrives earlier
 than the registers' because the gated branch below it is shallow, so an enable
-must settle early in the cycle. A merger entry's gate therefore opens for the
-four entries after the tail whenever any candidate is valid, both taken from
-flops, and the exact write of the compare selects the data. On run 1's
-placement the exact write as a gate enable missed by 180 ps after the tree; in
-run 4's first tree every gate enable had at least 150 ps of slack at SS.
+must settle early in the cycle. On run 1's placement a merger entry's exact
+write as a gate enable missed by 180 ps after the tree.
+
+The merger has one gate for the records of all 28 entries (1,092 flops). It
+opens in every cycle in which a survivor is staged, which is the OR of eight
+flops of the stage register, and the exact write of each entry selects its
+data. Up to run 6 each entry had a gate of its own, opened for the four entries
+after the tail whenever a candidate was valid. The tree builder could not
+balance those 28 small gated branches against the free registers. In run 5
+their registers' mean clock arrivals spread from 414.7 to 496.7 ps at SS,
+against about 430 ps for the free registers, and every failing setup path
+launched on the later clock. Per-entry gates also saved little, because the
+merger writes often under traffic (the bench's workload run on this RTL
+stages 10,576 survivors in about 11,000 cycles). The cost is that all 1,092
+flops see the clock in every cycle with a staged survivor, instead of the 156
+flops of four entries. That is about 1 mW at TT when a survivor is staged in
+every cycle, against 109.2 mW for the workload in run 4. The figure is an
+estimate from the Liberty clock pin of ``SDFHx1_ASAP7_75t_L`` at TT, about
+0.6 fJ of internal energy a cycle and 0.24 fJ to charge its 0.49 fF at 0.7 V,
+with as much again for the leaf wiring and buffers.
 
 Clock trees
 -----------
@@ -937,6 +994,17 @@ reason. Changes since the freeze:
   cycle earlier, so the cycle behaviour does not change; the testbench,
   coverage, mutants and the four-state reset check pass on it. The outline
   stays as fixed.
+* Commit 5fbc674, ``mpf_merge``, ``mpf_merge_entry`` and ``mpf_merge_select``:
+  the merger is split into a compare stage and an insert stage (see
+  `Merger`_), and its 28 entry clock gates are replaced by one. Reason: run 6's
+  sign-off, whose setup at SS missed by 210.6 ps. At global routing the 1,092
+  failing endpoints from the rank units' ``cand_addr`` to the merger entries'
+  records reached -278.6 ps with at most 109.4 ps of clock skew, and the merger
+  cone alone was 1,043 ps of data path at SS, about 170 ps too long before any
+  skew. Prefetches and drop counts are those of the single-cycle merger one
+  cycle later, so the latency becomes 9 and 22 cycles. The testbench, coverage,
+  mutants and the four-state reset check pass on it. The outline stays as
+  fixed.
 
 Estimates and open points
 =========================
