@@ -25,7 +25,7 @@ module mpf_merge #(
   logic [7:0][WIDTH-1:0]             cand_record;
   logic [MERGE_DEPTH-1:0][7:0]       entry_match;
   logic [7:0]                        hit;
-  logic [7:0][7:0]                   staged_match;
+  logic [7:0][3:0]                   staged_match;
   logic [7:0]                        staged_hit;
   logic [7:0][7:0]                   precedes;
   logic [7:0][7:0]                   same;
@@ -36,7 +36,6 @@ module mpf_merge #(
   logic [7:0][WIDTH-1:0]             staged_record;
   logic [8*2-1:0]                    staged_depth;
   logic [7:0]                        staged_duplicate;
-  logic [7:0]                        staged_insert;
   logic [MERGE_DEPTH-1:0]            head;
   logic [MERGE_DEPTH-1:0]            tail;
   logic [MERGE_DEPTH-1:0]            head_next;
@@ -134,13 +133,17 @@ module mpf_merge #(
     end
   end
 
-  // Compare candidates with the staged survivors
+  // Compare candidates with the slots being written
   // Last cycle's survivors reach their entries only at the end of this cycle,
-  // so the candidates also meet every staged survivor that will be written.
-  // A staged survivor that overflows is never written and matches nothing.
+  // so the candidates also meet the four slot records of the insert stage. A
+  // staged survivor that overflows has no slot and matches nothing, and an
+  // unused slot's zero record is masked. Comparing the slot records rather
+  // than the eight staged records halves the comparators, which keeps the
+  // cells within the frozen outline, at the cost of inputs that settle only
+  // after ranking and the slot mux.
   for (genvar i = 0; i < 8; i++) begin : g_staged
-    for (genvar j = 0; j < 8; j++) begin : g_survivor
-      assign staged_match[i][j] = staged_insert[j] & (staged_record[j][38:5] == cand_addr[i*34 +: 34]);
+    for (genvar r = 0; r < 4; r++) begin : g_slot
+      assign staged_match[i][r] = slot_used[r] & (insert_data[r][38:5] == cand_addr[i*34 +: 34]);
     end
     assign staged_hit[i] = |staged_match[i];
   end
@@ -206,7 +209,6 @@ module mpf_merge #(
     .slot_free     (slot_free),
     .slot_used     (slot_used),
     .insert_select (insert_select),
-    .inserted      (staged_insert),
     .overflow      (overflow)
   );
 

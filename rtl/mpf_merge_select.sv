@@ -6,7 +6,6 @@ module mpf_merge_select (
   input  logic            [3:0]     slot_free,
   output logic            [3:0]     slot_used,
   output logic [3:0]      [7:0]     insert_select,
-  output logic            [7:0]     inserted,
   output logic            [7:0]     overflow
 );
 
@@ -15,6 +14,7 @@ module mpf_merge_select (
   logic [7:0][4:1] ahead_count;
   logic [4:1]      survive_count;
   logic [7:0][3:0] rank;
+  logic [7:0]      inserted;
 
   // Order survivors by depth, then port and slot
   // precedes[i][j] is set when survivor j comes before survivor i.

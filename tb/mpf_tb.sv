@@ -1567,6 +1567,8 @@ module mpf_tb;
     run_merge_overflowed(34'h1_7000_0000);
     $display("%0t merger: equal copies in two cycles with the queue full", $time);
     run_merge_full(34'h1_8000_0000);
+    $display("%0t merger: line 0 against empty slots", $time);
+    run_merge_zero();
     check_counters("merger", 1);
   endtask
 
@@ -1786,6 +1788,32 @@ module mpf_tb;
              times_issued(a[1]) == 0 ? "a1 and a2" : "a3 and a4", times_issued(a[1]) == 0 ? "a1" : "a3");
     record_prefetches = 0;
     model.mode = MODE_EXACT;
+  endtask
+
+  // Prefetch line 0
+  // An unused slot of the insert stage holds a zero record, which must not
+  // match a candidate for line 0. Tree u stages one survivor, so slots 1 to 3
+  // are unused when tree t's line 0 is compared in the next cycle.
+  task automatic run_merge_zero();
+    logic [33:0] u;
+    logic [33:0] p;
+    logic [33:0] t;
+
+    used_index[model.index_of(34'h0)] = 1;
+    u = fresh_line(34'h0_0010_0000, 16);
+    p = fresh_line(34'h0_0010_0000, 16);
+    t = fresh_line(34'h0_0010_0000, 16);
+    train_pair(u, p, 0);
+    train_pair(t, 34'h0, 0);
+    wait_triggers();
+    begin_case();
+    post_trigger(u, SOURCE_LOOKUP, 2);
+    post_trigger(t, SOURCE_LOOKUP, 0);
+    wait_triggers();
+    settle("line 0");
+    expect_spacing("line 0", u, t, 1);
+    expect_times("line 0", 34'h0, 1);
+    record_prefetches = 0;
   endtask
 
   // Overflow equal copies in two cycles running
