@@ -200,9 +200,9 @@ with it in the specification.
        survivor that overflows must still be kept.
      - high
      - The merger compares and inserts in two stages, and the compare stage
-       also checks the candidates against the staged survivors that the
-       insert stage writes. One clock gate serves all entry records.
+       also checks the candidates against the slot records that the insert
+       stage is writing. One clock gate serves all entry records.
      - ``merger``, with copies staged in the cycle before in both orders, a
-       copy of an overflowed survivor, equal copies with the queue full and
-       the output register loaded from the insert stage; ``latency`` (9 and
-       22 cycles)
+       copy of an overflowed survivor, equal copies with the queue full, line
+       0 beside unused slots and the output register loaded from the insert
+       stage; ``latency`` (9 and 22 cycles)

@@ -477,10 +477,20 @@ Staged survivors
 
 A staged survivor is written only at the end of the insert stage, so the
 compare stage must see it in the meantime. The candidates are therefore also
-compared with the eight staged records, each masked by whether the insert
-stage writes it. A staged survivor that overflows is never written, so its
-line must remain free to be offered again. Every input of these 64
-comparators comes from a flop.
+compared with the four slot records that the insert stage is writing. A
+staged survivor that overflows has no slot, so its line stays free to be
+offered again. An unused slot is masked, because its zero record would
+otherwise match line 0.
+
+These 32 comparators take their slot inputs after ranking and the slot mux,
+later than the entry records. Comparing the eight staged records instead
+would put every input on a flop but takes 64 comparators. Synthesized that
+way (``make synth`` on commit 5fbc674), the block had 62,372 cells, which
+fill 57.2% of the frozen core and stop the floorplan stage at its limit of
+57%. With the slot records it has 61,319 cells and fills 56.9% (commit
+901dbf2). By run 4's cell delays the slot records settle about 480 ps after the
+clock edge and their compare ends about 700 ps after it, which is an estimate
+until a placed run times it.
 
 For the same reason each entry is compared as it will be at the end of the
 cycle. An entry that the insert stage is overwriting no longer matches, and
@@ -994,17 +1004,18 @@ reason. Changes since the freeze:
   cycle earlier, so the cycle behaviour does not change; the testbench,
   coverage, mutants and the four-state reset check pass on it. The outline
   stays as fixed.
-* Commit 5fbc674, ``mpf_merge``, ``mpf_merge_entry`` and ``mpf_merge_select``:
-  the merger is split into a compare stage and an insert stage (see
-  `Merger`_), and its 28 entry clock gates are replaced by one. Reason: run 6's
-  sign-off, whose setup at SS missed by 210.6 ps. At global routing the 1,092
-  failing endpoints from the rank units' ``cand_addr`` to the merger entries'
-  records reached -278.6 ps with at most 109.4 ps of clock skew, and the merger
-  cone alone was 1,043 ps of data path at SS, about 170 ps too long before any
-  skew. Prefetches and drop counts are those of the single-cycle merger one
-  cycle later, so the latency becomes 9 and 22 cycles. The testbench, coverage,
-  mutants and the four-state reset check pass on it. The outline stays as
-  fixed.
+* Commits 5fbc674 and 901dbf2, ``mpf_merge``, ``mpf_merge_entry`` and
+  ``mpf_merge_select``: the merger is split into a compare stage and an insert
+  stage (see `Merger`_), and its 28 entry clock gates are replaced by one.
+  Reason: run 6's sign-off, whose setup at SS missed by 210.6 ps. At global
+  routing the 1,092 failing endpoints from the rank units' ``cand_addr`` to
+  the merger entries' records reached -278.6 ps with at most 109.4 ps of clock
+  skew, and the merger cone alone was 1,043 ps of data path at SS, about 170
+  ps too long before any skew. Prefetches and drop counts are those of the
+  single-cycle merger one cycle later, so the latency becomes 9 and 22 cycles.
+  The testbench, coverage, mutants and the four-state reset check pass on it.
+  The synthesis has 61,319 cells against run 6's 57,892 and fills 56.9% of the
+  core, so the outline stays as fixed.
 
 Estimates and open points
 =========================
@@ -1015,3 +1026,5 @@ These figures are estimates until a run measures them.
   timing, the X and R path delays, and the hold need at the SRAM inputs.
 * The static drop with two sites per net, measured by the static drop check.
 * The context count from the queueing model, checked by the workload run.
+* The clock power that the merger's one entry gate costs, and the time at
+  which the compare with the insert stage's slot records ends.
