@@ -728,20 +728,20 @@ write as a gate enable missed by 180 ps after the tree.
 The merger has one gate for the records of all 28 entries (1,092 flops). It
 opens in every cycle in which a survivor is staged, which is the OR of eight
 flops of the stage register, and the exact write of each entry selects its
-data. Up to run 6 each entry had a gate of its own, opened for the four entries
-after the tail whenever a candidate was valid. The tree builder could not
-balance those 28 small gated branches against the free registers. In run 5
+data. Up to run 6 each entry had a gate of its own, opened for the four
+entries after the tail whenever a candidate was valid. The tree builder could
+not balance those 28 small gated branches against the free registers. In run 5
 their registers' mean clock arrivals spread from 414.7 to 496.7 ps at SS,
-against about 430 ps for the free registers, and every failing setup path
-launched on the later clock. Per-entry gates also saved little, because the
-merger writes often under traffic (the bench's workload run on this RTL
-stages 10,576 survivors in about 11,000 cycles). The cost is that all 1,092
-flops see the clock in every cycle with a staged survivor, instead of the 156
-flops of four entries. That is about 1 mW at TT when a survivor is staged in
-every cycle, against 109.2 mW for the workload in run 4. The figure is an
-estimate from the Liberty clock pin of ``SDFHx1_ASAP7_75t_L`` at TT, about
-0.6 fJ of internal energy a cycle and 0.24 fJ to charge its 0.49 fF at 0.7 V,
-with as much again for the leaf wiring and buffers.
+against about 430 ps for the merger's ungated registers, and every failing
+setup path launched on the later clock. Per-entry gates also saved little,
+because the merger writes often under traffic (the bench's workload run on
+this RTL stages 10,576 survivors in about 11,000 cycles). The cost is that all
+1,092 flops see the clock in every cycle with a staged survivor, instead of
+the 156 flops of four entries. That is about 1 mW at TT when a survivor is
+staged in every cycle, against 109.2 mW for the workload in run 4. The figure
+is an estimate from the Liberty clock pin of ``SDFHx1_ASAP7_75t_L`` at TT,
+about 0.6 fJ of internal energy a cycle and 0.24 fJ to charge its 0.49 fF at
+0.7 V, with as much again for the leaf wiring and buffers.
 
 Clock trees
 -----------
