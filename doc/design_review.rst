@@ -201,7 +201,7 @@ with it in the specification.
      - high
      - The merger compares and inserts in two stages, and the compare stage
        also checks the candidates against the slot records that the insert
-       stage is writing. One clock gate serves all entry records.
+       stage is writing. The entry records have no clock gate.
      - ``merger``, with copies staged in the cycle before in both orders, a
        copy of an overflowed survivor, equal copies with the queue full, line
        0 beside unused slots and the output register loaded from the insert

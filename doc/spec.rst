@@ -716,8 +716,8 @@ Shift works whatever the reset pins do, because every reset is synchronous and
 sits in the functional data path that ``scan_en`` bypasses.
 
 Clock gates are ``mpf_clock_gate`` instances (``ICGx1_ASAP7_75t_L``) on the
-merger's entry records, the tree contexts, the update unit's write-data
-register, the counters and the register file. Their scan enable is
+tree contexts, the update unit's write-data register, the counters and the
+register file. Their scan enable is
 ``scan_en``, so every gated clock runs during shift.
 
 A gate's enable is checked against the gate's own clock, which arrives earlier
@@ -725,23 +725,22 @@ than the registers' because the gated branch below it is shallow, so an enable
 must settle early in the cycle. On run 1's placement a merger entry's exact
 write as a gate enable missed by 180 ps after the tree.
 
-The merger has one gate for the records of all 28 entries (1,092 flops). It
-opens in every cycle in which a survivor is staged, which is the OR of eight
-flops of the stage register, and the exact write of each entry selects its
-data. Up to run 6 each entry had a gate of its own, opened for the four
-entries after the tail whenever a candidate was valid. The tree builder could
-not balance those 28 small gated branches against the free registers. In run 5
-their registers' mean clock arrivals spread from 414.7 to 496.7 ps at SS,
-against about 430 ps for the merger's ungated registers, and every failing
-setup path launched on the later clock. Per-entry gates also saved little,
+The merger's entry records have no gate. Up to run 6 each entry had a gate of
+its own, opened for the four entries after the tail whenever a candidate was
+valid. The tree builder could not balance those 28 small gated branches
+against the free registers. In run 5 their registers' mean clock arrivals
+spread from 414.7 to 496.7 ps at SS, against about 430 ps for the merger's
+ungated registers, and every failing setup path launched on the later clock.
+One gate for all 28 records left a single gated branch of 1,092 flops, and on
+run 6's placement that tree ended at -124.3 ps and -118.7 ns against -86.5 ps
+and -57.1 ns with no gate (run 7 in the run records). Gates also saved little,
 because the merger writes often under traffic (the bench's workload run on
-this RTL stages 10,576 survivors in about 11,000 cycles). The cost is that all
-1,092 flops see the clock in every cycle with a staged survivor, instead of
-the 156 flops of four entries. That is about 1 mW at TT when a survivor is
-staged in every cycle, against 109.2 mW for the workload in run 4. The figure
-is an estimate from the Liberty clock pin of ``SDFHx1_ASAP7_75t_L`` at TT,
-about 0.6 fJ of internal energy a cycle and 0.24 fJ to charge its 0.49 fF at
-0.7 V, with as much again for the leaf wiring and buffers.
+this RTL stages 10,576 survivors in about 11,000 cycles). The cost is that
+all 1,092 flops see the clock in every cycle, instead of the 156 flops of four
+entries. That is about 1 mW at TT, against 109.2 mW for the workload in run 4.
+The figure is an estimate from the Liberty clock pin of ``SDFHx1_ASAP7_75t_L``
+at TT, about 0.6 fJ of internal energy a cycle and 0.24 fJ to charge its
+0.49 fF at 0.7 V, with as much again for the leaf wiring and buffers.
 
 Clock trees
 -----------
@@ -1042,7 +1041,7 @@ reason. Changes since the freeze:
   stays as fixed.
 * Commits 5fbc674 and 901dbf2, ``mpf_merge``, ``mpf_merge_entry`` and
   ``mpf_merge_select``: the merger is split into a compare stage and an insert
-  stage (see `Merger`_), and its 28 entry clock gates are replaced by one.
+  stage (see `Merger`_), and its 28 entry clock gates are removed.
   Reason: run 6's sign-off, whose setup at SS missed by 210.6 ps. At global
   routing the 1,092 failing endpoints from the rank units' ``cand_addr`` to
   the merger entries' records reached -278.6 ps with at most 109.4 ps of clock
@@ -1062,5 +1061,5 @@ These figures are estimates until a run measures them.
   timing, the X and R path delays, and the hold need at the SRAM inputs.
 * The static drop with two sites per net, measured by the static drop check.
 * The context count from the queueing model, checked by the workload run.
-* The clock power that the merger's one entry gate costs, and the time at
+* The clock power that the merger's ungated entry records cost, and the time at
   which the compare with the insert stage's slot records ends.

@@ -153,7 +153,6 @@ module mpf #(
   mpf_merge #(.MERGE_DEPTH(MERGE_DEPTH)) u_merge (
     .clk           (clk),
     .reset         (core_reset),
-    .scan_en       (scan_en),
     .cand_valid    (cand_valid),
     .cand_addr     (cand_addr),
     .cand_conf     (cand_conf),

@@ -5,7 +5,6 @@ module mpf_merge #(
 ) (
   input  logic            clk,
   input  logic            reset,
-  input  logic            scan_en,
   input  logic [7:0]      cand_valid,
   input  logic [8*34-1:0] cand_addr,
   input  logic [8*3-1:0]  cand_conf,
@@ -47,8 +46,6 @@ module mpf_merge #(
   logic [MERGE_DEPTH-1:0]            entry_issue;
   logic [MERGE_DEPTH-1:0]            entry_queued;
   logic [MERGE_DEPTH-1:0][WIDTH-1:0] entry_data;
-  logic                              entry_enable;
-  logic                              entry_clk;
   logic [3:0]                        slot_free;
   logic [3:0]                        slot_used;
   logic [4:0]                        insert_count;
@@ -96,23 +93,10 @@ module mpf_merge #(
     end
   end
 
-  // Gate the entry records
-  // One gate serves every entry and opens whenever a survivor is staged, which
-  // comes straight from flops. The exact write of each entry selects its data.
-  assign entry_enable = |staged_survive;
-
-  mpf_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (entry_enable),
-    .scan_en   (scan_en),
-    .gated_clk (entry_clk)
-  );
-
   // Store the entries
   for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
     mpf_merge_entry u_entry (
       .clk        (clk),
-      .gated_clk  (entry_clk),
       .reset      (reset),
       .write      (entry_write[e]),
       .write_data (entry_write_data[e]),

@@ -2,7 +2,6 @@
 
 module mpf_merge_entry (
   input  logic            clk,
-  input  logic            gated_clk,
   input  logic            reset,
   input  logic            write,
   input  logic [38:0]     write_data,
@@ -19,9 +18,9 @@ module mpf_merge_entry (
   logic       visible;
 
   // Store the line record
-  // The clock comes from the merger's one gate for all entries, and the
-  // exact write selects the data.
-  always_ff @(posedge gated_clk) begin
+  // The record has no clock gate, because the merger writes often and a gated
+  // branch of its own arrived apart from the free registers around it.
+  always_ff @(posedge clk) begin
     if (write) begin
       data <= write_data;
     end
