@@ -1039,7 +1039,7 @@ reason. Changes since the freeze:
   cycle earlier, so the cycle behaviour does not change; the testbench,
   coverage, mutants and the four-state reset check pass on it. The outline
   stays as fixed.
-* Commits 5fbc674 and 901dbf2, ``mpf_merge``, ``mpf_merge_entry`` and
+* Commits 5fbc674, 901dbf2 and 5f025ad, ``mpf_merge``, ``mpf_merge_entry`` and
   ``mpf_merge_select``: the merger is split into a compare stage and an insert
   stage (see `Merger`_), and its 28 entry clock gates are removed.
   Reason: run 6's sign-off, whose setup at SS missed by 210.6 ps. At global
