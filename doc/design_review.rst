@@ -206,3 +206,75 @@ with it in the specification.
        copy of an overflowed survivor, equal copies with the queue full, line
        0 beside unused slots and the output register loaded from the insert
        stage; ``latency`` (9 and 22 cycles)
+
+Review of the two-stage merger
+==============================
+
+The changed plan of the merger (its sections on latency, the merger, and scan
+and clock gating) was given with the requirements to a reviewer who had no
+part in the change, and who judged it without the RTL or the testbench. Six
+faults were shown, none of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan rests the slot-record compare on 56.9% against the
+       floorplan limit of 57%, but scan flops replace the plain ones after
+       the floorplan and grow each by 0.073 um2, so the placed design is
+       fuller than the figure.
+     - medium
+     - The specification states that the limit applies to the synthesized
+       cells, the figure from which the outline was derived. The placed
+       utilization is reported by sign-off.
+     - Floorplan stage of every run; sign-off ``placement``
+   * - M2
+     - The plan gave the reset of the epoch counter only. With the stage
+       register left unreset, a survivor staged at the reset edge would be
+       written into the cleared merger and issued, and held drop counts would
+       reach the cleared counters.
+     - medium
+     - The stage register's survive and drop bits and the held drop counts
+       reset with the merger (the RTL already did so), and the specification
+       says so.
+     - ``reset_core``, ``reset_both``, four-state reset check
+   * - M3
+     - "The same prefetches one cycle later" fails with a full queue: with
+       ``pf_ready`` high at one edge only, a single-cycle merger drops the
+       survivor of that cycle and inserts the next one, while the two-stage
+       merger inserts the first and drops the next.
+     - low
+     - The specification states the equivalence with ``pf_ready`` taken a
+       cycle later and gives the full-queue outcome directly.
+     - ``merger`` (equal copies with the queue full), ``backpressure``
+   * - M4
+     - The skew target of 60 ps was above the 58.8 ps bound it was derived
+       from.
+     - low
+     - The target is 58 ps.
+     - Clock report of each run
+   * - M5
+     - The clock slew row stood under a heading at SS while the limit is
+       judged at TT.
+     - low
+     - Each row names its corner.
+     - Sign-off ``clocks``
+   * - M6
+     - Run 4's path figures did not add up (524 ps plus 598 ps against a
+       1,043 ps data path).
+     - low
+     - The split point is given as about 445 ps into the data path.
+     - None; the conclusion does not change
+
+The reviewer also noted, outside the changed sections, that with a trigger
+every two cycles the level-3 lookups of one tree and the level-1 lookup of a
+tree accepted ten cycles later fall in the same cycle, five lookups for four
+ports, so the sustained rate rests on the lookup arbitration. The
+specification's throughput section covers it with the scheduler model and the
+bench's workload run (1.801 cycles per trigger).

@@ -487,7 +487,9 @@ later than the entry records. Comparing the eight staged records instead
 would put every input on a flop but takes 64 comparators. Synthesized that
 way (``make synth`` on commit 5fbc674), the block had 62,372 cells, which
 fill 57.2% of the frozen core and stop the floorplan stage at its limit of
-57%. With the slot records it has 61,319 cells and fills 56.9% (commit
+57%. That limit applies to the synthesized cells before scan flops replace the
+plain ones, the figure from which the outline was derived, so the margin of
+0.1 point does not shrink when the scan cells grow each flop by 0.073 um2. With the slot records it has 61,319 cells and fills 56.9% (commit
 901dbf2). By run 4's cell delays the slot records settle about 480 ps after the
 clock edge and their compare ends about 700 ps after it, which is an estimate
 until a placed run times it.
@@ -496,16 +498,21 @@ For the same reason each entry is compared as it will be at the end of the
 cycle. An entry that the insert stage is overwriting no longer matches, and
 neither does a history entry that expires at this cycle's epoch tick. The
 epoch counter resets to 255, so every tick falls one cycle later than with a
-single-cycle merger. With these rules the merger issues the same prefetches
-and counts the same duplicates and overflow as a single-cycle merger, each one
-cycle later.
+single-cycle merger. The stage register's survive and drop bits and the held
+drop counts reset with the merger, so no survivor staged before a reset is
+written after it. With these rules the merger issues the same prefetches and
+counts the same duplicates and overflow as a single-cycle merger with
+``pf_ready`` taken a cycle later, each one cycle later. With the queue full
+the two can differ, because a survivor takes the slots that are free in its
+insert cycle: a slot freed by the handshake at the end of its compare cycle
+is open to it, and a survivor of the next cycle then overflows.
 
 The stages are split at the survive bits because that is where the single
 merger cycle of run 4 divided about evenly. Its worst path after clock tree
 synthesis, from entry 18's age through the entry compare, the survive bits,
 ranking, slot selection and the lane mux to entry 5's record, was 1,043 ps of
-data path at SS against the 1,176 ps period. It reached the select unit 524 ps
-after its launching clock edge and spent 598 ps from there to the entry.
+data path at SS against the 1,176 ps period. Its data reached the select
+unit after about 445 ps and spent 598 ps from there to the entry.
 Ranking in the compare stage would have let the stage register hold only the
 four selected records and halved the staged comparators, but it would have
 kept about 780 ps of run 4's path, up to the slot selects, in the compare
@@ -745,26 +752,27 @@ at TT, about 0.6 fJ of internal energy a cycle and 0.24 fJ to charge its
 Clock trees
 -----------
 
-The tree's share of the 1,176 ps period sets its targets at SS.
+The tree's share of the 1,176 ps period sets its insertion and skew targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Figure at SS, ``clk``
+   * - Figure for ``clk``
      - Target
      - Derivation
-   * - Insertion delay, pin to any register
+   * - Insertion delay at SS, pin to any register
      - 350 ps
      - Two registers whose clocks part at the root lose 10% of the branch
        length to the 5% derate, so 350 ps costs 35 ps, 3% of the period and
        as much as the setup uncertainty
-   * - Skew, latest less earliest register
+   * - Skew at SS, latest less earliest register
+     - 58 ps
+     - 5% of the period (58.8 ps), the bound that sign-off sets for the
+       port registers
+   * - Slew at the registers' clock pins at TT
      - 60 ps
-     - 5% of the period, the bound that sign-off sets for the port registers
-   * - Clock slew at TT
-     - 60 ps
-     - The specification's limit
+     - The sign-off limit for ASAP7, judged at the typical corner
 
 Both trees are built from ``BUFx12f_ASAP7_75t_L`` after scan stitching, with
 clock wires estimated on M5, where they are routed, rather than at the
