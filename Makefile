@@ -155,16 +155,32 @@ include flow/eco.mk
 
 # Full sign-off from a clean checkout: the layout and its views, the sign-off command, then the
 # checks that the command does not make
-.PHONY: signoff signoff-scripts
+.PHONY: signoff signoff-scripts check-bumps check-scan-shift check-reset check-slvt-final check-floorplan-final \
+	check-clock-tree
 signoff: finish views
 	-signoff run signoff/mpf.toml --out build/signoff/mpf; echo $$? > build/signoff/mpf.status
-	$(MAKE) --no-print-directory signoff-scripts
-	@status=$$(cat build/signoff/mpf.status); echo "signoff: command exit status $$status"; exit $$status
+	-$(MAKE) --no-print-directory -k signoff-scripts; echo $$? > build/signoff/scripts.status
+	@status=$$(cat build/signoff/mpf.status); echo "signoff: command exit status $$status"; \
+	  scripts=$$(cat build/signoff/scripts.status); echo "signoff: project scripts exit status $$scripts"; \
+	  [ $$status -eq 0 ] && [ $$scripts -eq 0 ]
 
-signoff-scripts: finish
+# Each check runs even when another fails (make -k)
+signoff-scripts: check-bumps check-scan-shift check-reset check-slvt-final check-floorplan-final check-clock-tree
+
+check-bumps: finish
 	$(PYTHON) scripts/power_sources.py $(BUILD)/2_6_power_sources.txt --check
+
+check-scan-shift: finish
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+
+check-reset:
 	scripts/reset_xcheck.sh
+
+check-slvt-final: finish
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.odb
+
+check-floorplan-final: finish
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-clock-tree: finish
 	CLOCK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) scripts/clock_report.tcl

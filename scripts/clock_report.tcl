@@ -77,6 +77,7 @@ set header [format "%-16s %-9s %-5s %6s %9s %9s %9s %9s" group clock corner pins
 puts $header
 puts $report $header
 set registers [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
+set tree_figures {}
 foreach {group pins} [list "port registers" [dict values $port_pins] SRAMs $sram_pins "all registers" $registers] {
   dict for {key values} [arrivals $pins] {
     lassign $key clock corner
@@ -88,10 +89,29 @@ foreach {group pins} [list "port registers" [dict values $port_pins] SRAMs $sram
       $low $high $mean $spread]
     puts $line
     puts $report $line
+    if {$group eq "all registers" && $clock eq "clk" && $corner eq "slow"} {
+      set tree_figures [list $high [expr {$high - $low}]]
+    }
   }
 }
+
+# Hold the core tree to the specification's targets at SS: 350 ps insertion, 58 ps skew
+if {![llength $tree_figures]} {
+  close $report
+  error "clock report: no arrivals of clk at the slow corner"
+}
+lassign $tree_figures insertion skew
+set verdict [expr {$insertion <= 350.0 && $skew <= 58.0 ? "PASS" : "FAIL"}]
+set line [format "clock report: clk at SS, insertion %.1f ps (at most 350), skew %.1f ps (at most 58): %s" \
+  $insertion $skew $verdict]
+puts $line
+puts $report $line
 close $report
 
 # Report the tool's own skew figures
 report_clock_skew -setup
 report_clock_skew -hold
+
+if {$verdict ne "PASS"} {
+  exit 1
+}
