@@ -30,6 +30,11 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 
+  # Estimate signal wires at 40.1 ohm and 0.197 fF per um, in place of the platform's 32.3 ohm and
+  # 0.173 fF. On run 6's global route the signal nets carried 24% more resistance and 14% more
+  # capacitance than the placement estimate gave them, most of the resistance in pin-access vias.
+  set_wire_rc -signal -resistance 4.01e-02 -capacitance 1.971e-01
+
   # Give M8 and M9 the extraction rules' resistance, which the platform leaves out.
   set_layer_rc -layer M8 -resistance 8.4e-03
   set_layer_rc -layer M9 -resistance 8.9e-03
