@@ -27,3 +27,91 @@ BANNED_DESIGN ?= $(ECO_BUILD)/final.odb
 
 banned-cells: kit
 	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(BANNED_DESIGN)
+
+# ECO on the frozen database, one corner a session, into ECO_BUILD: the banned cells swapped and
+# slew repaired at SS, hold at FF, then hold and a bounded setup repair at SS and one incremental
+# route of every changed net, fill and GDS. The frozen database comes from the finish stage; a
+# trial on a copied database can set ECO_FROZEN_STAGE empty to skip rebuilding it.
+ECO_FROZEN_STAGE ?= finish
+ECO_THREADS := 4
+ECO_ROUTE_THREADS := 6
+ECO_ROUTE_ITERATIONS := 6
+ECO_HOLD_MARGIN := 10
+ECO_SETUP_PERCENT := 2
+OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
+ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS)
+# The sessions hash the updated kit's files rather than its stamp, which changes with every edit of
+# the flow's scripts
+KIT_FILES := $(filter-out $(KIT)/config.mk,$(patsubst $(PLATFORM_DIR)/%,$(KIT)/%,$(KIT_SOURCES))) \
+	$(KIT)/banned_cells.txt
+SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl $(SDC_FUNC) $(KIT_FILES)
+
+.PHONY: eco eco_before eco_before_slow eco_before_fast eco_swap eco_hold eco_repair eco_route eco_after eco_finish eco-signoff
+
+# Frozen database at SS and FF on the updated kit, for comparison
+eco_before: eco_before_slow eco_before_fast
+
+eco_before_slow eco_before_fast: eco_before_%: kit $(ECO_FROZEN_STAGE)
+	@$(STAGE) eco_before_$* --stamp $(ECO_BUILD)/0_frozen_$*.sha256 --log $(ECO_BUILD)/logs/0_frozen_$*.log \
+	  --inputs $(BUILD)/final.odb flow/eco_check.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/reports/0_frozen_$*.rpt -- \
+	  $(ECO_ENV) FLOW_CORNER=$* ECO_INPUT=$(BUILD)/final.odb ECO_CHECK=0_frozen_$* \
+	  $(OPENROAD_ECO) flow/eco_check.tcl
+
+eco_swap: kit $(ECO_FROZEN_STAGE)
+	@$(STAGE) eco_swap --stamp $(ECO_BUILD)/1_swap.sha256 --log $(ECO_BUILD)/logs/1_swap.log \
+	  --inputs $(BUILD)/final.odb flow/eco_swap.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/1_swap.odb $(ECO_BUILD)/reports/1_design_slow.rpt -- \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(BUILD)/final.odb ECO_OUTPUT=$(ECO_BUILD)/1_swap.odb \
+	  $(OPENROAD_ECO) flow/eco_swap.tcl
+
+eco_hold: eco_swap
+	@$(STAGE) eco_hold --stamp $(ECO_BUILD)/2_hold.sha256 --log $(ECO_BUILD)/logs/2_hold.log \
+	  --inputs $(ECO_BUILD)/1_swap.odb flow/eco_hold.tcl $(SETUP_ECO) \
+	  --values ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  --outputs $(ECO_BUILD)/2_hold.odb -- \
+	  $(ECO_ENV) FLOW_CORNER=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_INPUT=$(ECO_BUILD)/1_swap.odb ECO_OUTPUT=$(ECO_BUILD)/2_hold.odb \
+	  $(OPENROAD_ECO) flow/eco_hold.tcl
+
+eco_repair: eco_hold
+	@$(STAGE) eco_repair --stamp $(ECO_BUILD)/3_repair.sha256 --log $(ECO_BUILD)/logs/3_repair.log \
+	  --inputs $(ECO_BUILD)/2_hold.odb flow/eco_repair.tcl $(SETUP_ECO) \
+	  --values ECO_SETUP_PERCENT=$(ECO_SETUP_PERCENT) \
+	  --outputs $(ECO_BUILD)/3_repair.odb $(ECO_BUILD)/reports/3_repair_after.rpt -- \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_SETUP_PERCENT=$(ECO_SETUP_PERCENT) \
+	  ECO_INPUT=$(ECO_BUILD)/2_hold.odb ECO_OUTPUT=$(ECO_BUILD)/3_repair.odb \
+	  $(OPENROAD_ECO) flow/eco_repair.tcl
+
+eco_route: eco_repair
+	@$(STAGE) eco_route --stamp $(ECO_BUILD)/4_route.sha256 --log $(ECO_BUILD)/logs/4_route.log \
+	  --inputs $(ECO_BUILD)/3_repair.odb flow/eco_droute.tcl $(SETUP_ECO) \
+	  --values ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  --outputs $(ECO_BUILD)/4_route.odb $(ECO_BUILD)/reports/4_route_slow.rpt -- \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_INPUT=$(ECO_BUILD)/3_repair.odb ECO_OUTPUT=$(ECO_BUILD)/4_route.odb \
+	  $(OPENROAD_ECO) flow/eco_droute.tcl
+
+# Rerouted database at FF, extracted
+eco_after: eco_route
+	@$(STAGE) eco_after --stamp $(ECO_BUILD)/5_after_fast.sha256 --log $(ECO_BUILD)/logs/5_after_fast.log \
+	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_check.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/reports/5_after_fast.rpt -- \
+	  $(ECO_ENV) FLOW_CORNER=fast ECO_INPUT=$(ECO_BUILD)/4_route.odb ECO_CHECK=5_after_fast \
+	  $(OPENROAD_ECO) flow/eco_check.tcl
+
+eco_finish: eco_route
+	@$(STAGE) eco_finish --stamp $(ECO_BUILD)/final.sha256 --log $(ECO_BUILD)/logs/6_final.log \
+	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_finish.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds -- \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(ECO_BUILD)/4_route.odb \
+	  $(OPENROAD_ECO) flow/eco_finish.tcl
+
+# The whole ECO, ending in the banned-cell count, which fails on any
+eco: eco_before eco_after eco_finish
+	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(ECO_BUILD)/final.v
+
+eco-signoff: eco
+	signoff run signoff/mpf_eco.toml --out build/signoff/mpf-eco
