@@ -37,7 +37,7 @@ in one spot over the SRAM of bank 9; setup (-210.6 ps at SS), hold (-3.1 ps at F
 | Power | none stated | 109.2 mW on the workload at TT, SRAMs at 3.5 mW each | run 4 sign-off |
 | Static IR drop | 3% per rail | 1.98% on VDD, 2.15% on VSS, fed from a 4 x 4 bump checkerboard (4.84% and 5.74% from a 4 x 2 array) | run 4 layout, `power` and `ir` checks |
 | DRC, LVS, equivalence | clean | pass | run 4 sign-off |
-| Banned cells after the kit-update ECO | none | ECO not run; the frozen database holds 6,175, all INVx1 | run 6, `make banned-cells` |
+| Banned cells after the kit-update ECO | none | none in the ECO's repaired database, before its detailed route (the frozen database holds 6,175, all INVx1) | ECO trial on run 6, `scripts/banned_cells.py` |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -63,6 +63,8 @@ which is the project's sign-off and judges every check.
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 | `make kit` | writes the updated kit of the kit-update ECO into `build/kit` and fails unless it differs from the installed kit only by the banned cells and the M1 to M4 capacitance |
 | `make banned-cells` | counts banned cells in the ECO's database (`build/flow/mpf-eco/final.odb`), or in the `.odb`, `.def` or `.v` given as `BANNED_DESIGN`, and fails on any |
+| `make eco` | runs the kit-update ECO on the frozen final database into `build/flow/mpf-eco` and ends in the banned-cell count of its final database and netlist |
+| `make eco-signoff` | `make eco`, then `signoff run signoff/mpf_eco.toml` |
 
 The kit update (`scripts/kit_update.py`) reads the flow's LVT and SLVT Liberty files at SS, TT and
 FF. It bans inverters and buffers below x2 drive, found by their function and the drive in their
@@ -77,6 +79,47 @@ coupling and fringe value of those layers in `rcx_patterns.rules`. Note that the
 capacitance is a placeholder of 1e-10, so the change on M1 only shows after extraction, and that the
 placement estimate (`set_wire_rc`) is left as it is. `signoff/mpf_eco.toml` judges the ECO
 against the updated kit.
+
+The ECO (`flow/eco.mk`) starts from the frozen `build/flow/mpf/final.odb`, which the frozen flow's
+`finish` stage builds, and changes none of the frozen flow's files. Every session reads the updated
+kit (`flow/eco_kit.tcl`) at one corner. If the frozen final database is already in place, for
+example copied from an earlier build, `make eco ECO_FROZEN_STAGE=` starts from it without
+rebuilding it.
+
+| Stage | Corner | Work | Result in `build/flow/mpf-eco` |
+|---|---|---|---|
+| `eco_before` | SS, FF | times the frozen database on the updated kit | `reports/0_frozen_*.rpt` |
+| `eco_swap` | SS | removes the fill, swaps each banned cell for the allowed cell of the same name and flavour with the next larger drive, legalizes only the swapped cells, then repairs slew and capacitance | `1_swap.odb` |
+| `eco_hold` | FF | repairs hold with a 10 ps margin | `2_hold.odb` |
+| `eco_repair` | SS | repairs hold, then setup on the worst 2% of the failing endpoints with two passes each, then slew | `3_repair.odb` |
+| `eco_route` | SS | routes every net without wires around the wires that stay, in at most 6 router iterations | `4_route.odb` |
+| `eco_after` | FF | times the rerouted database | `reports/5_after_fast.rpt` |
+| `eco_finish` | | fill, database, DEF, netlist and GDS | `final.*` |
+
+While a session legalizes, every cell that it did not change is held in place. It then removes the
+wires of the nets on the changed cells' pins and adds them to the global route
+(`global_route -start_incremental` and `-end_incremental`). The routed nets are timed with
+parasitics extracted by the updated rules, and the unrouted ones with the placement estimate.
+A swap with no allowed like cell stops the ECO; that would be a banned AOI or OAI of six or more
+inputs, of which run 6 holds none.
+
+The trial on run 6's final database swapped 6,033 `INVx1_ASAP7_75t_L` and 142
+`INVx1_ASAP7_75t_SL` (87 on clock nets) for INVx2 of the same flavour. The legalizer moved 1,590 of
+them, by 0.22 um on average and 1.51 um at most, and no cell that the ECO left unchanged. The table
+gives the timing before the detailed route, with the 14,587 nets that it still has to route
+estimated from placement.
+
+| | Frozen database, updated kit | After the swap and slew repair | After the hold and setup repairs |
+|---|---|---|---|
+| Setup WNS at SS | -243.9 ps | -234.6 ps | -180.0 ps |
+| Setup TNS at SS | -188.6 ns | -174.8 ns | -95.6 ns |
+| Failing setup endpoints at SS | 1,440 | 1,407 | 1,391 |
+| Worst hold at FF | -2.3 ps (5 endpoints) | -3.9 ps (5 endpoints) | 7.9 ps |
+| Pins over the slew limit at SS | 315 | 68 | 31 |
+| Banned instances | 6,175 | 0 | 0 |
+
+The repairs added 32 buffers for slew and 152 hold buffers, and the setup repair made 414 Vt swaps,
+12 upsizes and one buffer.
 
 Each stage reruns only when the content of its inputs changes. `build/` is ignored, and every
 result is rebuilt from the committed files.
@@ -104,6 +147,10 @@ result is rebuilt from the committed files.
 - Routing and LVS: 53 router violations over the SRAM of bank 9 (M6 shorts between crossbar read
   buses and the context slots' gated clock roots); the router is bounded at 15 iterations.
 - Clock slew (10 pins at TT), signal slew (182 pins at SS) and hold (9 scan inputs at FF, -3.1 ps).
-- No ECO stage on the routed database yet. The updated kit (`make kit`) and the ECO's sign-off
-  configuration exist, and run 6's final database holds 6,175 banned INVx1, each with INVx2 as its
-  replacement.
+- The ECO's detailed route does not finish. In the trial on run 6, with 14,587 nets to route
+  among the kept wires, the router counted 2,566,264 violations at 60% of its first iteration
+  after 16 minutes and was stopped by the system's out-of-memory handler at 22 GB. On run 6's
+  unchanged final database the same router keeps the existing routes (45 violations at 40% of its
+  first iteration), so the cause lies in what the ECO changes, and it has not been found.
+  `eco_route`, `eco_after` and `eco_finish` have not completed, so the ECO has no final database,
+  GDS or sign-off run yet.
