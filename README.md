@@ -150,7 +150,8 @@ result is rebuilt from the committed files.
 - The ECO's detailed route does not finish. In the trial on run 6, with 14,587 nets to route
   among the kept wires, the router counted 2,566,264 violations at 60% of its first iteration
   after 16 minutes and was stopped by the system's out-of-memory handler at 22 GB. On run 6's
-  unchanged final database the same router keeps the existing routes (45 violations at 40% of its
-  first iteration), so the cause lies in what the ECO changes, and it has not been found.
-  `eco_route`, `eco_after` and `eco_finish` have not completed, so the ECO has no final database,
-  GDS or sign-off run yet.
+  unchanged final database the same router kept to the existing routes (45 violations at 40% of
+  its first iteration). The router routes every net that has guides, so `eco_route` now keeps
+  guides on the nets without wires only and puts the others back afterwards. That version has not
+  been run, and neither have `eco_after` and `eco_finish`, so the ECO has no final database, GDS
+  or sign-off run yet.
