@@ -160,9 +160,11 @@ include flow/eco.mk
 signoff: finish views
 	-signoff run signoff/mpf.toml --out build/signoff/mpf; echo $$? > build/signoff/mpf.status
 	-$(MAKE) --no-print-directory -k signoff-scripts; echo $$? > build/signoff/scripts.status
-	@status=$$(cat build/signoff/mpf.status); echo "signoff: command exit status $$status"; \
+	-$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/mpf-eco.status
+	@status=$$(cat build/signoff/mpf.status); echo "signoff: mpf command exit status $$status"; \
 	  scripts=$$(cat build/signoff/scripts.status); echo "signoff: project scripts exit status $$scripts"; \
-	  [ $$status -eq 0 ] && [ $$scripts -eq 0 ]
+	  eco=$$(cat build/signoff/mpf-eco.status); echo "signoff: mpf-eco exit status $$eco"; \
+	  [ $$status -eq 0 ] && [ $$scripts -eq 0 ] && [ $$eco -eq 0 ]
 
 # Each check runs even when another fails (make -k)
 signoff-scripts: check-bumps check-scan-shift check-reset check-slvt-final check-floorplan-final check-clock-tree
