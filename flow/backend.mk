@@ -2,7 +2,8 @@
 
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
-.PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish route scan-shift clock-report layout-picture
+.PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route \
+  route_eco_hold route_eco_setup route_eco finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -64,9 +65,44 @@ detail_route: route_repair
 	  --outputs $(BUILD)/5_2_detail_route.odb -- \
 	  $(OPENROAD_RUN) flow/detail_route.tcl
 
-finish: detail_route
+# ECO on the routed database with extracted parasitics, one corner a session: hold at FF, then
+# slew and a bounded setup repair at SS. The second session reroutes the nets that both changed,
+# so the detailed router runs once. A last session at FF only reports. The sessions run on fewer
+# threads than the rest of the flow, and the router inside them on its own count.
+ECO_THREADS := 4
+ECO_ROUTE_THREADS := 6
+ECO_ROUTE_ITERATIONS := 8
+OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
+SETUP_ECO := flow/route_eco.tcl flow/setup_corner.tcl $(SETUP)
+
+route_eco_hold: detail_route
+	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \
+	  --inputs $(BUILD)/5_2_detail_route.odb $(SETUP_ECO) \
+	  --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
+	  env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold ECO_ROUTE=0 \
+	  ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb \
+	  $(OPENROAD_ECO) flow/route_eco.tcl
+
+route_eco_setup: route_eco_hold
+	@$(STAGE) route_eco_setup --stamp $(BUILD)/5_3_2_eco_setup.sha256 --log $(BUILD)/logs/5_3_2_eco_setup.log \
+	  --inputs $(BUILD)/5_3_1_eco_hold.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ECO) \
+	  --outputs $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_2_eco_setup_after.rpt -- \
+	  env FLOW_CORNER=slow "ECO_STEPS=design setup design" ECO_TAG=5_3_2_eco_setup ECO_ROUTE=1 \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
+	  ECO_INPUT=$(BUILD)/5_3_1_eco_hold.odb ECO_OUTPUT=$(BUILD)/5_3_eco.odb \
+	  $(OPENROAD_ECO) flow/route_eco.tcl
+
+route_eco: route_eco_setup
+	@$(STAGE) route_eco --stamp $(BUILD)/5_3_eco.sha256 --log $(BUILD)/logs/5_3_3_eco_check.log \
+	  --inputs $(BUILD)/5_3_eco.odb $(SETUP_ECO) \
+	  --outputs $(BUILD)/reports/5_3_3_eco_check_after.rpt -- \
+	  env FLOW_CORNER=fast ECO_STEPS= ECO_TAG=5_3_3_eco_check ECO_ROUTE=0 ECO_INPUT=$(BUILD)/5_3_eco.odb \
+	  $(OPENROAD_ECO) flow/route_eco.tcl
+
+finish: route_eco
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 
