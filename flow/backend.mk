@@ -3,7 +3,7 @@
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
 .PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route \
-  route_eco_hold route_eco_setup route_eco finish route scan-shift clock-report layout-picture
+  route_eco_hold route_eco_hold_route route_eco_setup route_eco_setup_route route_eco finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -66,39 +66,55 @@ detail_route: route_repair
 	  $(OPENROAD_RUN) flow/detail_route.tcl
 
 # ECO on the routed database with extracted parasitics, one corner a session: hold at FF, then
-# slew and a bounded setup repair at SS. The second session reroutes the nets that both changed,
-# so the detailed router runs once. A last session at FF only reports. The sessions run on fewer
-# threads than the rest of the flow, and the router inside them on its own count.
+# slew and a bounded setup repair at SS. Each repair session reads the SPEF of a session of its
+# own and leaves the nets that it changed to a routing session. The last stage extracts the result
+# and reports it at SS and FF. The sessions run on fewer threads than the rest of the flow.
 ECO_THREADS := 4
 ECO_ROUTE_THREADS := 6
 ECO_ROUTE_ITERATIONS := 8
 OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
-SETUP_ECO := flow/route_eco.tcl flow/setup_corner.tcl $(SETUP)
+SETUP_ECO := flow/route_eco.tcl flow/route_eco_extract.tcl flow/setup_corner.tcl $(SETUP)
+SETUP_ECO_ROUTE := flow/route_eco_route.tcl $(BUILD)/reports/5_2_route_drc.rpt $(SETUP)
+ECO_EXTRACT = env ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD_ECO) flow/route_eco_extract.tcl
+ECO_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_init -threads $(ECO_ROUTE_THREADS) \
+  flow/route_eco_route.tcl
 
 route_eco_hold: detail_route
 	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb $(SETUP_ECO) \
-	  --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
-	  env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold ECO_ROUTE=0 \
-	  ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb \
-	  $(OPENROAD_ECO) flow/route_eco.tcl
+	  --inputs $(BUILD)/5_2_detail_route.odb $(SETUP_ECO) --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
+	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_2_detail_route.odb,$(BUILD)/5_2_detail_route.spef) && \
+	    env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold \
+	    ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_SPEF=$(BUILD)/5_2_detail_route.spef \
+	    ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb $(OPENROAD_ECO) flow/route_eco.tcl'
 
-route_eco_setup: route_eco_hold
-	@$(STAGE) route_eco_setup --stamp $(BUILD)/5_3_2_eco_setup.sha256 --log $(BUILD)/logs/5_3_2_eco_setup.log \
-	  --inputs $(BUILD)/5_3_1_eco_hold.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ECO) \
-	  --outputs $(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_2_eco_setup_after.rpt -- \
-	  env FLOW_CORNER=slow "ECO_STEPS=design setup design" ECO_TAG=5_3_2_eco_setup ECO_ROUTE=1 \
-	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
-	  ECO_INPUT=$(BUILD)/5_3_1_eco_hold.odb ECO_OUTPUT=$(BUILD)/5_3_eco.odb \
-	  $(OPENROAD_ECO) flow/route_eco.tcl
+route_eco_hold_route: route_eco_hold
+	@$(STAGE) route_eco_hold_route --stamp $(BUILD)/5_3_2_eco_hold_route.sha256 --log $(BUILD)/logs/5_3_2_eco_hold_route.log \
+	  --inputs $(BUILD)/5_3_1_eco_hold.odb $(SETUP_ECO_ROUTE) --outputs $(BUILD)/5_3_2_eco_hold_route.odb -- \
+	  $(call ECO_ROUTE,$(BUILD)/5_3_1_eco_hold.odb,$(BUILD)/5_3_2_eco_hold_route.odb,5_3_2_eco_hold_route)
 
-route_eco: route_eco_setup
-	@$(STAGE) route_eco --stamp $(BUILD)/5_3_eco.sha256 --log $(BUILD)/logs/5_3_3_eco_check.log \
+route_eco_setup: route_eco_hold_route
+	@$(STAGE) route_eco_setup --stamp $(BUILD)/5_3_3_eco_setup.sha256 --log $(BUILD)/logs/5_3_3_eco_setup.log \
+	  --inputs $(BUILD)/5_3_2_eco_hold_route.odb $(SETUP_ECO) --outputs $(BUILD)/5_3_3_eco_setup.odb -- \
+	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_2_eco_hold_route.odb,$(BUILD)/5_3_2_eco_hold_route.spef) && \
+	    env FLOW_CORNER=slow "ECO_STEPS=design setup design" ECO_TAG=5_3_3_eco_setup \
+	    ECO_INPUT=$(BUILD)/5_3_2_eco_hold_route.odb ECO_SPEF=$(BUILD)/5_3_2_eco_hold_route.spef \
+	    ECO_OUTPUT=$(BUILD)/5_3_3_eco_setup.odb $(OPENROAD_ECO) flow/route_eco.tcl'
+
+route_eco_setup_route: route_eco_setup
+	@$(STAGE) route_eco_setup_route --stamp $(BUILD)/5_3_4_eco_setup_route.sha256 --log $(BUILD)/logs/5_3_4_eco_setup_route.log \
+	  --inputs $(BUILD)/5_3_3_eco_setup.odb $(SETUP_ECO_ROUTE) --outputs $(BUILD)/5_3_eco.odb -- \
+	  $(call ECO_ROUTE,$(BUILD)/5_3_3_eco_setup.odb,$(BUILD)/5_3_eco.odb,5_3_4_eco_setup_route)
+
+route_eco: route_eco_setup_route
+	@$(STAGE) route_eco --stamp $(BUILD)/5_3_eco.sha256 --log $(BUILD)/logs/5_3_5_eco_report.log \
 	  --inputs $(BUILD)/5_3_eco.odb $(SETUP_ECO) \
-	  --outputs $(BUILD)/reports/5_3_3_eco_check_after.rpt -- \
-	  env FLOW_CORNER=fast ECO_STEPS= ECO_TAG=5_3_3_eco_check ECO_ROUTE=0 ECO_INPUT=$(BUILD)/5_3_eco.odb \
-	  $(OPENROAD_ECO) flow/route_eco.tcl
+	  --outputs $(BUILD)/reports/5_3_eco_slow.rpt $(BUILD)/reports/5_3_eco_fast.rpt -- \
+	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_eco.odb,$(BUILD)/5_3_eco.spef) && \
+	    for corner in slow fast; do \
+	      env FLOW_CORNER=$$corner ECO_STEPS= ECO_TAG=5_3_eco_$$corner ECO_INPUT=$(BUILD)/5_3_eco.odb \
+	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ECO) flow/route_eco.tcl || exit 1; \
+	    done'
 
 finish: route_eco
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \

@@ -1,7 +1,8 @@
 # ECO on the routed database
 
 # One corner a session (FLOW_CORNER). ECO_STEPS lists the repairs in order, from design (slew and
-# capacitance), hold and setup; an empty list only reports.
+# capacitance), hold and setup; an empty list only reports. The changed nets are left without
+# wires for flow/route_eco_route.tcl.
 source flow/setup_corner.tcl
 set input $::env(ECO_INPUT)
 set steps $::env(ECO_STEPS)
@@ -22,16 +23,7 @@ set block [ord::get_db_block]
 # estimate is not used, because the guides that the router saved miss pins on some nets and
 # repair_design then stops on them (RSZ-0074).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 nominal
-proc eco_extract {spef} {
-  file delete $spef
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "route eco: extraction wrote no SPEF, the database has no routed nets"
-  }
-  read_spef $spef
-}
+read_spef $::env(ECO_SPEF)
 
 proc eco_report {label} {
   puts "route eco: $::corner corner, $label"
@@ -44,14 +36,18 @@ proc eco_report {label} {
     [sta::max_capacitance_violation_count] over the capacitance limit"
 }
 
-eco_extract $build/${tag}_input.spef
-eco_report "routed input, extracted"
-set report $reports/${tag}_before.rpt
+eco_report "routed, extracted"
+set report $reports/${tag}.rpt
 report_tns -max > $report
 report_wns -max >> $report
 report_tns -min >> $report
 report_wns -min >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+if {[llength $steps] == 0} {
+  exit
+}
 
 # Record each cell's master, place and pin connections
 proc inst_state {inst} {
@@ -69,26 +65,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [inst_state $inst]
 }
 
-# Take over the nets that an earlier session left for this one to route
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] 1
-  }
-}
-puts "route eco: [dict size $touched] nets without wires from an earlier session"
-
 # Repair
 set hold_margin 0.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-if {[llength $steps]} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 foreach step $steps {
   puts "route eco: repair step $step"
   switch -- $step {
@@ -115,6 +97,7 @@ foreach step $steps {
 # pins left and joined.
 set changed [dict create]
 set reconnected 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [inst_state $inst]
@@ -157,126 +140,45 @@ puts "route eco: [dict size $changed] cells added or resized, $reconnected recon
   [dict size $touched] nets touched"
 
 if {[dict size $touched] == 0} {
-  puts "route eco: no change, nothing to reroute"
-} else {
-  # Legalize only the changed cells. Every other placed cell is held FIRM for the legalizer, so
-  # that its routed pins stay where they are, and is set back to PLACED afterwards.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Take the wires off the touched nets, then route them again around the wires that stay
-  set unwired 0
-  set clock_nets 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_nets
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  puts "route eco: $unwired nets unrouted for rerouting, $clock_nets of them clock nets"
-  if {[llength $steps]} {
-    global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
-  }
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
+  error "route eco: the repairs changed nothing"
 }
 
-# Leave the detailed routing to the next session if it repairs as well
-if {[dict size $touched] && !$::env(ECO_ROUTE)} {
-  puts "route eco: [dict size $touched] nets left for the next session to route"
-} elseif {[dict size $touched]} {
-  # Keep guides on the unrouted nets only. The router routes every net that has guides, on top of
-  # any wires it already has: with the guides of all nets left in place it reached three million
-  # violations in its first iteration on run 6's database. The other nets' guides are kept aside
-  # and put back after routing, for the global router of the next session.
-  set kept_guides {}
-  foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested]]
-    }
-    $net clearGuides
-  }
-  puts "route eco: [llength $kept_guides] guides of untouched nets kept aside"
-
-  # Route the unrouted nets, bounded as the full detailed route is
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  set drc_report $reports/${tag}_drc.rpt
-  file delete $drc_report
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -verbose 1
-
-  # Put the guides back
-  foreach guide $kept_guides {
-    odb::dbGuide_create {*}$guide
+# Legalize only the changed cells. Every other placed cell is held FIRM for the legalizer, so that
+# its routed pins stay where they are, and is set back to PLACED afterwards.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
   }
 }
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
-# Count the router's violations against those of the routed input
-proc count_violations {report} {
-  if {![file exists $report]} {
-    error "route eco: no router report $report"
+# Take the wires off the touched nets and route them globally around the others
+set unwired 0
+set clock_nets 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  set handle [open $report]
-  set count [llength [regexp -all -inline {violation type} [read $handle]]]
-  close $handle
-  return $count
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
 }
-if {[info exists drc_report]} {
-  set violations [count_violations $drc_report]
-  set input_violations [count_violations $::env(ECO_DRC_INPUT)]
-  puts "route eco: $violations routing violations, $input_violations in the routed input"
-}
-
-if {[info exists ::env(ECO_OUTPUT)]} {
-  write_db $::env(ECO_OUTPUT)
-}
-
-# Report the result extracted, either rerouted or unchanged. A database that waits for the next
-# session's router has no wires on the changed nets and is not reported.
-if {[info exists drc_report]} {
-  eco_extract $build/${tag}_output.spef
-  eco_report "after the ECO, extracted"
-}
-if {[info exists drc_report] || [dict size $touched] == 0} {
-  set report $reports/${tag}_after.rpt
-  report_tns -max > $report
-  report_wns -max >> $report
-  report_tns -min >> $report
-  report_wns -min >> $report
-  report_check_types -max_slew -max_capacitance -violators >> $report
-  report_checks -path_delay max -group_path_count 5 -format end >> $report
-  report_checks -path_delay min -group_path_count 5 -format end >> $report
-} else {
-  eco_report "after the repairs, before routing"
-}
-
-# Fail when the router leaves more than it was given, because the repair would then cost more
-# than it gains
-if {[info exists drc_report] && $violations > $input_violations} {
-  error "route eco: the router left $violations violations against $input_violations before the ECO"
-}
+puts "route eco: $unwired wires taken off, $clock_nets clock nets among the touched"
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+eco_report "after the repairs, estimated on the changed nets"
+write_db $::env(ECO_OUTPUT)
