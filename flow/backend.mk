@@ -116,9 +116,12 @@ route_eco: route_eco_setup_route
 	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ECO) flow/route_eco.tcl || exit 1; \
 	    done'
 
-finish: route_eco
+# The ECO stages above run by hand (make route_eco) until their reroute converges: on run 6's
+# database the hold reroute still had 95 violations at its third iteration. finish reads the
+# detailed route.
+finish: detail_route
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 
