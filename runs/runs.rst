@@ -21,6 +21,14 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 6    02cd947     placed        28           -28.5   -1,143    --          --        --   --
 6    02cd947     global route  28           -316.2  -256,295  -71.1       0         --   --
 6    02cd947     route repair  28           -175.6  -90,413   --          --        --   --
+6    02cd947     sign-off      28           -210.6  -148,900  -3.1 (FF)   --        53   --
+7    02cd947     tree trials   28           -86.5   -57,144   --          --        --   --
+8    46b401d     placed        28           +25.7   0         --          --        --   --
+8    46b401d     tree, hold    28           -7.8    -98       +16.2       --        --   32,912, 61%
+8    46b401d     global route  28           -292.2  -32,473   -117.2      0         --   --
+8    46b401d     route repair  28           -195.9  -14,473   +36.1       --        --   --
+9    242fcc1     kit ECO       28           -180.0  -95,600   +7.9 (FF)   --        --   --
+10   06ccd7b     route ECO     28           --      --        +10.0 (FF)  --        --   --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -41,9 +49,20 @@ violations left at its twentieth iteration and was stopped there, so it has no
 GDS and no sign-off. Run 6 has the registered training write decision of
 commit ef45682 and a detailed routing bounded at 15 iterations.
 
+Run 6's sign-off row is the command's extracted figures and the router's
+count. Run 7 is a set of clock tree trials on run 6's placement with the
+merger gates taken out; its row is the best trial, with the placement
+estimate. Run 8 is ``make signoff`` from a clean checkout with the two-stage
+merger (commit 46b401d for the stages from route-fix on, see its record).
+Runs 9 and 10 are ECO trials on copies of run 6's databases: run 9 the
+kit-update ECO on the updated kit, its figures before the ECO's detailed
+route with the changed nets estimated; run 10 the repair of the routed
+database, whose hold figure is at FF before the reroute.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
-``run6_signoff.rst``.
+``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
+``run9_kit_eco.rst``, ``run10_route_eco.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.
