@@ -793,8 +793,11 @@ constraints put the data pins' ``BUFx2`` on them too, which gave ``clk``
 On run 6's placement, built with these settings and the merger gates
 removed (run 7 in the run records), the registers of ``clk`` arrive at 290.8
 to 372.7 ps at SS with the placement estimate, a skew of 81.9 ps, against
-255.8 to 374.2 ps (118.4 ps) for run 6's own tree. Neither target is met
-yet.
+255.8 to 374.2 ps (118.4 ps) for run 6's own tree. Run 8's tree on the
+two-stage merger has them at 259.4 to 378.0 ps (118.6 ps). Neither target is
+met yet. Without the root delay buffers, the registers behind the tree
+contexts' slot gates arrive about 120 ps after the free registers that they
+feed, which is run 8's second setup family after global routing.
 
 The SRAM clock pins are taken off ``clk`` before the tree is built, because the
 tree builder would otherwise give them a macro tree of their own that arrives
