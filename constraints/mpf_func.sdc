@@ -29,10 +29,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # Outside drivers and loads
-# The chip's clock tree ends at each clock pin in a BUFx12f_ASAP7_75t_L, the buffer of the block's
-# own trees. A BUFx2 there gave clk 151 ps of slew and 60 ps of delay at the pin (run 4).
+# The chip's clock tree ends at each clock pin in a BUFx8_ASAP7_75t_L, the strongest driver that
+# sign-off accepts at a port. A BUFx2 there gave clk 151 ps of slew and 60 ps of delay at the pin
+# (run 4).
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

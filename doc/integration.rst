@@ -101,10 +101,10 @@ inside the block is synchronized. The block is closed with 35 ps of setup and
 8 ps of hold uncertainty on both clocks and 5% on-chip variation on cells and
 nets.
 
-The constraints drive each clock pin from a ``BUFx12f_ASAP7_75t_L``, the
-buffer of the block's own trees. End the chip's clock tree at each ``clk`` and
-``ring_clk`` pin in that cell placed at the pin, or in a driver that gives no
-slower transition there. Run 6 and the runs before it had a
+The constraints drive each clock pin from a ``BUFx8_ASAP7_75t_L``, the
+strongest port driver that the sign-off accepts. End the chip's clock tree at
+each ``clk`` and ``ring_clk`` pin in that cell placed at the pin, or in a
+driver that gives no slower transition there. Run 6 and the runs before it had a
 ``BUFx2_ASAP7_75t_L`` on the clock pins, which gave ``clk`` 151 ps of slew and
 60 ps of delay at the pin (run 4).
 
@@ -134,7 +134,7 @@ macro. Run 6 measured these arrivals.
 The registers at the ports of ``clk`` lie within 53.8 ps of the mean at SS
 (sign-off limit 58.8 ps). These figures come from the BUFx2 driver and from
 the tree that run 6 built with delay buffers at its root. Both have changed
-since, and no run has measured the block with the BUFx12f driver.
+since, and no run has measured the block with the BUFx8 driver.
 
 Resets
 ======
@@ -394,7 +394,7 @@ run, which affects shift at the fast corner and is open.
 Not yet measured
 ================
 
-* The block with the ``BUFx12f_ASAP7_75t_L`` on its clock pins and the tree
+* The block with the ``BUFx8_ASAP7_75t_L`` on its clock pins and the tree
   without root delay buffers. The insertion delays, port register spread and
   slacks above are from run 6.
 * The ECO's layout, its static drop and timing, and its views.

@@ -279,7 +279,7 @@ The budgets below are the delays outside the block, relative to the mean
 clock arrival at the block's registers, which stands for the chip's clock at
 the launching or capturing flop outside. Minimum delays are 0. Every data
 input is driven by a ``BUFx2_ASAP7_75t_L``, each clock pin by a
-``BUFx12f_ASAP7_75t_L``, and every output drives 4 fF.
+``BUFx8_ASAP7_75t_L``, and every output drives 4 fF.
 
 .. list-table::
    :header-rows: 1

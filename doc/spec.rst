@@ -786,7 +786,9 @@ per-entry gates made 28 small gated branches that arrived up to 80 ps apart
 from the free registers around them.
 
 The clock pins are driven by the chip's clock tree, which ends in a
-``BUFx12f_ASAP7_75t_L`` at each pin, and the constraints say so. Run 4's
+``BUFx8_ASAP7_75t_L`` at each pin, the strongest port driver that sign-off
+accepts, and the constraints say so. Run 8 was built with a
+``BUFx12f_ASAP7_75t_L`` there, which sign-off refuses. Run 4's
 constraints put the data pins' ``BUFx2`` on them too, which gave ``clk``
 151 ps of slew and 60 ps of delay at the pin.
 

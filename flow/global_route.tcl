@@ -18,8 +18,14 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.20
 
-# Route, and stop here on any overflow, because detailed routing cannot repair it
-if {[catch {global_route -congestion_iterations 50 \
+# Route, and stop here on any overflow, because detailed routing cannot repair it.
+#
+# The worst tenth of the nets by slack are routed first and layers are chosen by resistance. Routed
+# without that, run 8's scheduler nets went round the congestion in the spine on M2 and M3 (nets
+# estimated at 24 to 28 um routed at 128 to 140 um), and the worst slack fell from -7.8 ps after the
+# tree to -292.2 ps (-32.5 ns in all). The same placement routed this way read +7.6 ps and no
+# failing endpoint.
+if {[catch {global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 10 \
     -congestion_report_file $build/reports/5_1_congestion.rpt -verbose} message]} {
   puts "global route: overflow remains, see $build/reports/5_1_congestion.rpt"
   error "global route: $message"

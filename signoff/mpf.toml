@@ -70,12 +70,12 @@ load_ff = 4.0
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
-driver = "BUFx12f_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "ring_clk"
 modes = ["func", "shift"]
-driver = "BUFx12f_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_en"
