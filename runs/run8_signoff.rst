@@ -1,5 +1,5 @@
 Run 8: two-stage merger, tree without root delay buffers, corrected wire estimate
-===============================================================================
+================================================================================
 
 Run 8 is ``make signoff`` from a clean clone into an empty build folder, with
 8 threads, on a machine shared with trial runs. It began at commit a805e59
@@ -65,3 +65,31 @@ free registers to wait for the gated branches.
 The clock report on the tree (``excerpts/run8_clock_tree.txt``) has the
 registers of ``clk`` at 259.4 to 378.0 ps at SS with the placement estimate,
 so the tree misses both of its targets (350 ps insertion, 58 ps skew).
+
+Detailed routing
+----------------
+
+The router did not converge, and it was stopped in its eighth iteration, so
+run 8 has no GDS and no sign-off. Violations after each iteration, against
+run 6::
+
+   run 8: 45587 17458 16628 6906 5757 5456 5245 5078
+   run 6: 37716 11607  9543 1001  430  326  213  175
+
+After the seventh iteration 2,684 of the 5,245 violations were on M6 (1,622
+shorts and 1,062 end-of-line keep-outs). ``scripts/route_spot.tcl`` on the
+route-repair database (``excerpts/run8_m6_columns.txt``) gives the cause: the
+route guides fill M6 over the four SRAM columns beside the spine to 74 to 90%
+(banks 6 to 9, 170 to 1,279 gcells over capacity), against 25 to 41% over the
+inner columns of G0 and G3 and almost nothing over the outer ones. Global
+routing had no overflow, but it took 30 extra iterations to get there, and
+the incremental reroutes of the repair stages report none at all. The spot
+over bank 9 that stopped run 6 is still full (4,128 of 4,104 track-gcells), so
+moving the slot clock buffers across in their own row did not clear it on
+this database.
+
+The bank buses of all four groups reach the spine on M6 across those
+columns. The fix belongs to the floorplan inside the fixed outline, for
+example crossing the spine-side columns on more than one layer or moving the
+rank units and the merger so that the buses of G1 and G2 do not all turn at
+the spine edge, and it has not been tried.

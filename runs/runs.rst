@@ -27,6 +27,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 8    46b401d     tree, hold    28           -7.8    -98       +16.2       --        --   32,912, 61%
 8    46b401d     global route  28           -292.2  -32,473   -117.2      0         --   --
 8    46b401d     route repair  28           -195.9  -14,473   +36.1       --        --   --
+8    46b401d     detail route  28           --      --        --          --        5078 stopped
 9    242fcc1     kit ECO       28           -180.0  -95,600   +7.9 (FF)   --        --   --
 10   06ccd7b     route ECO     28           --      --        +10.0 (FF)  --        --   --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
