@@ -1,5 +1,5 @@
 Run 8: two-stage merger, tree without root delay buffers, corrected wire estimate
-================================================================================
+=================================================================================
 
 Run 8 is ``make signoff`` from a clean clone into an empty build folder, with
 8 threads, on a machine shared with trial runs. It began at commit a805e59
