@@ -17,8 +17,10 @@ lower layers are hidden.
 off. The last complete sign-off is run 6 (`make signoff` from a clean checkout, commit 02cd947):
 `SIGNOFF FAIL`, with setup, hold, slew, routing and LVS open. Run 8 (commit 46b401d) has the
 two-stage merger and a new clock tree; it reached detailed routing with -195.9 ps of setup at SS
-after the route repair (-14.5 ns in all, against run 6's -175.6 ps and -90.4 ns), and its
-sign-off had not run when this was written. The ECO's repairs work on run 6's database but its
+after the route repair (-14.5 ns in all, against run 6's -175.6 ps and -90.4 ns), but its router
+did not converge on M6 over the SRAM columns beside the spine and was stopped, so it has no
+sign-off. Run 11 (commit a2f85be) routes critical nets first; it was still running when this
+was written. The ECO's repairs work on run 6's database but its
 detailed route does not converge, so it has no GDS. `signoff/pending` lists every open item, and
 `runs/` gives the diagnosis of each.
 
@@ -98,14 +100,16 @@ result is rebuilt from the committed files.
 ## Open items
 
 - Setup at SS. After run 8's changes the worst paths run from the update unit's write bank into
-  the scheduler's port select: the global router detours the scheduler's nets around congestion
-  in the spine on M2 and M3 (nets estimated at 24 to 28 um routed at 128 to 140 um), which the
-  placement estimate does not see. The tree contexts' gated registers arrive about 120 ps after
-  the free registers they feed. Both need a run that has not been made (`runs/run8_signoff.rst`).
+  the scheduler's port select: the global router detoured the scheduler's nets around congestion
+  in the spine on M2 and M3 (nets estimated at 24 to 28 um routed at 128 to 140 um). Routing the
+  worst tenth of the nets first with resistance-aware layers read +7.6 ps on the same placement,
+  and run 11 carries that change. The tree contexts' gated registers arrive about 120 ps after
+  the free registers they feed (`runs/run8_signoff.rst`).
 - The clock tree misses its targets (378.0 ps insertion and 118.6 ps skew at SS in run 8).
-- Routing and LVS: run 6's router left 53 violations over bank 9's SRAM; run 8's route-fix rule
-  takes the slot clock roots out of that spot, and whether its router converges was not known
-  when this was written.
+- Routing and LVS: run 6's router left 53 violations over bank 9's SRAM, and run 8's did not
+  converge (5,078 at its seventh iteration, half of them on M6): the bank buses fill M6 over the
+  four SRAM columns beside the spine to 74 to 90%. The fix is a floorplan change inside the
+  fixed outline, not yet designed (`runs/run8_signoff.rst`).
 - Hold (run 6: 9 scan inputs at FF, -3.1 ps), clock slew (10 pins at TT) and signal slew (182 pins
   at SS) wait for the routed-database ECO, whose reroute does not converge yet (run 10).
 - The kit-update ECO has no routed database, GDS, views or sign-off run: its detailed route
