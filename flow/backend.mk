@@ -141,7 +141,7 @@ scan-shift: finish
 # Hand-off views
 VIEW_CORNERS := slow typical fast
 
-.PHONY: views views_layout $(addprefix views_,$(VIEW_CORNERS))
+.PHONY: views views_layout views_shift $(addprefix views_,$(VIEW_CORNERS))
 
 views_layout: finish
 	@$(STAGE) views_layout --stamp $(BUILD)/7_views.sha256 --log $(BUILD)/logs/7_views.log \
@@ -157,4 +157,10 @@ $(addprefix views_,$(VIEW_CORNERS)): views_%: views_layout
 	  --outputs $(BUILD)/views/mpf_$*.lib -- \
 	  env FLOW_CORNER=$* $(OPENROAD_RUN) flow/views_liberty.tcl
 
-views: $(addprefix views_,$(VIEW_CORNERS))
+views_shift: views_layout
+	@$(STAGE) views_shift --stamp $(BUILD)/7_views_shift.sha256 --log $(BUILD)/logs/7_views_shift.log \
+	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_shift.tcl constraints/mpf_shift.sdc $(SETUP) \
+	  --outputs $(BUILD)/views/mpf_shift.sdc -- \
+	  $(OPENROAD_RUN) flow/views_shift.tcl
+
+views: $(addprefix views_,$(VIEW_CORNERS)) views_shift

@@ -63,7 +63,7 @@ which is the project's sign-off and judges every check.
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
 | `make route_eco` | repair of the routed database with extracted parasitics (hold at FF, slew and bounded setup at SS) and a reroute of the changed nets; run by hand, not yet in the chain of `make signoff` (run 10) |
-| `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF, netlist, SPEF, SDC of each mode and a Liberty model for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds`. The ECO's views are not built yet |
+| `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds`. The ECO's views are not built yet |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
