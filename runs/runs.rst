@@ -30,6 +30,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 8    46b401d     detail route  28           --      --        --          --        5078 stopped
 9    242fcc1     kit ECO       28           -180.0  -95,600   +7.9 (FF)   --        --   --
 10   06ccd7b     route ECO     28           --      --        +10.0 (FF)  --        --   --
+11   a2f85be     tree, hold    28           -7.8    -98       +16.2       --        --   --
+11   a2f85be     global route  28           -8.7    -18       -10.1       0         --   --
+11   a2f85be     route fix     28           +3.7    0         -24.5       --        --   --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -58,12 +61,14 @@ merger (commit 46b401d for the stages from route-fix on, see its record).
 Runs 9 and 10 are ECO trials on copies of run 6's databases: run 9 the
 kit-update ECO on the updated kit, its figures before the ECO's detailed
 route with the changed nets estimated; run 10 the repair of the routed
-database, whose hold figure is at FF before the reroute.
+database, whose hold figure is at FF before the reroute. Run 11 is ``make
+signoff`` from a clean checkout with critical nets routed first; its rows are
+those it had reached when the records were written.
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
-``run9_kit_eco.rst``, ``run10_route_eco.rst``.
+``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

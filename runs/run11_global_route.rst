@@ -1,0 +1,41 @@
+Run 11: critical nets routed first
+==================================
+
+Run 11 is ``make signoff`` from a clean clone at commit a2f85be, with 8
+threads. Against run 8 it routes the worst tenth of the nets first with
+resistance-aware layer choice (``flow/global_route.tcl``), and it drives the
+clock pins from a ``BUFx8``, the strongest port driver that sign-off accepts,
+so every stage from the floorplan was rebuilt. It was still running when the
+figures below were taken.
+
+=====================================  ========  ========  ==============
+Step (SS unless stated)                WNS (ps)  TNS (ps)  Hold WNS (ps)
+=====================================  ========  ========  ==============
+Placed                                 +25.7     0         --
+Tree and its repair                    -7.8      -98       +16.2
+Global route (run 8: -292.2, -32,473)  -8.7      -17.6     -10.1
+Clock buffers moved (185, 56 in row)   -4.8      -4.8      -24.5
+``repair_design``, ties                +3.7      0         -24.5
+Hold at FF, before its repair          --        --        -21.3 (FF)
+=====================================  ========  ========  ==============
+
+Global routing took 35 of its 50 extra iterations and ended with no overflow.
+Its worst endpoints::
+
+   u_merge/staged_survive[3]$_SDFF_PP0_/D            1422.36 1431.07   -8.70 (VIOLATED)
+   u_engine.u_sched/port_select[21]$_SDFF_PP0_/D     1401.70 1408.10   -6.40 (VIOLATED)
+   u_merge/staged_duplicate[6]$_SDFF_PP0_/D          1417.54 1420.03   -2.49 (VIOLATED)
+
+The change does what run 8's correlation pointed at: the scheduler family
+that the plain route left at -292.2 ps is within a few picoseconds, and after
+the route-fix step setup at SS has no failing endpoint on the global-route
+estimate. In run 6 the extracted timing of the final database was about 77 ps
+worse than the global-route estimate on the same netlist, so this margin is
+not yet a sign-off result.
+
+The routing problem of run 8 is unchanged. ``scripts/route_spot.tcl`` on the
+route-fix database (``excerpts/run11_m6_columns.txt``) has M6 over the four
+SRAM columns beside the spine at 74.9 to 90.4% (297 to 1,559 gcells over
+capacity) and the spot over bank 9 at 104.8% of its tracks, as in run 8,
+whose router did not converge on the same demand. The detailed route of run
+11 had not finished when this was written.

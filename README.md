@@ -19,8 +19,10 @@ off. The last complete sign-off is run 6 (`make signoff` from a clean checkout, 
 two-stage merger and a new clock tree; it reached detailed routing with -195.9 ps of setup at SS
 after the route repair (-14.5 ns in all, against run 6's -175.6 ps and -90.4 ns), but its router
 did not converge on M6 over the SRAM columns beside the spine and was stopped, so it has no
-sign-off. Run 11 (commit a2f85be) routes critical nets first; it was still running when this
-was written. The ECO's repairs work on run 6's database but its
+sign-off. Run 11 (commit a2f85be) routes critical nets first with
+resistance-aware layers, and after its route-fix step setup at SS has no failing endpoint on the
+global-route estimate (+3.7 ps, from -292.2 ps in run 8). It was still running when this was
+written, and its routing faces the same M6 demand that stopped run 8's router. The ECO's repairs work on run 6's database but its
 detailed route does not converge, so it has no GDS. `signoff/pending` lists every open item, and
 `runs/` gives the diagnosis of each.
 
@@ -31,7 +33,7 @@ column is run 9, the ECO on run 6's database, before its detailed route.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | run 6: -210.6 ps on 1,405 of 17,606 endpoints, extracted; run 8: -195.9 ps on the global-route estimate after repair | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | run 6: -210.6 ps on 1,405 of 17,606 endpoints, extracted; run 11: +3.7 ps on the global-route estimate after route fix, not extracted | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
 | Hold, also at FF | no violation | run 6: -3.1 ps at FF on 9 endpoints, extracted | +7.9 ps at FF, changed nets estimated (run 9) |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 6) | not run |
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +44.2 ps at SS; port registers within 53.8 ps of the mean clock (run 6) | not run |
@@ -103,7 +105,8 @@ result is rebuilt from the committed files.
   the scheduler's port select: the global router detoured the scheduler's nets around congestion
   in the spine on M2 and M3 (nets estimated at 24 to 28 um routed at 128 to 140 um). Routing the
   worst tenth of the nets first with resistance-aware layers read +7.6 ps on the same placement,
-  and run 11 carries that change. The tree contexts' gated registers arrive about 120 ps after
+  and run 11 with that change had no failing endpoint after its route-fix step (global-route
+  estimate; extraction was about 77 ps worse than that estimate in run 6). The tree contexts' gated registers arrive about 120 ps after
   the free registers they feed (`runs/run8_signoff.rst`).
 - The clock tree misses its targets (378.0 ps insertion and 118.6 ps skew at SS in run 8).
 - Routing and LVS: run 6's router left 53 violations over bank 9's SRAM, and run 8's did not
