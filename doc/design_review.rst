@@ -278,3 +278,70 @@ tree accepted ten cycles later fall in the same cycle, five lookups for four
 ports, so the sustained rate rests on the lookup arbitration. The
 specification's throughput section covers it with the scheduler model and the
 bench's workload run (1.801 cycles per trigger).
+
+Findings from run 6's sign-off
+==============================
+
+Run 6's reports were read class by class after its sign-off. Each finding
+below has a run that tested it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The merger's insert cone was 1,043 ps of data path at SS, and its
+       1,092 endpoints reached -278.6 ps at global routing.
+     - high
+     - Compare and insert stages (R13, M1 to M6).
+     - Run 8: no merger family left over -54 ps at global routing
+   * - C2
+     - The clock tree was deep, with six root delay buffers on the register
+       tree and 28 small gated merger branches that arrived up to 80 ps
+       apart; the clock pins had a ``BUFx2`` driver.
+     - high
+     - No gates on the merger records, no root delay buffers, ``BUFx8`` on
+       the clock pins, targets of 350 ps and 58 ps in the specification,
+       checked by ``scripts/clock_report.tcl``.
+     - Run 7 trials; run 8's tree (targets still missed: 378.0 ps, 118.6 ps)
+   * - C3
+     - The placement estimate was about 190 ps kinder than global routing.
+     - high
+     - Signal wire RC from the routes (40.1 ohm, 0.197 fF per um); run 8
+       showed the rest was detours of the scheduler's nets on M2 and M3, so
+       critical nets are routed first with resistance-aware layers.
+     - Correlation tables of runs 6 and 8; run 11 (+3.7 ps after route fix)
+   * - C4
+     - The router did not converge over bank 9 (53 violations, M6 shorts).
+     - high
+     - Clock buffers moved across an SRAM stay in their own row. The layer
+       adjustments of the repair sessions were ruled out. M6 over the four
+       spine-side SRAM columns stays 74 to 90% full, which needs a floorplan
+       change inside the outline, not yet made.
+     - Run 8 (router stopped at 5,078 violations); run 11's M6 report
+   * - C5
+     - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
+     - medium
+     - Repair of the routed database with extracted parasitics
+       (``make route_eco``), not yet in the sign-off chain.
+     - Run 10 (reroute did not converge)
+   * - C6
+     - Hold at FF missed by 3.1 ps on 9 scan inputs after extraction.
+     - medium
+     - Hold repair on extracted parasitics with a 10 ps margin.
+     - Run 10 (+10.0 ps before the reroute)
+   * - C7
+     - ``rst_n`` to ``trig_ready`` was last stated in run 4, 11.3 ps short.
+     - low
+     - None needed: run 6's sign-off has it at +44.2 ps at SS.
+     - Run 6 sign-off, ``output_setup`` item
+   * - C8
+     - The size-ceiling pending row listed a limit that is not a miss.
+     - low
+     - Row removed.
+     - None
