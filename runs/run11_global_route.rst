@@ -16,7 +16,8 @@ Tree and its repair                    -7.8      -98       +16.2
 Global route (run 8: -292.2, -32,473)  -8.7      -17.6     -10.1
 Clock buffers moved (185, 56 in row)   -4.8      -4.8      -24.5
 ``repair_design``, ties                +3.7      0         -24.5
-Hold at FF, before its repair          --        --        -21.3 (FF)
+Hold at FF (4,135 buffers)             --        --        -21.3 to +14.1 (FF)
+Setup repair, ``repair_design``        +5.1      0         +25.7
 =====================================  ========  ========  ==============
 
 Global routing took 35 of its 50 extra iterations and ended with no overflow.
@@ -29,7 +30,7 @@ Its worst endpoints::
 The change does what run 8's correlation pointed at: the scheduler family
 that the plain route left at -292.2 ps is within a few picoseconds, and after
 the route-fix step setup at SS has no failing endpoint on the global-route
-estimate. In run 6 the extracted timing of the final database was about 77 ps
+estimate, and the route repair ends at +5.1 ps with hold met at both corners. In run 6 the extracted timing of the final database was about 77 ps
 worse than the global-route estimate on the same netlist, so this margin is
 not yet a sign-off result.
 
@@ -37,5 +38,5 @@ The routing problem of run 8 is unchanged. ``scripts/route_spot.tcl`` on the
 route-fix database (``excerpts/run11_m6_columns.txt``) has M6 over the four
 SRAM columns beside the spine at 74.9 to 90.4% (297 to 1,559 gcells over
 capacity) and the spot over bank 9 at 104.8% of its tracks, as in run 8,
-whose router did not converge on the same demand. The detailed route of run
-11 had not finished when this was written.
+whose router did not converge on the same demand. Its detailed route had
+started when this was written.

@@ -33,7 +33,7 @@ column is run 9, the ECO on run 6's database, before its detailed route.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | run 6: -210.6 ps on 1,405 of 17,606 endpoints, extracted; run 11: +3.7 ps on the global-route estimate after route fix, not extracted | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | run 6: -210.6 ps on 1,405 of 17,606 endpoints, extracted; run 11: +5.1 ps on the global-route estimate after the route repair, not extracted | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
 | Hold, also at FF | no violation | run 6: -3.1 ps at FF on 9 endpoints, extracted | +7.9 ps at FF, changed nets estimated (run 9) |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 6) | not run |
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +44.2 ps at SS; port registers within 53.8 ps of the mean clock (run 6) | not run |
