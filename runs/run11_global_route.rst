@@ -5,8 +5,7 @@ Run 11 is ``make signoff`` from a clean clone at commit a2f85be, with 8
 threads. Against run 8 it routes the worst tenth of the nets first with
 resistance-aware layer choice (``flow/global_route.tcl``), and it drives the
 clock pins from a ``BUFx8``, the strongest port driver that sign-off accepts,
-so every stage from the floorplan was rebuilt. It was still running when the
-figures below were taken.
+so every stage from the floorplan was rebuilt. 
 
 =====================================  ========  ========  ==============
 Step (SS unless stated)                WNS (ps)  TNS (ps)  Hold WNS (ps)
@@ -38,5 +37,8 @@ The routing problem of run 8 is unchanged. ``scripts/route_spot.tcl`` on the
 route-fix database (``excerpts/run11_m6_columns.txt``) has M6 over the four
 SRAM columns beside the spine at 74.9 to 90.4% (297 to 1,559 gcells over
 capacity) and the spot over bank 9 at 104.8% of its tracks, as in run 8,
-whose router did not converge on the same demand. Its detailed route had
-started when this was written.
+whose router did not converge on the same demand. Its router went 47931,
+19915, 19985 and 8258 over its first four iterations (run 8: 45587, 17458,
+16628, 6906), with 2,796 shorts and 1,476 end-of-line keep-outs on M6 after
+the fourth, and was stopped as not converging. Run 11 therefore has no GDS
+and no sign-off.

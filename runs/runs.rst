@@ -34,6 +34,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 11   a2f85be     global route  28           -8.7    -18       -10.1       0         --   --
 11   a2f85be     route fix     28           +3.7    0         -24.5       --        --   --
 11   a2f85be     route repair  28           +5.1    0         +25.7       --        --   --
+11   a2f85be     detail route  28           --      --        --          --        8258 stopped
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of

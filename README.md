@@ -21,8 +21,8 @@ after the route repair (-14.5 ns in all, against run 6's -175.6 ps and -90.4 ns)
 did not converge on M6 over the SRAM columns beside the spine and was stopped, so it has no
 sign-off. Run 11 (commit a2f85be) routes critical nets first with
 resistance-aware layers, and after its route-fix step setup at SS has no failing endpoint on the
-global-route estimate (+3.7 ps, from -292.2 ps in run 8). It was still running when this was
-written, and its routing faces the same M6 demand that stopped run 8's router. The ECO's repairs work on run 6's database but its
+global-route estimate (+3.7 ps, from -292.2 ps in run 8). Its router did not converge on the same M6
+demand that stopped run 8's (8,258 violations after four iterations) and was stopped. The ECO's repairs work on run 6's database but its
 detailed route does not converge, so it has no GDS. `signoff/pending` lists every open item, and
 `runs/` gives the diagnosis of each.
 
