@@ -5,7 +5,7 @@ Run 11 is ``make signoff`` from a clean clone at commit a2f85be, with 8
 threads. Against run 8 it routes the worst tenth of the nets first with
 resistance-aware layer choice (``flow/global_route.tcl``), and it drives the
 clock pins from a ``BUFx8``, the strongest port driver that sign-off accepts,
-so every stage from the floorplan was rebuilt. 
+so every stage from the floorplan was rebuilt.
 
 =====================================  ========  ========  ==============
 Step (SS unless stated)                WNS (ps)  TNS (ps)  Hold WNS (ps)
