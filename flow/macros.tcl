@@ -27,10 +27,15 @@ set master [[$block findInst [lindex $names 0]] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
-# Columns, west to east: each group is an MY column, a 20 um channel and an R0 column, so that the
+# Columns, west to east: each group is an MY column, a 12 um channel and an R0 column, so that the
 # pins of both columns face the channel. G0 and G1 stand back to back from the west edge, G3 and G2
-# from the east edge, and the spine takes the width between G1 and G2.
-set channel 20.0
+# from the east edge, and the spine takes the width between G1 and G2. The channels were 20 um up to
+# run 11: the spine (80.5 um) was then too small for its logic at the placement density, the placer
+# spread merger, expansion and update cells into the channels of G1 and G2, and their nets back to
+# the spine filled M6 over the spine-side SRAM columns to 75 to 90% (2,225 nets across the column
+# west of the spine, of which about 1,000 were such spill), so the router did not converge. With
+# 12 um channels the spine is 112.5 um wide; the channels' own logic used 10 to 40% of their tracks.
+set channel 12.0
 set group_width [expr {2 * $macro_width + $channel}]
 set columns {}
 foreach group {0 1} {

@@ -106,7 +106,7 @@ foreach inst $macros {
   }
 }
 
-# Columns west to east alternate MY and R0, in pairs across 20 um channels, spine in the middle
+# Columns west to east alternate MY and R0, in pairs across 12 um channels, spine in the middle
 set lefts [lsort -integer [dict keys $columns]]
 if {[llength $lefts] != 8} {
   fail "[llength $lefts] SRAM columns, expected 8"
@@ -128,12 +128,12 @@ if {[llength $lefts] != 8} {
   set macro_height [um [$box0 getDY]]
   foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     set channel [expr {[um [lindex $lefts [lindex $pair 1]]] - [um [lindex $lefts [lindex $pair 0]]] - $macro_width}]
-    if {abs($channel - 20) > 0.06} { fail [format "channel of columns %s is %.2f um, not 20" $pair $channel] }
+    if {abs($channel - 12) > 0.06} { fail [format "channel of columns %s is %.2f um, not 12" $pair $channel] }
   }
   set spine [expr {[um [lindex $lefts 4]] - [um [lindex $lefts 3]] - $macro_width}]
   set gap [expr {$height - 2 * $macro_height}]
-  set text [format "bank groups in MY/R0 pairs across 20 um channels, spine %.2f um, row gap %.2f um" $spine $gap]
-  if {$spine >= 60 && $gap >= 8} { pass $text } else { fail "$text, too narrow" }
+  set text [format "bank groups in MY/R0 pairs across 12 um channels, spine %.2f um, row gap %.2f um" $spine $gap]
+  if {$spine >= 100 && $gap >= 8} { pass $text } else { fail "$text, too narrow" }
 }
 
 # Keep-outs: no row and no standard cell within 2 um of an SRAM
