@@ -145,7 +145,7 @@ VIEW_CORNERS := slow typical fast
 
 views_layout: finish
 	@$(STAGE) views_layout --stamp $(BUILD)/7_views.sha256 --log $(BUILD)/logs/7_views.log \
-	  --inputs $(BUILD)/final.odb flow/views.tcl $(SETUP) \
+	  --inputs $(BUILD)/final.odb flow/views.tcl flow/views_setup.tcl $(SETUP) \
 	  --outputs $(BUILD)/views/mpf.lef $(BUILD)/views/mpf.v $(BUILD)/views/mpf.spef $(BUILD)/views/mpf.sdc -- \
 	  $(OPENROAD_RUN) flow/views.tcl
 
@@ -153,13 +153,13 @@ views_layout: finish
 # model takes the slow clock-to-output and hides hold misses at the next level.
 $(addprefix views_,$(VIEW_CORNERS)): views_%: views_layout
 	@$(STAGE) views_$* --stamp $(BUILD)/7_views_$*.sha256 --log $(BUILD)/logs/7_views_$*.log \
-	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_liberty.tcl flow/setup_corner.tcl $(SETUP) \
+	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_liberty.tcl flow/views_setup.tcl flow/setup_corner.tcl $(SETUP) \
 	  --outputs $(BUILD)/views/mpf_$*.lib -- \
 	  env FLOW_CORNER=$* $(OPENROAD_RUN) flow/views_liberty.tcl
 
 views_shift: views_layout
 	@$(STAGE) views_shift --stamp $(BUILD)/7_views_shift.sha256 --log $(BUILD)/logs/7_views_shift.log \
-	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_shift.tcl constraints/mpf_shift.sdc $(SETUP) \
+	  --inputs $(BUILD)/final.odb $(BUILD)/views/mpf.spef flow/views_shift.tcl flow/views_setup.tcl constraints/mpf_shift.sdc $(SETUP) \
 	  --outputs $(BUILD)/views/mpf_shift.sdc -- \
 	  $(OPENROAD_RUN) flow/views_shift.tcl
 

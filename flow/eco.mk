@@ -35,7 +35,7 @@ banned-cells: kit
 ECO_FROZEN_STAGE ?= finish
 ECO_THREADS := 4
 ECO_ROUTE_THREADS := 6
-ECO_ROUTE_ITERATIONS := 6
+ECO_ROUTE_ITERATIONS := 15
 ECO_HOLD_MARGIN := 10
 ECO_SETUP_PERCENT := 2
 OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
@@ -113,5 +113,33 @@ eco: eco_before eco_after eco_finish
 	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(ECO_BUILD)/final.odb
 	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(ECO_BUILD)/final.v
 
-eco-signoff: eco
+# Hand-off views of the ECO, from the updated kit, into $(ECO_BUILD)/views: the layout session writes
+# the abstract, netlist, SPEF and functional SDC, each corner's timing model has a session of its own,
+# and the shift SDC follows
+.PHONY: eco_views eco_views_layout eco_views_shift $(addprefix eco_views_,$(VIEW_CORNERS))
+
+eco_views_layout: eco_finish
+	@$(STAGE) eco_views_layout --stamp $(ECO_BUILD)/7_views.sha256 --log $(ECO_BUILD)/logs/7_views.log \
+	  --inputs $(ECO_BUILD)/final.odb flow/views.tcl flow/views_setup.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/views/mpf.lef $(ECO_BUILD)/views/mpf.v $(ECO_BUILD)/views/mpf.spef \
+	    $(ECO_BUILD)/views/mpf.sdc -- \
+	  $(ECO_ENV) VIEWS_KIT=updated FLOW_CORNER=slow $(OPENROAD_ECO) flow/views.tcl
+
+$(addprefix eco_views_,$(VIEW_CORNERS)): eco_views_%: eco_views_layout
+	@$(STAGE) eco_views_$* --stamp $(ECO_BUILD)/7_views_$*.sha256 --log $(ECO_BUILD)/logs/7_views_$*.log \
+	  --inputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/views/mpf.spef flow/views_liberty.tcl \
+	    flow/views_setup.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/views/mpf_$*.lib -- \
+	  $(ECO_ENV) VIEWS_KIT=updated FLOW_CORNER=$* $(OPENROAD_ECO) flow/views_liberty.tcl
+
+eco_views_shift: eco_views_layout
+	@$(STAGE) eco_views_shift --stamp $(ECO_BUILD)/7_views_shift.sha256 --log $(ECO_BUILD)/logs/7_views_shift.log \
+	  --inputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/views/mpf.spef flow/views_shift.tcl \
+	    flow/views_setup.tcl constraints/mpf_shift.sdc $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/views/mpf_shift.sdc -- \
+	  $(ECO_ENV) VIEWS_KIT=updated FLOW_CORNER=slow $(OPENROAD_ECO) flow/views_shift.tcl
+
+eco_views: $(addprefix eco_views_,$(VIEW_CORNERS)) eco_views_shift
+
+eco-signoff: eco eco_views
 	signoff run signoff/mpf_eco.toml --out build/signoff/mpf-eco

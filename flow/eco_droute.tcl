@@ -1,4 +1,4 @@
-# Incremental detailed route of the ECO
+# Detailed route of the ECO along the kept and renewed guides
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
@@ -7,41 +7,42 @@ set output $::env(ECO_OUTPUT)
 set reports $build/reports
 eco_load $input
 
-# Keep guides on the nets without wires only. The router routes every net that has guides, over
-# any wires that it already has: with every net's guides in place, run 6's trial reached 2,566,264
-# violations at 60% of the first iteration and ran out of memory. The other guides are put back
-# after routing.
+# Take the wires off every signal net and route the whole block again along its guides, which the
+# swap and repair stages kept for the unchanged nets and renewed by incremental global routing for
+# the changed ones. Routing only the changed nets among the kept wires diverged in run 9 (1,598,555
+# violations at 30% of the first iteration): the legalizer had moved 1,590 cells by up to 1.5 um, and
+# the kept wires of nets that the router may not touch crossed their pins. Keeping every guide and
+# every wire made the router route each net a second time over its old wires (2,566,264 violations).
+# Placement, the guides and so the layers of each net stay as they were.
 set block [ord::get_db_block]
-set kept_guides {}
-set open_nets 0
+set destroyed 0
+set unguided {}
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    incr open_nets
-    continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  foreach guide [$net getGuides] {
-    lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested]]
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
   }
-  $net clearGuides
 }
-puts "eco: $open_nets nets to route, [llength $kept_guides] guides of the routed nets kept aside"
+puts "eco: wires taken off $destroyed nets"
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets of two or more pins have no guides, first [lrange $unguided 0 4]"
+}
 
-# Route them around the wires that stay. The router also works on the violations that it finds,
-# so it is bounded.
+# The router also works on the violations that it finds, so it is bounded.
 set drc_report $reports/4_route_drc.rpt
 file delete $drc_report
 set_thread_count $::env(ECO_ROUTE_THREADS)
 detailed_route \
   -output_drc $drc_report \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -save_guide_updates \
   -verbose 1
 set_thread_count $::env(ECO_THREADS)
-
-# Put the guides back
-foreach guide $kept_guides {
-  odb::dbGuide_create {*}$guide
-}
 
 set violations 0
 if {[file exists $drc_report]} {

@@ -1,6 +1,6 @@
 # Hand-off views
 
-source flow/setup.tcl
+source flow/views_setup.tcl
 read_db $build/final.odb
 set views $build/views
 file mkdir $views
@@ -19,13 +19,13 @@ puts "views: netlist $views/mpf.v ([file size $views/mpf.v] bytes)"
 set spef $views/mpf.spef
 file delete $spef
 if {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE)} {
-  source $platform/setRC.tcl
+  source $rc_setup
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $spef
   puts "views: parasitics estimated from placement, not extracted"
 } else {
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
 }
 

@@ -1,7 +1,7 @@
 # Timing model of one corner
 
 # Load only this corner's cell views
-source flow/setup_corner.tcl
+source flow/views_setup.tcl
 puts "views: $corner corner, [llength [get_libs *]] Liberty files"
 
 read_db $build/final.odb

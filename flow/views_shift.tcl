@@ -1,6 +1,6 @@
 # Scan shift constraints for hand-off
 
-source flow/setup.tcl
+source flow/views_setup.tcl
 read_db $build/final.odb
 read_spef $build/views/mpf.spef
 
