@@ -15,9 +15,10 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the frozen block into
-``build/flow/mpf/views``, each from the final database. The views of the
-kit-update ECO will be written into ``build/flow/mpf-eco/views`` with the same
-names.
+``build/flow/mpf/views``, each from the final database. ``make eco_views``
+writes the views of the kit-update ECO into ``build/flow/mpf-eco/views`` with
+the same names, from the updated kit's cell views and extraction rules; its
+layout is ``build/flow/mpf-eco/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,9 @@ names.
      - Parasitics extracted from the routed nets
    * - ``mpf.sdc``
      - Functional constraints and the clock-crossing bounds, with propagated
+       clocks
+   * - ``mpf_shift.sdc``
+     - Scan shift constraints and the clock-crossing bounds, with propagated
        clocks
    * - ``mpf_slow.lib``, ``mpf_typical.lib``, ``mpf_fast.lib``
      - Timing models, one per corner
@@ -67,14 +71,15 @@ Note the following about the views.
   an SRAM is therefore an estimate.
 * The models leave out the outside driver and load of the constraints, so you
   give each port its own at chip level.
-* ``mpf.sdc`` is the functional mode only. The shift mode constraints are in
-  ``constraints/mpf_shift.sdc``.
+* ``mpf.sdc`` is the functional mode and ``mpf_shift.sdc`` the scan shift
+  mode, both written with the built tree.
 
 Run 6 wrote every view from its final database. That database is not signed
 off (routing and LVS fail on 53 router violations, setup misses by 210.6 ps at
 SS and hold by 3.1 ps at FF), so its views serve floorplanning and trial timing
-only. The ECO has no stage on the routed database yet, and its views have not
-been written.
+only. The ECO's views were tried on run 6's final database with the updated
+kit, to check the stages; no ECO database has been routed to completion, so no
+ECO view has been handed off.
 
 Clocks
 ======

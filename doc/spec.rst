@@ -841,7 +841,7 @@ The macro arrangement below sets a lower bound on both sides.
 ::
 
    H >= 2 x 84 um + 12 um gap              = 180 um
-   W >= 4 x (2 x 16.72 um + 20 um) + 70 um = 283.8 um
+   W >= 4 x (2 x 16.72 um + 20 um) + 70 um = 283.8 um   (plan; 12 um channels from run 12)
 
 The planned outline was about 288 x 180 um (51,840 um2). At that size the
 macros fill 43% of the core, and 56% leaves about 6,560 um2 for standard cells.
@@ -875,11 +875,24 @@ SRAM columns, channels and spine
 
 The sixteen SRAMs (16.72 x 84 um, every pin on one long edge, on M4) stand in
 eight columns of two, flush with the north and south core edges, with a 12 um
-gap at mid-height. Columns face each other in pairs across a 20 um channel,
+gap at mid-height. Columns face each other in pairs across a 12 um channel,
 with the west column of a pair mirrored (``MY``) and the east one in ``R0``, so
 both face their channel. Each pair of columns forms a bank group of four. G0
-and G1 sit in the west half and G2 and G3 in the east half, with a 70 um spine
-running the full height between G1 and G2.
+and G1 sit in the west half and G2 and G3 in the east half, with a 112.5 um
+spine running the full height between G1 and G2.
+
+The plan had 20 um channels and a 70 um spine (80.5 um with the SRAMs' actual
+16.72 um width). Up to run 11 the placer filled that spine to its density
+target and spread about a sixth of the merger and a third of the expansion
+engine into the channels of G1 and G2, and most of the update unit beside
+them. Their nets back to the spine crossed the two spine-side SRAM columns,
+where M6 is the only horizontal signal layer: 2,215 and 2,175 nets crossed
+them in run 11, M6 over those columns stood at 75% to 90% of its tracks, and
+the detailed router did not converge in runs 8 and 11
+(``scripts/spine_crossings.tcl`` and ``scripts/route_spot.tcl`` on run 11's
+route-fix database). The channels' own logic used 10% to 40% of their tracks,
+so from run 12 the channels are 12 um and the spine takes the 32 um they gave
+up. The outline does not change.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,8 @@ which is the project's sign-off and judges every check.
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
 | `make route_eco` | repair of the routed database with extracted parasitics (hold at FF, slew and bounded setup at SS) and a reroute of the changed nets; run by hand, not yet in the chain of `make signoff` (run 10) |
-| `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds`. The ECO's views are not built yet |
+| `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
+| `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
@@ -75,7 +76,8 @@ which is the project's sign-off and judges every check.
 | `make kit` | writes the updated kit of the kit-update ECO into `build/kit` and fails unless it differs from the installed kit only by the banned cells and the M1 to M4 capacitance |
 | `make banned-cells` | counts banned cells in the ECO's database (`build/flow/mpf-eco/final.odb`), or in the `.odb`, `.def` or `.v` given as `BANNED_DESIGN`, and fails on any |
 | `make eco` | runs the kit-update ECO on the frozen final database into `build/flow/mpf-eco` and ends in the banned-cell count of its final database and netlist |
-| `make eco-signoff` | `make eco`, then `signoff run signoff/mpf_eco.toml` |
+| `make eco-signoff` | `make eco` and `make eco_views`, then `signoff run signoff/mpf_eco.toml` |
+| `CROSS_DB=... openroad -exit -no_init scripts/spine_crossings.tcl` | cell area of each unit in and out of the spine, and the signal nets across the two spine-side SRAM columns by driver unit and region, on any placed database |
 | `CORRELATION_DB=... openroad -exit -no_init scripts/parasitics_correlation.tcl` | times the 20 worst setup endpoints of one database with the placement estimate, global-route parasitics and, given a SPEF, extracted parasitics, and lists the nets whose wire delay grows most |
 | `python3 scripts/check_register_map.py` | compares the register map of `doc/registers.rst` with the RTL and the testbench's ring accesses (part of `make ci`) |
 
