@@ -157,10 +157,14 @@ include flow/eco.mk
 # checks that the command does not make
 .PHONY: signoff signoff-scripts check-bumps check-scan-shift check-reset check-slvt-final check-floorplan-final \
 	check-clock-tree
+# The kit-update ECO needs only the frozen final database, so it runs beside the frozen block's
+# sign-off and project checks rather than after them; each writes its exit status.
 signoff: finish views
-	-signoff run signoff/mpf.toml --out build/signoff/mpf; echo $$? > build/signoff/mpf.status
-	-$(MAKE) --no-print-directory -k signoff-scripts; echo $$? > build/signoff/scripts.status
-	-$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/mpf-eco.status
+	mkdir -p build/signoff
+	( $(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/mpf-eco.status ) & \
+	  ( signoff run signoff/mpf.toml --out build/signoff/mpf; echo $$? > build/signoff/mpf.status; \
+	    $(MAKE) --no-print-directory -k signoff-scripts; echo $$? > build/signoff/scripts.status ); \
+	  wait
 	@status=$$(cat build/signoff/mpf.status); echo "signoff: mpf command exit status $$status"; \
 	  scripts=$$(cat build/signoff/scripts.status); echo "signoff: project scripts exit status $$scripts"; \
 	  eco=$$(cat build/signoff/mpf-eco.status); echo "signoff: mpf-eco exit status $$eco"; \
