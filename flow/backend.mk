@@ -82,9 +82,11 @@ ECO_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_DRC_INPUT=$(BUIL
 
 route_eco_hold: detail_route
 	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb $(SETUP_ECO) --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
+	  --inputs $(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ECO) \
+	  --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
 	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_2_detail_route.odb,$(BUILD)/5_2_detail_route.spef) && \
 	    env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold \
+	    ECO_DRC_NETS=$(BUILD)/reports/5_2_route_drc.rpt \
 	    ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_SPEF=$(BUILD)/5_2_detail_route.spef \
 	    ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb $(OPENROAD_ECO) flow/route_eco.tcl'
 
@@ -116,12 +118,12 @@ route_eco: route_eco_setup_route
 	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ECO) flow/route_eco.tcl || exit 1; \
 	    done'
 
-# The ECO stages above run by hand (make route_eco) until their reroute converges: on run 6's
-# database the hold reroute still had 95 violations at its third iteration. finish reads the
-# detailed route.
-finish: detail_route
+# The routed-database ECO is the last stage before fill and GDS: its hold repair at FF, slew and
+# setup repair at SS with extracted parasitics, and the reroute of the changed nets and of the nets
+# that the full detailed route left in a violation (run 12: 2).
+finish: route_eco
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 

@@ -136,11 +136,38 @@ dict for {name state} $before {
     }
   }
 }
+# The signal nets that the full detailed route left in a violation are routed again with the
+# changed nets, so that the ECO also clears what the router could not (ECO_DRC_NETS names its
+# report; supply nets stay).
+set drc_nets 0
+if {[info exists ::env(ECO_DRC_NETS)] && $::env(ECO_DRC_NETS) ne ""} {
+  set handle [open $::env(ECO_DRC_NETS)]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route eco: net $name of the router's report is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr drc_nets
+    }
+  }
+}
 puts "route eco: [dict size $changed] cells added or resized, $reconnected reconnected, $removed removed,\
-  [dict size $touched] nets touched"
+  [dict size $touched] nets touched, $drc_nets of them only for the router's violations"
 
+# With nothing to change, the database passes on as it is, and the reroute that follows has nothing
+# to route
 if {[dict size $touched] == 0} {
-  error "route eco: the repairs changed nothing"
+  puts "route eco: the repairs changed nothing"
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 
 # Legalize only the changed cells. Every other placed cell is held FIRM for the legalizer, so that

@@ -19,7 +19,9 @@ foreach net [$block getNets] {
 }
 puts "route eco: [dict size $unrouted] nets to route"
 if {[dict size $unrouted] == 0} {
-  error "route eco: no unrouted net in $::env(ECO_INPUT)"
+  puts "route eco: no unrouted net in $::env(ECO_INPUT), nothing to route"
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 
 # Keep guides on the unrouted nets only. The router routes every net that has guides, on top of
