@@ -69,26 +69,26 @@ detail_route: route_repair
 # slew and a bounded setup repair at SS. Each repair session reads the SPEF of a session of its
 # own and leaves the nets that it changed to a routing session. The last stage extracts the result
 # and reports it at SS and FF. The sessions run on fewer threads than the rest of the flow.
-ECO_THREADS := 4
-ECO_ROUTE_THREADS := 6
-ECO_ROUTE_ITERATIONS := 8
-OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
-SETUP_ECO := flow/route_eco.tcl flow/route_eco_extract.tcl flow/setup_corner.tcl $(SETUP)
+ROUTE_ECO_THREADS := 4
+ROUTE_ECO_ROUTE_THREADS := 6
+ROUTE_ECO_ITERATIONS := 15
+OPENROAD_ROUTE_ECO = $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_THREADS)
+SETUP_ROUTE_ECO := flow/route_eco.tcl flow/route_eco_extract.tcl flow/setup_corner.tcl $(SETUP)
 SETUP_ECO_ROUTE := flow/route_eco_route.tcl $(BUILD)/reports/5_2_route_drc.rpt $(SETUP)
-ECO_EXTRACT = env ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD_ECO) flow/route_eco_extract.tcl
+ECO_EXTRACT = env ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD_ROUTE_ECO) flow/route_eco_extract.tcl
 ECO_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
-  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) -exit -no_init -threads $(ECO_ROUTE_THREADS) \
+  ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_ROUTE_THREADS) \
   flow/route_eco_route.tcl
 
 route_eco_hold: detail_route
 	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ECO) \
+	  --inputs $(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ROUTE_ECO) \
 	  --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
 	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_2_detail_route.odb,$(BUILD)/5_2_detail_route.spef) && \
 	    env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold \
 	    ECO_DRC_NETS=$(BUILD)/reports/5_2_route_drc.rpt \
 	    ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_SPEF=$(BUILD)/5_2_detail_route.spef \
-	    ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb $(OPENROAD_ECO) flow/route_eco.tcl'
+	    ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl'
 
 route_eco_hold_route: route_eco_hold
 	@$(STAGE) route_eco_hold_route --stamp $(BUILD)/5_3_2_eco_hold_route.sha256 --log $(BUILD)/logs/5_3_2_eco_hold_route.log \
@@ -97,11 +97,11 @@ route_eco_hold_route: route_eco_hold
 
 route_eco_setup: route_eco_hold_route
 	@$(STAGE) route_eco_setup --stamp $(BUILD)/5_3_3_eco_setup.sha256 --log $(BUILD)/logs/5_3_3_eco_setup.log \
-	  --inputs $(BUILD)/5_3_2_eco_hold_route.odb $(SETUP_ECO) --outputs $(BUILD)/5_3_3_eco_setup.odb -- \
+	  --inputs $(BUILD)/5_3_2_eco_hold_route.odb $(SETUP_ROUTE_ECO) --outputs $(BUILD)/5_3_3_eco_setup.odb -- \
 	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_2_eco_hold_route.odb,$(BUILD)/5_3_2_eco_hold_route.spef) && \
 	    env FLOW_CORNER=slow "ECO_STEPS=design setup design" ECO_TAG=5_3_3_eco_setup \
 	    ECO_INPUT=$(BUILD)/5_3_2_eco_hold_route.odb ECO_SPEF=$(BUILD)/5_3_2_eco_hold_route.spef \
-	    ECO_OUTPUT=$(BUILD)/5_3_3_eco_setup.odb $(OPENROAD_ECO) flow/route_eco.tcl'
+	    ECO_OUTPUT=$(BUILD)/5_3_3_eco_setup.odb $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl'
 
 route_eco_setup_route: route_eco_setup
 	@$(STAGE) route_eco_setup_route --stamp $(BUILD)/5_3_4_eco_setup_route.sha256 --log $(BUILD)/logs/5_3_4_eco_setup_route.log \
@@ -110,12 +110,12 @@ route_eco_setup_route: route_eco_setup
 
 route_eco: route_eco_setup_route
 	@$(STAGE) route_eco --stamp $(BUILD)/5_3_eco.sha256 --log $(BUILD)/logs/5_3_5_eco_report.log \
-	  --inputs $(BUILD)/5_3_eco.odb $(SETUP_ECO) \
+	  --inputs $(BUILD)/5_3_eco.odb $(SETUP_ROUTE_ECO) \
 	  --outputs $(BUILD)/reports/5_3_eco_slow.rpt $(BUILD)/reports/5_3_eco_fast.rpt -- \
 	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_eco.odb,$(BUILD)/5_3_eco.spef) && \
 	    for corner in slow fast; do \
 	      env FLOW_CORNER=$$corner ECO_STEPS= ECO_TAG=5_3_eco_$$corner ECO_INPUT=$(BUILD)/5_3_eco.odb \
-	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ECO) flow/route_eco.tcl || exit 1; \
+	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl || exit 1; \
 	    done'
 
 # The routed-database ECO is the last stage before fill and GDS: its hold repair at FF, slew and
