@@ -320,10 +320,14 @@ below has a run that tested it.
      - The router did not converge over bank 9 (53 violations, M6 shorts).
      - high
      - Clock buffers moved across an SRAM stay in their own row. The layer
-       adjustments of the repair sessions were ruled out. M6 over the four
-       spine-side SRAM columns stays 74 to 90% full, which needs a floorplan
-       change inside the outline, not yet made.
-     - Run 8 (router stopped at 5,078 violations); run 11's M6 report
+       adjustments of the repair sessions were ruled out. M6 over the
+       spine-side SRAM columns was 75 to 90% full because the 80.5 um spine
+       overflowed into the G1 and G2 channels; the channels are now 12 um and
+       the spine 112.5 um, inside the same outline. M6 there fell to 38 to
+       57%, and the router converged to 2 violations, which the routed
+       database's ECO reroutes.
+     - Run 8 (router stopped at 5,078 violations); run 12 (2 violations after
+       15 iterations), ``runs/run12_floorplan.rst``
    * - C5
      - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
      - medium

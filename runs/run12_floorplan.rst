@@ -65,3 +65,29 @@ budget uses); the next family is the update unit's ``write_next_bank`` to the
 scheduler's grant registers (-46.3 ps). At global route the scheduler family
 is the worst (-25.9 ps), and the route repair closes it with threshold-voltage
 swaps alone.
+
+Detailed routing
+----------------
+
+The router converged, against run 8's and run 11's stalls on the same
+netlist with 20 um channels::
+
+   iteration   0       1      2     3     4    5    6    7    8 .. 10   11 .. 14
+   run 12      36,446  9,986  8,652 760   147  70   50   50   3         2
+   run 11      47,931  19,915 19,985 8,258 (stopped)
+
+It took 3,719 s for 15 iterations with a peak of 17.0 GB, and left two
+violations, both in the mid-height gap beside the east spine-side column::
+
+   Metal Spacing  u_engine.u_expand/g_context[1].g_slot[3].u_slot_gate.enable and VDD, M4,
+                  (207.800, 96.360) - (207.904, 96.378)
+   Short          u_engine.node_conf[99] and net15416, M2,
+                  (207.715, 98.118) - (207.779, 98.136)
+
+Run 12's stages from global routing on ran alone for the first four
+iterations and beside run 13's early stages after that. The run was stopped
+in its views stage: run 13, a clean clone of commit 9822657 whose frozen
+stages have the same content, rebuilt the same databases (the tree database
+is byte-identical) and continues to sign-off, and the route ECO that now
+follows the detailed route (commit d3fdc0e) was tried on run 12's routed
+database.
