@@ -203,7 +203,11 @@ foreach name [dict keys $touched] {
   }
 }
 puts "route eco: $unwired wires taken off, $clock_nets clock nets among the touched"
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+# The incremental global route of the touched nets is allowed to end with overflow: on run 12's
+# database it stopped with GRT-0116 on the 85 nets of the hold repair, although the full global
+# route had none. The detailed router then routes those nets in the space that it finds, and the
+# sign-off routing check judges the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
