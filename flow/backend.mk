@@ -74,11 +74,12 @@ ROUTE_ECO_ROUTE_THREADS := 6
 ROUTE_ECO_ITERATIONS := 15
 OPENROAD_ROUTE_ECO = $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_THREADS)
 SETUP_ROUTE_ECO := flow/route_eco.tcl flow/route_eco_extract.tcl flow/setup_corner.tcl $(SETUP)
-SETUP_ECO_ROUTE := flow/route_eco_route.tcl $(BUILD)/reports/5_2_route_drc.rpt $(SETUP)
+SETUP_ECO_ROUTE := flow/route_eco_route.tcl flow/route_eco_route.sh $(BUILD)/reports/5_2_route_drc.rpt $(SETUP)
 ECO_EXTRACT = env ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD_ROUTE_ECO) flow/route_eco_extract.tcl
 ECO_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
-  ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_ROUTE_THREADS) \
-  flow/route_eco_route.tcl
+  ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) ECO_ACCESS_PINS=$(BUILD)/reports/$(3)_access_pins.txt \
+  flow/route_eco_route.sh $(BUILD)/logs/$(3).attempts \
+  $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_ROUTE_THREADS) flow/route_eco_route.tcl
 
 route_eco_hold: detail_route
 	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \

@@ -185,6 +185,7 @@ foreach inst $held {
 }
 check_placement
 
+
 # Take the wires off the touched nets and route them globally around the others
 set unwired 0
 set clock_nets 0

@@ -7,6 +7,30 @@ set block [ord::get_db_block]
 set reports $build/reports
 set tag $::env(ECO_TAG)
 
+# Take the wires off the nets of the pins that an earlier attempt of this stage found without an
+# access point (DRT-1231, flow/route_eco_route.sh lists them), so that they are routed again too
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set handle [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin eq ""} continue
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route eco: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route eco: pin $pin has no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route eco: [[$iterm getNet] getName] routed again for pin $pin"
+  }
+  close $handle
+}
+
 # Find the nets that the repair session left without wires
 set unrouted [dict create]
 foreach net [$block getNets] {
