@@ -91,3 +91,32 @@ stages have the same content, rebuilt the same databases (the tree database
 is byte-identical) and continues to sign-off, and the route ECO that now
 follows the detailed route (commit d3fdc0e) was tried on run 12's routed
 database.
+
+Route ECO trials on run 12's routed database
+--------------------------------------------
+
+The routed-database ECO (``make route_eco``) was tried on run 12's detailed
+route, with the run's clone brought to the ECO's commits; no stage before it
+changed. Its extracted timing at FF had one hold endpoint at -10.9 ps and 6
+pins over the slew limit; at SS, -35.0 ps on 11 endpoints and 53 pins over
+the slew limit, which is within 10 ps of run 13's sign-off (-25.1 ps, 10
+endpoints, 53 pins).
+
+* Hold at FF with a 10 ps margin changed 41 cells and touched 85 nets, with
+  the 3 nets of the router's two violations added. The incremental global
+  route of those nets stopped with GRT-0116 (congestion) although the full
+  global route had none; it now may end with overflow (commit 8f88136).
+* The reroute of the 86 nets then stopped with DRT-1231, a pin without an
+  access point, on the scan enable pin of a flop whose net no repair touched,
+  and on a second attempt on another flop's D pin. Rerouting the nets of
+  the 407 cells beside the changed ones as well (858 more nets) did not
+  change the first stop. The router's ``-no_pin_access`` option, which would
+  reuse the saved access points, ended in an assertion. Each stop costs about
+  six minutes; ``flow/route_eco_route.sh`` retries up to six times with each
+  such pin's net rerouted, and has not yet been seen to finish (its third
+  attempt was ended by the system for memory, with run 13 on the machine).
+* A second trial repairs slew and setup at SS on the hold database without a
+  reroute in between (125 cells changed, 286 nets touched; 0 setup, hold and
+  slew misses on the estimate of the changed nets) and then takes the wires
+  off every signal net and routes the whole block again along its guides, as
+  the kit-update ECO does.

@@ -6,47 +6,47 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
-![Routed design, run 6](runs/mpf_layout.png)
+**Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
+`runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF FAIL`: setup at SS
+misses by 25.1 ps on 10 endpoints, 53 pins exceed the signal slew limit at SS and 18 clock pins the
+clock slew limit at TT, and the detailed router left 2 violations, one of them a short that LVS
+sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. The
+kit-update ECO ran beside the frozen block's sign-off in the same run; its result is in
+`doc/eco.rst` and the table below. `signoff/pending` lists every open item, and `runs/` gives
+the diagnosis of each. Later commits on this branch carry the routed-database ECO that is meant
+to close the frozen block's last misses; no full run has used them yet.
 
-The picture is run 6's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+![Routed design, run 13](runs/mpf_layout.png)
+
+The picture is run 13's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
-bank buses cross the SRAM columns on M6 to reach the spine in the middle. Supply straps, fill and the
-lower layers are hidden.
-
-**Status: not signed off, no release.** Neither the frozen block nor the kit-update ECO is signed
-off. The last complete sign-off is run 6 (`make signoff` from a clean checkout, commit 02cd947):
-`SIGNOFF FAIL`, with setup, hold, slew, routing and LVS open. Run 8 (commit 46b401d) has the
-two-stage merger and a new clock tree; it reached detailed routing with -195.9 ps of setup at SS
-after the route repair (-14.5 ns in all, against run 6's -175.6 ps and -90.4 ns), but its router
-did not converge on M6 over the SRAM columns beside the spine and was stopped, so it has no
-sign-off. Run 11 (commit a2f85be) routes critical nets first with
-resistance-aware layers, and after its route-fix step setup at SS has no failing endpoint on the
-global-route estimate (+3.7 ps, from -292.2 ps in run 8). Its router did not converge on the same M6
-demand that stopped run 8's (8,258 violations after four iterations) and was stopped. The ECO's repairs work on run 6's database but its
-detailed route does not converge, so it has no GDS. `signoff/pending` lists every open item, and
-`runs/` gives the diagnosis of each.
+bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
+between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
+are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 6's sign-off unless stated; the ECO
-column is run 9, the ECO on run 6's database, before its detailed route.
+Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0) unless
+stated; the ECO column is run 9, the ECO on run 6's database, before its detailed route, until
+run 13's ECO is recorded.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | run 6: -210.6 ps on 1,405 of 17,606 endpoints, extracted; run 11: +5.1 ps on the global-route estimate after the route repair, not extracted | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
-| Hold, also at FF | no violation | run 6: -3.1 ps at FF on 9 endpoints, extracted | +7.9 ps at FF, changed nets estimated (run 9) |
-| Ring clock and scan shift | 100 MHz | met in both modes (run 6) | not run |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +44.2 ps at SS; port registers within 53.8 ps of the mean clock (run 6) | not run |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -25.1 ps on 10 of 18,234 endpoints, extracted (run 13); run 6: -210.6 ps on 1,405 | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
+| Hold, also at FF | no violation | met: +2.4 ps at FF, +22.5 ps at SS (run 13) | +7.9 ps at FF, changed nets estimated (run 9) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | 53 pins over at SS (worst 0.351 ns) and 6 at FF; clock pins 87.9 ps on 18 of 7,983 at TT (run 13) | not run |
+| Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +38.3 ps at SS; port registers within 58.6 ps of the mean clock, limit 58.8 (run 13) | not run |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
-| SLVT share | 28% of cells at most | 19.2% of 77,636 cells (run 6) | not measured |
-| Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85% (run 8) | same outline |
-| Size | about 50,000 logic cells | 61,319 cells from synthesis with the two-stage merger (run 8); 57,892 in run 6 | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | 259.4 to 378.0 ps, 118.6 ps skew, placement estimate (run 8) | not measured |
-| Power | none stated | 109.4 mW on the workload at TT (run 6) | not measured |
-| Static IR drop | 3% per rail | 2.52% worst rail, 4 x 4 bump checkerboard (run 6) | not measured |
-| DRC, LVS, equivalence | clean | DRC and equivalence pass; LVS fails on the router's 53 violations (run 6) | no GDS |
+| SLVT share | 28% of cells at most | 16.0% of 79,341 cells (run 13) | not measured |
+| Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
+| Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | 219.2 ps insertion, 60.3 ps skew at SS on the final database (run 13): skew missed by 2.3 ps | not measured |
+| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
+| DRC, LVS, equivalence | clean | DRC and equivalence pass; the router left 2 violations, and LVS fails on the one short (run 13) | no GDS |
 | Banned cells after the kit-update ECO | none | 6,175 `INVx1` in run 6's database | 0 before the ECO's route (run 9) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
@@ -103,22 +103,16 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup at SS. After run 8's changes the worst paths run from the update unit's write bank into
-  the scheduler's port select: the global router detoured the scheduler's nets around congestion
-  in the spine on M2 and M3 (nets estimated at 24 to 28 um routed at 128 to 140 um). Routing the
-  worst tenth of the nets first with resistance-aware layers read +7.6 ps on the same placement,
-  and run 11 with that change had no failing endpoint after its route-fix step (global-route
-  estimate; extraction was about 77 ps worse than that estimate in run 6). The tree contexts' gated registers arrive about 120 ps after
-  the free registers they feed (`runs/run8_signoff.rst`).
-- The clock tree misses its targets (378.0 ps insertion and 118.6 ps skew at SS in run 8).
-- Routing and LVS: run 6's router left 53 violations over bank 9's SRAM, and run 8's did not
-  converge (5,078 at its seventh iteration, half of them on M6): the bank buses fill M6 over the
-  four SRAM columns beside the spine to 74 to 90%. The fix is a floorplan change inside the
-  fixed outline, not yet designed (`runs/run8_signoff.rst`).
-- Hold (run 6: 9 scan inputs at FF, -3.1 ps), clock slew (10 pins at TT) and signal slew (182 pins
-  at SS) wait for the routed-database ECO, whose reroute does not converge yet (run 10).
-- The kit-update ECO has no routed database, GDS, views or sign-off run: its detailed route
-  diverges (run 9). Release 1.0 has not been made.
+- Setup at SS misses by 25.1 ps on 10 endpoints, from the expansion engine's pending flags into
+  the scheduler (run 13); signal slew misses on 53 pins at SS, 47 of them in the merger, and clock
+  slew on 18 clock pins at TT, worst at merger entry 16. The routed-database ECO (`make route_eco`) is
+  in the chain from commit d3fdc0e on, but its reroute of the changed nets stops with DRT-1231 on
+  pins of nets that no repair touched (tried on run 12's database, `runs/run12_floorplan.rst`), so
+  no full run has used it.
+- Routing and LVS: run 13's router converged to 2 violations in the mid-height gap beside the east
+  spine-side SRAM column, one of them an M2 short. The 12 um channels cured the M6 overfill that
+  stopped runs 8 and 11.
+- The clock tree misses its skew target by 2.3 ps (60.3 ps against 58 at SS, run 13).
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
