@@ -308,14 +308,17 @@ below has a run that tested it.
      - No gates on the merger records, no root delay buffers, ``BUFx8`` on
        the clock pins, targets of 350 ps and 58 ps in the specification,
        checked by ``scripts/clock_report.tcl``.
-     - Run 7 trials; run 8's tree (targets still missed: 378.0 ps, 118.6 ps)
+     - Run 7 trials; run 8's tree (378.0 ps, 118.6 ps); run 13's final tree
+       219.2 ps and 60.3 ps, skew still 2.3 ps over
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high
      - Signal wire RC from the routes (40.1 ohm, 0.197 fF per um); run 8
        showed the rest was detours of the scheduler's nets on M2 and M3, so
        critical nets are routed first with resistance-aware layers.
-     - Correlation tables of runs 6 and 8; run 11 (+3.7 ps after route fix)
+     - Correlation tables of runs 6 and 8; run 11 (+3.7 ps after route fix);
+       run 13 signed off setup at -25.1 ps on 10 endpoints (run 6: -210.6
+       ps on 1,405), after +3.8 ps on the global-route estimate
    * - C4
      - The router did not converge over bank 9 (53 violations, M6 shorts).
      - high
@@ -332,18 +335,23 @@ below has a run that tested it.
      - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
      - medium
      - Repair of the routed database with extracted parasitics
-       (``make route_eco``), not yet in the sign-off chain.
-     - Run 10 (reroute did not converge)
+       (``make route_eco``), in the chain from commit d3fdc0e; its reroute
+       stops with DRT-1231 on untouched nets' pins. Run 13, without it, has
+       53 signal and 18 clock pins over.
+     - Run 10; run 12's trials (``runs/run12_floorplan.rst``); run 13
    * - C6
      - Hold at FF missed by 3.1 ps on 9 scan inputs after extraction.
      - medium
-     - Hold repair on extracted parasitics with a 10 ps margin.
-     - Run 10 (+10.0 ps before the reroute)
+     - Hold repair at FF with a 15 ps margin after the tree and 20 ps with
+       the global-route estimate before detailed routing, and 10 ps on
+       extracted parasitics in the routed-database ECO.
+     - Run 13: hold met at every corner (+2.4 ps at FF) without the ECO
    * - C7
      - ``rst_n`` to ``trig_ready`` was last stated in run 4, 11.3 ps short.
      - low
-     - None needed: run 6's sign-off has it at +44.2 ps at SS.
-     - Run 6 sign-off, ``output_setup`` item
+     - None needed: run 6's sign-off has it at +44.2 ps at SS, run 13's at
+       +38.3 ps.
+     - Runs 6 and 13 sign-off, ``output_setup`` item
    * - C8
      - The size-ceiling pending row listed a limit that is not a miss.
      - low

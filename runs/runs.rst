@@ -35,6 +35,12 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 11   a2f85be     route fix     28           +3.7    0         -24.5       --        --   --
 11   a2f85be     route repair  28           +5.1    0         +25.7       --        --   --
 11   a2f85be     detail route  28           --      --        --          --        8258 stopped
+12   15f06ae     placed        28           +20.3   0         --          --        --   --
+12   15f06ae     tree, hold    28           -64.7   -2,189    +21.7       --        --   32,935, 61%
+12   15f06ae     global route  28           -25.9   -392      -14.8       0         --   --
+12   15f06ae     route repair  28           +3.8    0         +37.6       --        --   --
+12   15f06ae     detail route  28           --      --        --          --        2    --
+13   9822657     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -67,10 +73,20 @@ database, whose hold figure is at FF before the reroute. Run 11 is ``make
 signoff`` from a clean checkout with critical nets routed first; its rows are
 those it had reached when the records were written.
 
+Run 12 is ``make signoff`` from a clean checkout with 12 um channels and a
+112.5 um spine; it was stopped in its views stage, and its routed database
+served the route ECO trials. Run 13 is the release run of version 1.0, a clean
+checkout whose frozen stages have run 12's inputs and rebuilt its databases
+exactly, so its rows before sign-off are run 12's. Its sign-off row is the
+command's extracted figures and the router's count. Run 14 (commit d3fdc0e)
+put the routed-database ECO into the chain and was stopped in detailed routing
+when that ECO's reroute was seen to stop on run 12's database.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
-``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``.
+``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
+``run12_floorplan.rst``, ``run13_release.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.
