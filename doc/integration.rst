@@ -74,12 +74,11 @@ Note the following about the views.
 * ``mpf.sdc`` is the functional mode and ``mpf_shift.sdc`` the scan shift
   mode, both written with the built tree.
 
-Run 6 wrote every view from its final database. That database is not signed
-off (routing and LVS fail on 53 router violations, setup misses by 210.6 ps at
-SS and hold by 3.1 ps at FF), so its views serve floorplanning and trial timing
-only. The ECO's views were tried on run 6's final database with the updated
-kit, to check the stages; no ECO database has been routed to completion, so no
-ECO view has been handed off.
+Run 13, the release run of version 1.0, wrote every view from its final
+database. That database is not signed off (setup misses by 25.1 ps at SS on 10
+endpoints, 53 pins over the signal slew limit and 18 clock pins over the
+clock slew limit, and the router left 2 violations, one a short that LVS
+sees), so its views serve floorplanning and trial timing only.
 
 Clocks
 ======
@@ -117,7 +116,7 @@ Every port budget counts from the clock as it arrives at the block's registers,
 not at the pin. The constraints take the register whose clock arrival is
 closest to the mean as the reference. Balance the chip's tree to the block's
 registers with the clock tree paths of the timing models, as for any hard
-macro. Run 6 measured these arrivals.
+macro. Run 13's sign-off measured these arrivals on its final database.
 
 .. list-table::
    :header-rows: 1
@@ -128,18 +127,18 @@ macro. Run 6 measured these arrivals.
      - TT
      - FF
    * - ``clk``
-     - 413 ps
-     - 304 ps
-     - 244 ps
+     - 311 ps
+     - 235 ps
+     - 193 ps
    * - ``ring_clk``
-     - 154 ps
+     - 152 ps
      - 113 ps
-     - 90 ps
+     - 91 ps
 
-The registers at the ports of ``clk`` lie within 53.8 ps of the mean at SS
-(sign-off limit 58.8 ps). These figures come from the BUFx2 driver and from
-the tree that run 6 built with delay buffers at its root. Both have changed
-since, and no run has measured the block with the BUFx8 driver.
+The registers at the ports of ``clk`` lie within 58.6 ps of the mean at SS,
+46.1 ps at TT and 40.8 ps at FF (sign-off limit 58.8 ps), with the BUFx8
+driver and the tree without root delay buffers (run 13). Run 6, with a BUFx2
+driver and delay buffers at the root, had a mean of 413 ps at SS.
 
 Resets
 ======
@@ -231,16 +230,16 @@ side.
 
 The reset budgets leave the block 211 ps from ``rst_n`` to ``trig_ready`` and
 ``pf_valid`` and 965 ps from ``ring_rst_n`` to ``ring_out_valid``, before
-derate. The path from ``rst_n`` to ``trig_ready`` was the worst output path of
-run 6 at +44.2 ps at SS. Run 6 did not report the input paths apart from the
-other setup endpoints.
+derate. The path from ``rst_n`` to ``trig_ready`` is the worst output path of
+run 13 at +38.3 ps at SS (run 6: +44.2 ps). The sign-off reports the input
+paths only among the other setup endpoints.
 
 Pins
 ====
 
 The pins are 0.024 x 0.192 um rectangles on the die edge, placed by
 ``flow/pins.tcl`` on every twelfth or sixth track. The spans below are those of
-run 6's abstract. Buses run from bit 0 upwards.
+run 13's abstract, the same as run 6's. Buses run from bit 0 upwards.
 
 .. list-table::
    :header-rows: 1
@@ -349,10 +348,10 @@ The drops of the chip and of the block add, so the static drop limit is shared
 between the two levels. The block's share is the specification's limit of 3%
 of the supply per rail (21 mV at 0.70 V), counted from the bump sites. The drop
 from the package to the sites belongs to the chip, which must hold it within
-its own limit less the block's 3%. Run 6's sign-off measured the block at
-1.98% (13.9 mV) on VDD and 2.52% (17.7 mV) on VSS, with 109.4 mW from the
-workload at TT and 3.5 mW per SRAM. Budget the chip with the block's full 3%
-rather than the measured 2.52%, because the ECO's layout has not been measured.
+its own limit less the block's 3%. Run 13's sign-off measured the block at
+2.13% (14.9 mV) on its worse rail, with 111.2 mW from the workload at TT and
+3.5 mW per SRAM (run 6: 2.52%). Budget the chip with the block's full 3%
+rather than the measured 2.13%, because the ECO's layout may differ.
 
 Scan
 ====
@@ -363,7 +362,7 @@ holds the ``ring_clk`` flops. The SRAMs are not scanned. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]`` through the flops' QN outputs, so a chain of
 odd length delivers its data inverted. The lengths change with every
 placement, and the scan stage lists them in ``build/flow/mpf/scan_chains.txt``.
-Run 6 had these.
+Run 13 had these.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +372,10 @@ Run 6 had these.
      - Clock
      - Flops
      - ``scan_out``
-   * - 0
+   * - 0 to 6
      - ``clk``
-     - 1,065
+     - 1,111 each
      - inverted
-   * - 1 to 6
-     - ``clk``
-     - 1,064 each
-     - true
    * - 7
      - ``ring_clk``
      - 206
@@ -392,16 +387,13 @@ each mode, so no path from it is timed, and you must switch it only while both
 clocks are stopped. The reset pins may be at either level during shift, since
 every reset in the block is synchronous and ``scan_en`` bypasses it.
 
-Run 6's scan shift simulation passed on all eight chains of the final netlist.
-Hold at FF missed by 3.1 ps on 9 scan inputs of tree context flops in the same
-run, which affects shift at the fast corner and is open.
+Run 13's scan shift simulation passed on all eight chains of the final
+netlist, and its hold in shift mode is met at every corner (+2.4 ps at FF).
+Run 6 had missed hold at FF by 3.1 ps on 9 scan inputs.
 
 Not yet measured
 ================
 
-* The block with the ``BUFx8_ASAP7_75t_L`` on its clock pins and the tree
-  without root delay buffers. The insertion delays, port register spread and
-  slacks above are from run 6.
 * The ECO's layout, its static drop and timing, and its views.
 * Every figure through an SRAM, which rests on the typical-only SRAM view.
 * The chip's own drop from the package to the bump sites.
