@@ -11,9 +11,10 @@ signed off (see the README), and the ECO has not yet produced a routed
 database, so every figure after the swap below is from before the ECO's
 detailed route.
 
-The figures come from run 9 in the run records, the ECO stages of
-``flow/eco.mk`` run on run 6's frozen database. Run 8's database, the newer
-frozen layout, has not been through the ECO.
+The figures come from run 13, the release run of version 1.0, whose
+``make signoff`` ran the ECO stages of ``flow/eco.mk`` on its own frozen final
+database beside that database's sign-off. Run 9 had tried the same stages on
+run 6's database; its figures are in ``runs/run9_kit_eco.rst``.
 
 Updated kit
 ===========
@@ -45,44 +46,44 @@ from the installed kit.
 Cells changed
 =============
 
-The frozen database holds 6,175 banned instances, all ``INVx1`` (6,033 LVT and
-142 SLVT, 87 of them on clock nets). Each became ``INVx2`` of the same
+Run 13's frozen database holds 6,490 banned instances, all ``INVx1`` (6,388
+LVT and 102 SLVT, 50 of them on clock nets). Each became ``INVx2`` of the same
 threshold voltage, and no other banned cell was found.
 
 ============================================  ==================
-Change                                        Count (run 9)
+Change                                        Count (run 13)
 ============================================  ==================
-``INVx1_ASAP7_75t_L`` to ``INVx2_ASAP7_75t_L``    6,033
-``INVx1_ASAP7_75t_SL`` to ``INVx2_ASAP7_75t_SL``  142
-Swapped cells moved by the legalizer          1,590 (mean 0.22 um, at most 1.51 um)
+``INVx1_ASAP7_75t_L`` to ``INVx2_ASAP7_75t_L``    6,388
+``INVx1_ASAP7_75t_SL`` to ``INVx2_ASAP7_75t_SL``  102
+Swapped cells moved by the legalizer          1,631 (mean 0.28 um, at most 4.97 um)
 Unchanged cells moved                         0
-Slew buffers added at SS                      32
-Hold buffers added at FF (10 ps margin)       152
-Setup repair at SS (worst 2% of endpoints)    414 threshold swaps, 12 upsized, 1 buffer
-Nets left for the router                      14,587
+Slew buffers added at SS                      1
+Hold buffers added at FF (10 ps margin)       108, and 145 cells moved to make room
+Setup repair at SS (worst 2% of endpoints)    13 cells changed
+Nets left without wires for the router        12,988
 ============================================  ==================
 
 Timing
 ======
 
-The capacitance rise costs the frozen database 33.3 ps of setup at SS: its
-extracted worst slack goes from -210.6 ps on the installed kit (run 6's
-sign-off) to -243.9 ps on the updated kit, its total from -148.9 to -188.6 ns,
-and the pins over the slew limit at SS from 182 to 315, most of them the
-crossbar's inputs from the SRAM read buses.
+The capacitance rise costs the frozen database 39.9 ps of setup at SS: its
+extracted worst slack goes from -25.1 ps on the installed kit (run 13's
+sign-off) to -65.0 ps on the updated kit, with 114 failing endpoints and
+1,397.7 ps in all, and the pins over the slew limit at SS go from 53 to 115.
+Hold at FF goes from +2.4 ps to -11.1 ps on 2 endpoints.
 
 ====================================  ==========  ===============  ==================
 Updated kit, SS unless stated         Frozen      After the swap   After the repairs
 ====================================  ==========  ===============  ==================
-Setup WNS (ps)                        -243.9      -234.6           -180.0
-Setup TNS (ns)                        -188.6      -174.8           -95.6
-Failing setup endpoints               1,440       1,407            1,391
-Hold WNS at FF (ps)                   -2.3        -3.9             +7.9
-Pins over the slew limit              315         68               31
+Setup WNS (ps)                        -65.0       -47.7            +8.8
+Failing setup endpoints               114         1                0
+Hold WNS at FF (ps)                   -11.1       -10.5            +10.0
+Pins over the slew limit              115         1                0
 ====================================  ==========  ===============  ==================
 
-The frozen column is extracted. The other two time the changed nets with the
-placement estimate, because they are not yet routed.
+The frozen column is extracted. The other two time the nets that the ECO
+changed with the placement estimate, because they are not yet routed, and the
+others with their extracted parasitics.
 
 Not measured
 ============
