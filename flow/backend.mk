@@ -119,12 +119,12 @@ route_eco: route_eco_setup_route
 	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl || exit 1; \
 	    done'
 
-# The routed-database ECO is the last stage before fill and GDS: its hold repair at FF, slew and
-# setup repair at SS with extracted parasitics, and the reroute of the changed nets and of the nets
-# that the full detailed route left in a violation (run 12: 2).
-finish: route_eco
+# Fill and GDS read the detailed route. The routed-database ECO above (make route_eco) is not in
+# the chain: its incremental reroutes stopped with DRT-1231 on pins of nets that no repair touched
+# (run 12's trials), so it runs only on its own, for trials.
+finish: detail_route
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 
