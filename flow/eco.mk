@@ -39,12 +39,14 @@ ECO_ROUTE_ITERATIONS := 15
 ECO_HOLD_MARGIN := 10
 ECO_SETUP_PERCENT := 2
 OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
-ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS)
+# The changed nets' signal wire estimate scales the frozen flow's capacitance by the M1 to M4 rise
+ECO_SIGNAL_CAP_SCALE := 1.12
+ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) ECO_SIGNAL_CAP_SCALE=$(ECO_SIGNAL_CAP_SCALE)
 # The sessions hash the updated kit's files rather than its stamp, which changes with every edit of
 # the flow's scripts
 KIT_FILES := $(filter-out $(KIT)/config.mk,$(patsubst $(PLATFORM_DIR)/%,$(KIT)/%,$(KIT_SOURCES))) \
 	$(KIT)/banned_cells.txt
-SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl $(SDC_FUNC) $(KIT_FILES)
+SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl flow/eco.mk $(SDC_FUNC) $(KIT_FILES)
 
 .PHONY: eco eco_before eco_before_slow eco_before_fast eco_swap eco_hold eco_repair eco_route eco_after eco_finish eco-signoff
 

@@ -55,6 +55,13 @@ proc read_constraints {} {
   }
   source $::kit/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # Estimate the signal wires of changed nets as the frozen flow does (40.1 ohm and 0.197 fF per um,
+  # from run 6's global route), with the capacitance scaled by ECO_SIGNAL_CAP_SCALE: 1.12 for the
+  # updated kit, whose M1 to M4 capacitance rises by 12% (an upper bound, since part of each wire
+  # runs above M4). With the platform's 32.3 ohm and 0.173 fF, run 13's setup repair read +8.8 ps
+  # on the changed nets, and the extracted result after the reroute was -51.5 ps.
+  set_wire_rc -signal -resistance 4.01e-02 -capacitance [expr {1.971e-01 * $::env(ECO_SIGNAL_CAP_SCALE)}]
   set_layer_rc -layer M8 -resistance 8.4e-03
   set_layer_rc -layer M9 -resistance 8.9e-03
 

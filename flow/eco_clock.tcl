@@ -1,0 +1,123 @@
+# Clock slew repair of a routed database, at the typical corner where sign-off judges clock slew
+
+# A clock net whose sinks see a slower edge than ECO_CLOCK_SLEW (ps) at TT, with routed nets
+# extracted, gets a second driver: a copy of its buffer, fed from the same parent net, takes the
+# half of the sinks that lies on one side of the median along the sinks' longer extent, and each
+# of the two buffers stands at the centre of its half. Both halves stay at the depth of the tree
+# that they had, so the registers' arrivals move by the change in load only. Nets driven by a port
+# or by a clock gate are listed and left alone. The nets whose pins change lose their wires, and
+# the incremental global route gives them guides for the reroute.
+
+source flow/eco_kit.tcl
+source flow/eco_common.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set limit $::env(ECO_CLOCK_SLEW)
+set reports $build/reports
+eco_load $input
+set block [ord::get_db_block]
+remove_fillers
+
+eco_extract $build/0_clock.spef
+
+proc sink_slew {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  get_property [get_pins $name] slew_max
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Find the slow clock nets
+set candidates {}
+set report [open $reports/0_clock_slew.rpt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  set worst 0.0
+  set over 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set slew [sink_slew $iterm]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+    lappend sinks $iterm
+  }
+  if {$over == 0} continue
+  set driver_name port
+  if {$driver ne "NULL"} {
+    set driver_name "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
+  }
+  puts $report [format "%-60s sinks %3d over %3d worst %6.1f ps driver %s" [$net getName] \
+    [llength $sinks] $over $worst $driver_name]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
+    puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is not a buffer; left alone"
+    continue
+  }
+  lappend candidates [list $net $driver $sinks $worst]
+}
+close $report
+puts "eco clock: [llength $candidates] clock nets with a sink over $limit ps at TT"
+
+global_route -start_incremental
+set before [eco_snapshot]
+set index 0
+foreach candidate $candidates {
+  lassign $candidate net driver sinks worst
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set parent [[$inst findITerm A] getNet]
+
+  # Split the sinks at the median of their longer extent
+  set points [lmap iterm $sinks {list $iterm {*}[iterm_point $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+
+  # The copy drives the second half from the centre of its sinks; the buffer moves to the first's
+  set copy [odb::dbInst_create $block $master "eco_clock_copy_$index"]
+  set copy_net [odb::dbNet_create $block "eco_clock_net_$index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach point $second {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {group cell} [list $first $inst $second $copy] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group]) - [$master getWidth] / 2}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]]] / [llength $group]) - [$master getHeight] / 2}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "eco clock: %s (worst %.1f ps) split, %d sinks stay on %s and %d go to %s" \
+    [$net getName] $worst [llength $first] [$inst getName] [llength $second] [$copy getName]]
+  incr index
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+lassign [eco_changes $before] changed
+if {[llength $changed]} {
+  eco_place $changed
+}
+lassign [eco_changes $before] changed nets removed
+puts "eco clock: [llength $changed] cells added, moved or reconnected, [llength $nets] nets touched"
+eco_update_guides $reports/0_clock_congestion.rpt
+eco_unroute $nets
+write_db $output
