@@ -175,8 +175,11 @@ proc eco_unroute {names} {
 }
 
 # Close an incremental global route and join new cells to the supplies
+# The incremental global route may end with overflow: on run 12's frozen database it stopped with
+# GRT-0116 on the nets of 85 hold buffers, although the full global route had none. The router then
+# routes those nets in the space that it finds.
 proc eco_update_guides {report} {
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
