@@ -4,8 +4,9 @@
 # extracted, gets a second driver: a copy of its buffer, fed from the same parent net, takes the
 # half of the sinks that lies on one side of the median along the sinks' longer extent, and each
 # of the two buffers stands at the centre of its half. Both halves stay at the depth of the tree
-# that they had, so the registers' arrivals move by the change in load only. Nets driven by a port
-# or by a clock gate are listed and left alone. The nets whose pins change lose their wires, and
+# that they had, so the registers' arrivals move by the change in load only. A slow net that an x1
+# clock gate drives gets the x2 gate; nets driven by a port or by another cell are listed and left
+# alone. Only the buffers and gates are legalized. The nets whose pins change lose their wires, and
 # the incremental global route gives them guides for the reroute.
 
 source flow/eco_kit.tcl
@@ -32,6 +33,7 @@ proc iterm_point {iterm} {
 
 # Find the slow clock nets
 set candidates {}
+set gates {}
 set report [open $reports/0_clock_slew.rpt w]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -58,8 +60,13 @@ foreach net [$block getNets] {
   }
   puts $report [format "%-60s sinks %3d over %3d worst %6.1f ps driver %s" [$net getName] \
     [llength $sinks] $over $worst $driver_name]
+  if {$driver ne "NULL" && [string match ICGx1_* [[[$driver getInst] getMaster] getName]]} {
+    lappend gates [list $net $driver $worst]
+    continue
+  }
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
-    puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is not a buffer; left alone"
+    puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is neither a buffer\
+      with two or more sinks nor an x1 clock gate; left alone"
     continue
   }
   lappend candidates [list $net $driver $sinks $worst]
@@ -69,6 +76,21 @@ puts "eco clock: [llength $candidates] clock nets with a sink over $limit ps at 
 
 global_route -start_incremental
 set before [eco_snapshot]
+set placed {}
+
+# A slow net that an x1 clock gate drives gets the x2 gate, which has the same pins
+foreach gate $gates {
+  lassign $gate net driver worst
+  set inst [$driver getInst]
+  set old [[$inst getMaster] getName]
+  set new [string map {ICGx1_ ICGx2_} $old]
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "eco clock: could not swap [$inst getName] from $old to $new"
+  }
+  lappend placed [$inst getName]
+  puts [format "eco clock: %s (worst %.1f ps) now driven by %s" [$net getName] $worst $new]
+}
 set index 0
 foreach candidate $candidates {
   lassign $candidate net driver sinks worst
@@ -104,6 +126,7 @@ foreach candidate $candidates {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
   }
+  lappend placed [$inst getName] [$copy getName]
   puts [format "eco clock: %s (worst %.1f ps) split, %d sinks stay on %s and %d go to %s" \
     [$net getName] $worst [llength $first] [$inst getName] [llength $second] [$copy getName]]
   incr index
@@ -112,9 +135,9 @@ foreach candidate $candidates {
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-lassign [eco_changes $before] changed
-if {[llength $changed]} {
-  eco_place $changed
+# Legalize the buffers and gates alone; the sinks stay where they are
+if {[llength $placed]} {
+  eco_place $placed
 }
 lassign [eco_changes $before] changed nets removed
 puts "eco clock: [llength $changed] cells added, moved or reconnected, [llength $nets] nets touched"
