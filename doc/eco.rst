@@ -6,15 +6,16 @@ The kit update bans inverters and buffers weaker than x2 drive in every
 threshold voltage and every AOI and OAI cell of six or more inputs, and raises
 the capacitance per unit length of M1 to M4 by 12%. The ECO takes the frozen
 routed database of ``mpf`` onto the updated kit within the same outline. This
-page gives what it changed and what it measured. The frozen block is not
-signed off (see the README), and the ECO has not yet produced a routed
-database, so every figure after the swap below is from before the ECO's
-detailed route.
+page gives what it changed and what it measured. Neither the frozen block nor
+the ECO is signed off (see the README): the ECO was routed, filled and
+streamed to GDS, but its sign-off run did not complete.
 
 The figures come from run 13, the release run of version 1.0, whose
 ``make signoff`` ran the ECO stages of ``flow/eco.mk`` on its own frozen final
 database beside that database's sign-off. Run 9 had tried the same stages on
-run 6's database; its figures are in ``runs/run9_kit_eco.rst``.
+run 6's database; its figures are in ``runs/run9_kit_eco.rst``. Run 15 rebuilt
+the same frozen database and had its ECO stopped before the swap
+(``runs/run15_rerun.rst``).
 
 Updated kit
 ===========
@@ -85,15 +86,54 @@ The frozen column is extracted. The other two time the nets that the ECO
 changed with the placement estimate, because they are not yet routed, and the
 others with their extracted parasitics.
 
+Routing
+=======
+
+Routing only the changed nets among the kept wires diverged in run 9, because
+the legalizer had moved swapped cells under the wires of nets that the router
+may not touch. The ECO therefore takes the wires off every signal net and
+routes the whole block again along its guides: those of the unchanged nets are
+the frozen route's, and those of the changed nets come from the incremental
+global route of each repair. Placement, and with it every unchanged cell,
+stays where it was. In run 13 the router went 36,301, 9,839, 8,988, 646, 139,
+98, 43, 19, 19 and 0 violations in 4,223 s (peak 20.2 GB), against the frozen
+route's 2 left after 15 iterations.
+
+The routed ECO, extracted on the updated kit (run 13):
+
+====================================  ==========  ==========
+After the reroute                     SS          FF
+====================================  ==========  ==========
+Setup WNS (ps)                        -51.5       +123.5
+Failing setup endpoints               28          0
+Hold WNS (ps)                         +31.1       +7.9
+Pins over the slew limit              12          14
+====================================  ==========  ==========
+
+The reroute cost about 60 ps of setup against the repairs' estimate (+8.8
+ps), because the changed nets were timed there with the placement estimate and
+every other net with its frozen extraction, while the new route differs from
+both. The ECO holds no banned instance: ``scripts/banned_cells.py`` counts 0
+of 79,450 standard cells in its final database and netlist.
+
+Wire estimate of the changed nets
+=================================
+
+The ECO sessions of run 13 estimated the changed nets with the platform's
+signal wire RC (32.3 ohm and 0.173 fF per um), while the frozen flow uses 40.1
+ohm and 0.197 fF per um, the figures that run 6's global route gave (finding
+C3 of the design review). The setup repair therefore worked
+on estimates that were kinder than the route that followed. From commit
+d102056 on, the ECO sessions use the frozen flow's figures, with the
+capacitance scaled by 1.12 for the M1 to M4 rise (an upper bound, since part
+of each wire runs above M4). No run of the kit-update ECO has used them yet.
+
 Not measured
 ============
 
-The ECO's detailed route does not converge. With every net's guides in place
-the router reworked the whole design (2,566,264 violations at 60% of its first
-iteration, stopped at 22 GB). With guides on the 14,649 nets without wires
-only, it reached 1,598,555 violations at 30% of the first iteration and was
-stopped at 19 GB. The likely cause is that the wires of unchanged nets now
-cross the pins of the 1,590 moved cells, which the router may not touch; this
-has not been tested. There is therefore no ECO GDS, final database, IR drop,
-power or sign-off run, and the banned-cell count of zero is on the repaired
-database before routing.
+Run 13's ECO sign-off run (``signoff run signoff/mpf_eco.toml``), its views of
+the fast corner and of shift mode, and ``signoff run --release`` on the ECO
+were under way when that machine was replaced, and their results were lost.
+There is therefore no ECO verdict, and no ECO figure for IR drop, power, DRC,
+LVS or the clock tree. Run 15 stopped its ECO before the swap: on its slower
+machine the ECO and its sign-off would not have ended in the time left.

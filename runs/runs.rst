@@ -41,6 +41,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 12   15f06ae     route repair  28           +3.8    0         +37.6       --        --   --
 12   15f06ae     detail route  28           --      --        --          --        2    --
 13   9822657     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
+13   9822657     kit ECO       28           -51.5   --        +7.9 (FF)   --        0    --
+15   028d664     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -80,13 +82,21 @@ checkout whose frozen stages have run 12's inputs and rebuilt its databases
 exactly, so its rows before sign-off are run 12's. Its sign-off row is the
 command's extracted figures and the router's count. Run 14 (commit d3fdc0e)
 put the routed-database ECO into the chain and was stopped in detailed routing
-when that ECO's reroute was seen to stop on run 12's database.
+when that ECO's reroute was seen to stop on run 12's database. Run 13's kit ECO
+row is the flow's own extraction on the updated kit after the ECO's reroute,
+and its DRC column the router's count; its sign-off run was lost with the
+machine.
+
+Run 15 is ``make signoff`` from a clean checkout of commit 028d664 on the
+machine that replaced run 13's. Its frozen stages have run 13's inputs, and
+its sign-off figures equal run 13's (the record check passes); its kit ECO
+was stopped before the swap.
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
-``run12_floorplan.rst``, ``run13_release.rst``.
+``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

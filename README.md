@@ -7,14 +7,17 @@ is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a 
 its own 100 MHz clock for configuration and event counters.
 
 **Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
-`runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF FAIL`: setup at SS
+`runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF OPEN` in run 15 (run
+13's own run also failed its record check, which then held run 6's figures): setup at SS
 misses by 25.1 ps on 10 endpoints, 53 pins exceed the signal slew limit at SS and 18 clock pins the
 clock slew limit at TT, and the detailed router left 2 violations, one of them a short that LVS
-sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. The
-kit-update ECO ran beside the frozen block's sign-off in the same run; its result is in
-`doc/eco.rst` and the table below. `signoff/pending` lists every open item, and `runs/` gives
-the diagnosis of each. Later commits on this branch carry the routed-database ECO that is meant
-to close the frozen block's last misses; no full run has used them yet.
+sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. Run 15
+(commit 028d664, `runs/run15_rerun.rst`) rebuilt the frozen block from a clean checkout on a new
+machine to the same figures. The kit-update ECO has no verdict: run 13 routed it with no
+violation and no banned cell, but its sign-off run was lost with that machine, and run 15 stopped
+it for lack of time (`doc/eco.rst`). `signoff/pending` lists every open item, and `runs/` gives
+the diagnosis of each. Later commits carry a trial of the routed-database ECO on the installed kit
+(`flow/route_eco_trial.sh`, run 16, `runs/run16_route_eco.rst`), which is not in make's chain.
 
 ![Routed design, run 13](runs/mpf_layout.png)
 
@@ -26,15 +29,16 @@ are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0) unless
-stated; the ECO column is run 9, the ECO on run 6's database, before its detailed route, until
-run 13's ECO is recorded.
+Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0), which run
+15 repeated to the digit, unless stated. The ECO column is run 13's ECO measured by the flow's own
+extraction on the updated kit after its reroute (`doc/eco.rst`), since its sign-off run was lost;
+none of it is a sign-off figure.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -25.1 ps on 10 of 18,234 endpoints, extracted (run 13); run 6: -210.6 ps on 1,405 | -180.0 ps, changed nets estimated (run 9); -243.9 ps for the frozen database on the updated kit |
-| Hold, also at FF | no violation | met: +2.4 ps at FF, +22.5 ps at SS (run 13) | +7.9 ps at FF, changed nets estimated (run 9) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | 53 pins over at SS (worst 0.351 ns) and 6 at FF; clock pins 87.9 ps on 18 of 7,983 at TT (run 13) | not run |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -25.1 ps on 10 of 18,234 endpoints, extracted (run 13); run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
+| Hold, also at FF | no violation | met: +2.4 ps at FF, +22.5 ps at SS (run 13) | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | 53 pins over at SS (worst 0.351 ns) and 6 at FF; clock pins 87.9 ps on 18 of 7,983 at TT (run 13) | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +38.3 ps at SS; port registers within 58.6 ps of the mean clock, limit 58.8 (run 13) | not run |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
@@ -46,8 +50,8 @@ run 13's ECO is recorded.
 | Clock tree | 350 ps insertion, 58 ps skew at SS | 219.2 ps insertion, 60.3 ps skew at SS on the final database (run 13): skew missed by 2.3 ps | not measured |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
-| DRC, LVS, equivalence | clean | DRC and equivalence pass; the router left 2 violations, and LVS fails on the one short (run 13) | no GDS |
-| Banned cells after the kit-update ECO | none | 6,175 `INVx1` in run 6's database | 0 before the ECO's route (run 9) |
+| DRC, LVS, equivalence | clean | DRC and equivalence pass; the router left 2 violations, and LVS fails on the one short (run 13) | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
+| Banned cells after the kit-update ECO | none | 6,490 `INVx1` in run 13's frozen database | 0 of 79,450 cells in the final database and netlist (run 13) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -63,8 +67,8 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 20 minutes from a clean checkout with an empty HOME, at commit a2f85be on a machine shared with a flow run): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO (`make route_eco`), fill and GDS |
-| `make route_eco` | repair of the routed database with extracted parasitics (hold at FF with a 10 ps margin, slew and bounded setup at SS) and a reroute of the changed nets and of the nets that the detailed route left in a violation; `make finish` reads its result |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
+| `make route_eco` | repair of the routed database with extracted parasitics (hold at FF with a 10 ps margin, slew and bounded setup at SS) and a reroute of the changed nets and of the nets that the detailed route left in a violation; a trial stage, not in the chain (`make finish` reads the detailed route) |
 | `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
@@ -104,15 +108,18 @@ result is rebuilt from the committed files.
 ## Open items
 
 - Setup at SS misses by 25.1 ps on 10 endpoints, from the expansion engine's pending flags into
-  the scheduler (run 13); signal slew misses on 53 pins at SS, 47 of them in the merger, and clock
-  slew on 18 clock pins at TT, worst at merger entry 16. The routed-database ECO (`make route_eco`) is
-  in the chain from commit d3fdc0e on, but its reroute of the changed nets stops with DRT-1231 on
-  pins of nets that no repair touched (tried on run 12's database, `runs/run12_floorplan.rst`), so
-  no full run has used it.
-- Routing and LVS: run 13's router converged to 2 violations in the mid-height gap beside the east
-  spine-side SRAM column, one of them an M2 short. The 12 um channels cured the M6 overfill that
-  stopped runs 8 and 11.
-- The clock tree misses its skew target by 2.3 ps (60.3 ps against 58 at SS, run 13).
+  the scheduler (runs 13 and 15); signal slew misses on 53 pins at SS, 47 of them in the merger,
+  and clock slew on 18 clock pins at TT, worst at merger entry 16. The routed-database ECO is not in
+  make's chain: its incremental reroute stopped with DRT-1231 on pins of nets that no repair
+  touched (`runs/run12_floorplan.rst`). Its trial on the installed kit with a full reroute along
+  the guides, and with the slow clock nets split, is run 16 (`runs/run16_route_eco.rst`).
+- Routing and LVS: the router of runs 13 and 15 converged to 2 violations in the mid-height gap
+  beside the east spine-side SRAM column, one of them an M2 short. The 12 um channels cured the M6
+  overfill that stopped runs 8 and 11.
+- The clock tree misses its skew target by 2.3 ps (60.3 ps against 58 at SS, runs 13 and 15).
+- The kit-update ECO has no sign-off verdict (run 13's was lost with its machine; run 15 stopped the
+  ECO). Its sessions now estimate changed nets with the frozen flow's wire RC, which no ECO run has
+  used yet.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
