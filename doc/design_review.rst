@@ -327,18 +327,23 @@ below has a run that tested it.
        spine-side SRAM columns was 75 to 90% full because the 80.5 um spine
        overflowed into the G1 and G2 channels; the channels are now 12 um and
        the spine 112.5 um, inside the same outline. M6 there fell to 38 to
-       57%, and the router converged to 2 violations, which the routed
-       database's ECO reroutes.
+       57%, and the router converged to 2 violations (runs 12, 13 and 15).
+       The incremental reroute of the route ECO stopped with DRT-1231, so it
+       is out of the chain; a full reroute along the guides is on trial.
      - Run 8 (router stopped at 5,078 violations); run 12 (2 violations after
-       15 iterations), ``runs/run12_floorplan.rst``
+       15 iterations), ``runs/run12_floorplan.rst``; run 16's trial
    * - C5
      - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
      - medium
-     - Repair of the routed database with extracted parasitics
-       (``make route_eco``), in the chain from commit d3fdc0e; its reroute
-       stops with DRT-1231 on untouched nets' pins. Run 13, without it, has
-       53 signal and 18 clock pins over.
-     - Run 10; run 12's trials (``runs/run12_floorplan.rst``); run 13
+     - Repair of the routed database with extracted parasitics. Its
+       incremental reroute (``make route_eco``) stopped with DRT-1231 on
+       untouched nets' pins and is out of the chain from commit 028d664;
+       runs 13 and 15, without it, have 53 signal and 18 clock pins over.
+       The trial of ``flow/route_eco_trial.sh`` repairs slew at SS and
+       splits each clock net with a sink over 50 ps at TT between its
+       buffer and a copy, then reroutes the whole block along its guides.
+     - Run 10; run 12's trials (``runs/run12_floorplan.rst``); runs 13 and
+       15; run 16 (``runs/run16_route_eco.rst``)
    * - C6
      - Hold at FF missed by 3.1 ps on 9 scan inputs after extraction.
      - medium

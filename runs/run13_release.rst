@@ -96,3 +96,9 @@ The routed-database ECO that would repair the last setup, slew and routing
 misses was not in the chain at commit 9822657. Run 14 (commit d3fdc0e) put it
 there and was stopped in detailed routing when the ECO's reroute, tried on
 run 12's database, stopped with DRT-1231 (``run12_floorplan.rst``).
+
+The kit-update ECO of this run was routed with no violation and written to
+GDS (``doc/eco.rst``), but its ``signoff run signoff/mpf_eco.toml``, its fast
+and shift views and ``signoff run --release`` on it were under way when the
+machine was replaced, and their results were lost with its build folders. Run
+15 (``run15_rerun.rst``) rebuilt the frozen block to the same figures.
