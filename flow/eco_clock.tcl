@@ -5,9 +5,10 @@
 # half of the sinks that lies on one side of the median along the sinks' longer extent, and each
 # of the two buffers stands at the centre of its half. Both halves stay at the depth of the tree
 # that they had, so the registers' arrivals move by the change in load only. A slow net that an x1
-# clock gate drives gets the x2 gate; nets driven by a port or by another cell are listed and left
-# alone. Only the buffers and gates are legalized. The nets whose pins change lose their wires, and
-# the incremental global route gives them guides for the reroute.
+# clock gate drives gets the x2 gate; nets driven by a port or by another cell, and nets whose
+# buffer is fed by anything but a buffer, are listed and left alone. Only the buffers and gates are
+# legalized. The nets whose pins change lose their wires, and the incremental global route gives
+# them guides for the reroute.
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
@@ -67,6 +68,21 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
     puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is neither a buffer\
       with two or more sinks nor an x1 clock gate; left alone"
+    continue
+  }
+  # A copy of the buffer loads its parent net with a second buffer input. Under a clock gate that
+  # doubled the x1 gate's load: run 16 read 385 ps at the gates' outputs and 280 ps of extra
+  # clock delay on their registers after the reroute. Such nets are left alone.
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent_driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![string match BUF* $parent_driver]} {
+    puts "eco clock: [$net getName] is over the limit, but its buffer is fed by\
+      '$parent_driver' rather than a buffer; left alone"
     continue
   }
   lappend candidates [list $net $driver $sinks $worst]
