@@ -51,7 +51,39 @@ the new and moved buffers are legalized.
 Reroute
 -------
 
-The reroute of all 80,605 signal nets along the guides went 35,807, 9,943,
-8,305, 642, 125, 89, 57 and 57 violations in its first eight iterations (12
-threads, about 16 GB), against the frozen route's 36,446, 9,986, 8,652, 760,
-147, 70, 50 and 50. It was still running when this record was written.
+The reroute of all 80,605 signal nets along the guides converged: 35,807,
+9,943, 8,305, 642, 125, 89, 57, 57, 1 and 0 violations in ten iterations, in
+4,230 s on 12 threads (peak 17.8 GB), against the frozen route's 2 left after
+15 iterations. A full reroute along the kept guides therefore clears the
+router's item, as it did for the kit-update ECO in run 13.
+
+Timing did not survive it. The session's extraction after the reroute:
+
+====================================  ==========  ==========
+After the reroute                     SS          FF
+====================================  ==========  ==========
+Setup WNS (ps)                        -67.8       met
+Failing setup endpoints               170         0
+Hold WNS (ps)                         -135.8      -75.9
+Failing hold endpoints                449         622
+Pins over the slew limit              32          0
+====================================  ==========  ==========
+
+The cause is the clock split. Seventeen of the 43 split nets hang directly
+below a tree context slot's clock gate, whose x1 output drove one
+``BUFx12f``; the copy of that buffer doubled the gate's load. After the
+reroute seven of those gates' outputs read up to 385 ps of slew at SS
+(``g_context[2].g_slot[3]``, ``g_context[6].g_slot[3]``), the registers
+behind them are clocked about 280 ps late, and the worst hold miss is a scan input of such a register
+(``g_context[14].g_slot[3].stored_addr[3]``, required 505 ps against an
+actual 369 ps). 21 of the 32 slew pins are on those seven clock nets (the
+gates' outputs, their buffers and the copies); ten of the other eleven are in
+the merger, on nets that the slew repair had fixed on the estimate. The worst
+setup path ends at the scheduler's ``grant[51]``.
+
+From commit 59ecf35 on, ``flow/eco_clock.tcl`` leaves alone a net whose buffer
+is fed by anything but a buffer. That version has not been run, and neither
+has a second trial; no sign-off run judged run 16's database.
+
+Excerpts: ``excerpts/run16_route_eco.txt`` (the sessions' summary lines, the
+router's iterations and the reports after the reroute).

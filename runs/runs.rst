@@ -43,6 +43,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 13   9822657     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
 13   9822657     kit ECO       28           -51.5   --        +7.9 (FF)   --        0    --
 15   028d664     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
+16   2ad8caa     route ECO     28           -67.8   -6,829    -75.9 (FF)  --        0    --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -92,11 +93,18 @@ machine that replaced run 13's. Its frozen stages have run 13's inputs, and
 its sign-off figures equal run 13's (the record check passes); its kit ECO
 was stopped before the swap.
 
+Run 16 is the trial of ``flow/route_eco_trial.sh`` on run 15's detailed route:
+slew, hold and setup repair, a clock split, then a reroute of every signal net
+along its guides. Its row is the flow's own extraction after the reroute (hold
+at SS read -135.8 ps) and the router's count; the clock split overloaded
+seventeen clock gates, which the script now avoids, untried.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
-``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``.
+``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
+``run16_route_eco.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

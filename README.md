@@ -111,8 +111,11 @@ result is rebuilt from the committed files.
   the scheduler (runs 13 and 15); signal slew misses on 53 pins at SS, 47 of them in the merger,
   and clock slew on 18 clock pins at TT, worst at merger entry 16. The routed-database ECO is not in
   make's chain: its incremental reroute stopped with DRT-1231 on pins of nets that no repair
-  touched (`runs/run12_floorplan.rst`). Its trial on the installed kit with a full reroute along
-  the guides, and with the slow clock nets split, is run 16 (`runs/run16_route_eco.rst`).
+  touched (`runs/run12_floorplan.rst`). Its trial on the installed kit, run 16
+  (`runs/run16_route_eco.rst`), rerouted the whole block along its guides to no violation, but
+  its split of the slow clock nets overloaded seventeen clock gates, and after the reroute hold
+  read -135.8 ps at SS and setup -67.8 ps. The script now leaves such nets alone; that version is
+  untried.
 - Routing and LVS: the router of runs 13 and 15 converged to 2 violations in the mid-height gap
   beside the east spine-side SRAM column, one of them an M2 short. The 12 um channels cured the M6
   overfill that stopped runs 8 and 11.
