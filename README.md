@@ -69,6 +69,7 @@ which is the project's sign-off and judges every check.
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
 | `make route_eco` | repair of the routed database with extracted parasitics (hold at FF with a 10 ps margin, slew and bounded setup at SS) and a reroute of the changed nets and of the nets that the detailed route left in a violation; a trial stage, not in the chain (`make finish` reads the detailed route) |
+| `PLATFORM_DIR=$FLOW_HOME/platforms/asap7 flow/route_eco_trial.sh build/flow/mpf/5_2_detail_route.odb [DIR]` | the routed-database ECO trial on the installed kit (run 16): slew, hold and setup repair with extracted parasitics, the clock slew split, a reroute of every signal net along its guides, fill and GDS, into `DIR` (default `build/flow/mpf-route-eco`); not in the chain |
 | `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
