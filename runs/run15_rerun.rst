@@ -64,6 +64,11 @@ electrical     signal slew: 53 pins over 320 ps at SS (worst
 Figures: IR drop 2.134% (14.9 mV), power 111.2 mW, 79,341 placed cells, port
 skew 58.6 ps, 1,027,210 um of wire.
 
+``signoff run signoff/mpf.toml --release`` on the same build, where nothing
+may be open: ``SIGNOFF FAIL mpf (not signed off): 24 passed; failed: routing,
+lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+levels, faults``, the same five items that the pending rows hold open.
+
 Project checks (``make -k signoff-scripts``): bump list, scan shift (eight
 chains, 128 bits each, 0 wrong), four-state reset, SLVT share (16.0% of
 79,341 cells), floorplan and scan targets pass. ``scripts/clock_report.tcl``

@@ -13,7 +13,8 @@ misses by 25.1 ps on 10 endpoints, 53 pins exceed the signal slew limit at SS an
 clock slew limit at TT, and the detailed router left 2 violations, one of them a short that LVS
 sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. Run 15
 (commit 028d664, `runs/run15_rerun.rst`) rebuilt the frozen block from a clean checkout on a new
-machine to the same figures. The kit-update ECO has no verdict: run 13 routed it with no
+machine to the same figures; `signoff run --release` on it ends `SIGNOFF FAIL` on the same five
+items. The kit-update ECO has no verdict: run 13 routed it with no
 violation and no banned cell, but its sign-off run was lost with that machine, and run 15 stopped
 it for lack of time (`doc/eco.rst`). `signoff/pending` lists every open item, and `runs/` gives
 the diagnosis of each. Later commits carry a trial of the routed-database ECO on the installed kit
