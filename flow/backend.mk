@@ -3,7 +3,7 @@
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
 .PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route \
-  route_eco_hold route_eco_hold_route route_eco_setup route_eco_setup_route route_eco finish route scan-shift clock-report layout-picture
+  route_eco_clock route_eco_design route_eco_hold route_eco_repair route_eco_route route_eco finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -65,66 +65,79 @@ detail_route: route_repair
 	  --outputs $(BUILD)/5_2_detail_route.odb -- \
 	  $(OPENROAD_RUN) flow/detail_route.tcl
 
-# ECO on the routed database with extracted parasitics, one corner a session: hold at FF, then
-# slew and a bounded setup repair at SS. Each repair session reads the SPEF of a session of its
-# own and leaves the nets that it changed to a routing session. The last stage extracts the result
-# and reports it at SS and FF. The sessions run on fewer threads than the rest of the flow.
+# Routed-database ECO of the frozen block on the installed kit, one corner a session (the kit-update
+# ECO's sessions, flow/eco_*.tcl, which extract the routed nets and estimate the changed ones):
+# the clock nets over ECO_CLOCK_SLEW at TT split first, so that every repair times the clock that
+# the block will have; then slew and capacitance at SS, hold at FF with a margin, hold and setup
+# at SS; then every signal net rerouted along the kept and renewed guides, since routing only the
+# changed nets among the kept wires stopped with DRT-1231 on untouched nets (run 12) while the full
+# reroute converged to 0 violations (run 16). The installed kit is presented to the sessions as a
+# folder of links, with a banned list that names only DFFHQx4, which the flow never uses.
+ROUTE_ECO := $(BUILD)/route_eco
 ROUTE_ECO_THREADS := 4
-ROUTE_ECO_ROUTE_THREADS := 6
+ROUTE_ECO_ROUTE_THREADS := 12
 ROUTE_ECO_ITERATIONS := 15
-OPENROAD_ROUTE_ECO = $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_THREADS)
-SETUP_ROUTE_ECO := flow/route_eco.tcl flow/route_eco_extract.tcl flow/setup_corner.tcl $(SETUP)
-SETUP_ECO_ROUTE := flow/route_eco_route.tcl flow/route_eco_route.sh $(BUILD)/reports/5_2_route_drc.rpt $(SETUP)
-ECO_EXTRACT = env ECO_INPUT=$(1) ECO_SPEF=$(2) $(OPENROAD_ROUTE_ECO) flow/route_eco_extract.tcl
-ECO_ROUTE = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TAG=$(3) ECO_DRC_INPUT=$(BUILD)/reports/5_2_route_drc.rpt \
-  ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) ECO_ACCESS_PINS=$(BUILD)/reports/$(3)_access_pins.txt \
-  flow/route_eco_route.sh $(BUILD)/logs/$(3).attempts \
-  $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_ROUTE_THREADS) flow/route_eco_route.tcl
+ROUTE_ECO_CLOCK_SLEW := 50
+ROUTE_ECO_HOLD_MARGIN := 10
+ROUTE_ECO_SETUP_PASSES := 6
+ROUTE_ECO_SLEW_MARGIN := 15
+SETUP_ROUTE_ECO := flow/route_eco_kit.sh flow/eco_kit.tcl flow/eco_common.tcl $(SDC_FUNC)
+ROUTE_ECO_RUN = flow/route_eco_kit.sh $(PLATFORM_DIR) $(ROUTE_ECO)/kit && \
+  env KIT=$(ROUTE_ECO)/kit ECO_BUILD=$(ROUTE_ECO) ECO_THREADS=$(ROUTE_ECO_THREADS) ECO_SIGNAL_CAP_SCALE=1.0 \
+  ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN) ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES) \
+  ECO_INPUT=$(1) ECO_OUTPUT=$(2) FLOW_CORNER=$(3) $(4) \
+  $(OPENROAD) -exit -no_init -threads $(ROUTE_ECO_THREADS) $(5)
 
-route_eco_hold: detail_route
-	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_1_eco_hold.sha256 --log $(BUILD)/logs/5_3_1_eco_hold.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_route_drc.rpt $(SETUP_ROUTE_ECO) \
-	  --outputs $(BUILD)/5_3_1_eco_hold.odb -- \
-	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_2_detail_route.odb,$(BUILD)/5_2_detail_route.spef) && \
-	    env FLOW_CORNER=fast ECO_STEPS=hold ECO_HOLD_MARGIN=10 ECO_TAG=5_3_1_eco_hold \
-	    ECO_DRC_NETS=$(BUILD)/reports/5_2_route_drc.rpt \
-	    ECO_INPUT=$(BUILD)/5_2_detail_route.odb ECO_SPEF=$(BUILD)/5_2_detail_route.spef \
-	    ECO_OUTPUT=$(BUILD)/5_3_1_eco_hold.odb $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl'
+route_eco_clock: detail_route
+	@$(STAGE) route_eco_clock --stamp $(BUILD)/5_3_1_clock.sha256 --log $(BUILD)/logs/5_3_1_clock.log \
+	  --inputs $(BUILD)/5_2_detail_route.odb flow/eco_clock.tcl $(SETUP_ROUTE_ECO) \
+	  --values ROUTE_ECO_CLOCK_SLEW=$(ROUTE_ECO_CLOCK_SLEW) \
+	  --outputs $(BUILD)/5_3_1_clock.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_2_detail_route.odb,$(BUILD)/5_3_1_clock.odb,typical,\
+	    ECO_CLOCK_SLEW=$(ROUTE_ECO_CLOCK_SLEW),flow/eco_clock.tcl)'
 
-route_eco_hold_route: route_eco_hold
-	@$(STAGE) route_eco_hold_route --stamp $(BUILD)/5_3_2_eco_hold_route.sha256 --log $(BUILD)/logs/5_3_2_eco_hold_route.log \
-	  --inputs $(BUILD)/5_3_1_eco_hold.odb $(SETUP_ECO_ROUTE) --outputs $(BUILD)/5_3_2_eco_hold_route.odb -- \
-	  $(call ECO_ROUTE,$(BUILD)/5_3_1_eco_hold.odb,$(BUILD)/5_3_2_eco_hold_route.odb,5_3_2_eco_hold_route)
+route_eco_design: route_eco_clock
+	@$(STAGE) route_eco_design --stamp $(BUILD)/5_3_2_design.sha256 --log $(BUILD)/logs/5_3_2_design.log \
+	  --inputs $(BUILD)/5_3_1_clock.odb flow/eco_swap.tcl $(SETUP_ROUTE_ECO) \
+	  --values ROUTE_ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN) \
+	  --outputs $(BUILD)/5_3_2_design.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_1_clock.odb,$(BUILD)/5_3_2_design.odb,slow,,flow/eco_swap.tcl)'
 
-route_eco_setup: route_eco_hold_route
-	@$(STAGE) route_eco_setup --stamp $(BUILD)/5_3_3_eco_setup.sha256 --log $(BUILD)/logs/5_3_3_eco_setup.log \
-	  --inputs $(BUILD)/5_3_2_eco_hold_route.odb $(SETUP_ROUTE_ECO) --outputs $(BUILD)/5_3_3_eco_setup.odb -- \
-	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_2_eco_hold_route.odb,$(BUILD)/5_3_2_eco_hold_route.spef) && \
-	    env FLOW_CORNER=slow "ECO_STEPS=design setup design" ECO_TAG=5_3_3_eco_setup \
-	    ECO_INPUT=$(BUILD)/5_3_2_eco_hold_route.odb ECO_SPEF=$(BUILD)/5_3_2_eco_hold_route.spef \
-	    ECO_OUTPUT=$(BUILD)/5_3_3_eco_setup.odb $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl'
+route_eco_hold: route_eco_design
+	@$(STAGE) route_eco_hold --stamp $(BUILD)/5_3_3_hold.sha256 --log $(BUILD)/logs/5_3_3_hold.log \
+	  --inputs $(BUILD)/5_3_2_design.odb flow/eco_hold.tcl $(SETUP_ROUTE_ECO) \
+	  --values ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
+	  --outputs $(BUILD)/5_3_3_hold.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_2_design.odb,$(BUILD)/5_3_3_hold.odb,fast,\
+	    ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN),flow/eco_hold.tcl)'
 
-route_eco_setup_route: route_eco_setup
-	@$(STAGE) route_eco_setup_route --stamp $(BUILD)/5_3_4_eco_setup_route.sha256 --log $(BUILD)/logs/5_3_4_eco_setup_route.log \
-	  --inputs $(BUILD)/5_3_3_eco_setup.odb $(SETUP_ECO_ROUTE) --outputs $(BUILD)/5_3_eco.odb -- \
-	  $(call ECO_ROUTE,$(BUILD)/5_3_3_eco_setup.odb,$(BUILD)/5_3_eco.odb,5_3_4_eco_setup_route)
+route_eco_repair: route_eco_hold
+	@$(STAGE) route_eco_repair --stamp $(BUILD)/5_3_4_repair.sha256 --log $(BUILD)/logs/5_3_4_repair.log \
+	  --inputs $(BUILD)/5_3_3_hold.odb flow/eco_repair.tcl $(SETUP_ROUTE_ECO) \
+	  --values ROUTE_ECO_SETUP_PASSES=$(ROUTE_ECO_SETUP_PASSES) ROUTE_ECO_SLEW_MARGIN=$(ROUTE_ECO_SLEW_MARGIN) \
+	  --outputs $(BUILD)/5_3_4_repair.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_3_hold.odb,$(BUILD)/5_3_4_repair.odb,slow,\
+	    ECO_SETUP_PERCENT=100,flow/eco_repair.tcl)'
 
-route_eco: route_eco_setup_route
-	@$(STAGE) route_eco --stamp $(BUILD)/5_3_eco.sha256 --log $(BUILD)/logs/5_3_5_eco_report.log \
-	  --inputs $(BUILD)/5_3_eco.odb $(SETUP_ROUTE_ECO) \
-	  --outputs $(BUILD)/reports/5_3_eco_slow.rpt $(BUILD)/reports/5_3_eco_fast.rpt -- \
-	  sh -c '$(call ECO_EXTRACT,$(BUILD)/5_3_eco.odb,$(BUILD)/5_3_eco.spef) && \
-	    for corner in slow fast; do \
-	      env FLOW_CORNER=$$corner ECO_STEPS= ECO_TAG=5_3_eco_$$corner ECO_INPUT=$(BUILD)/5_3_eco.odb \
-	      ECO_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD_ROUTE_ECO) flow/route_eco.tcl || exit 1; \
-	    done'
+route_eco_route: route_eco_repair
+	@$(STAGE) route_eco_route --stamp $(BUILD)/5_3_5_route.sha256 --log $(BUILD)/logs/5_3_5_route.log \
+	  --inputs $(BUILD)/5_3_4_repair.odb flow/eco_droute.tcl $(SETUP_ROUTE_ECO) \
+	  --values ROUTE_ECO_ROUTE_THREADS=$(ROUTE_ECO_ROUTE_THREADS) ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS) \
+	  --outputs $(BUILD)/5_3_eco.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_4_repair.odb,$(BUILD)/5_3_eco.odb,slow,\
+	    ECO_ROUTE_THREADS=$(ROUTE_ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS),flow/eco_droute.tcl)'
 
-# Fill and GDS read the detailed route. The routed-database ECO above (make route_eco) is not in
-# the chain: its incremental reroutes stopped with DRT-1231 on pins of nets that no repair touched
-# (run 12's trials), so it runs only on its own, for trials.
-finish: detail_route
+# The rerouted database extracted and timed at FF (the reroute session reports SS)
+route_eco: route_eco_route
+	@$(STAGE) route_eco --stamp $(BUILD)/5_3_6_fast.sha256 --log $(BUILD)/logs/5_3_6_fast.log \
+	  --inputs $(BUILD)/5_3_eco.odb flow/eco_check.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(ROUTE_ECO)/reports/5_3_eco_fast.rpt -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_eco.odb,,fast,ECO_CHECK=5_3_eco_fast,flow/eco_check.tcl)'
+
+# Fill and GDS read the routed-database ECO
+finish: route_eco
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_2_detail_route.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 

@@ -38,10 +38,16 @@ ECO_ROUTE_THREADS := 6
 ECO_ROUTE_ITERATIONS := 15
 ECO_HOLD_MARGIN := 10
 ECO_SETUP_PERCENT := 2
+ECO_SETUP_PASSES := 2
+# Slew and capacitance repair keeps this many percent below the limits, for the difference between
+# the changed nets' estimate and their routes (run 16: 10 merger pins that the repair had fixed on
+# the estimate were over the limit again after the reroute)
+ECO_SLEW_MARGIN := 15
 OPENROAD_ECO = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 # The changed nets' signal wire estimate scales the frozen flow's capacitance by the M1 to M4 rise
 ECO_SIGNAL_CAP_SCALE := 1.12
-ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) ECO_SIGNAL_CAP_SCALE=$(ECO_SIGNAL_CAP_SCALE)
+ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) ECO_SIGNAL_CAP_SCALE=$(ECO_SIGNAL_CAP_SCALE) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
 # The sessions hash the updated kit's files rather than its stamp, which changes with every edit of
 # the flow's scripts
 KIT_FILES := $(filter-out $(KIT)/config.mk,$(patsubst $(PLATFORM_DIR)/%,$(KIT)/%,$(KIT_SOURCES))) \

@@ -5,10 +5,10 @@
 # half of the sinks that lies on one side of the median along the sinks' longer extent, and each
 # of the two buffers stands at the centre of its half. Both halves stay at the depth of the tree
 # that they had, so the registers' arrivals move by the change in load only. A slow net that an x1
-# clock gate drives gets the x2 gate; nets driven by a port or by another cell, and nets whose
-# buffer is fed by anything but a buffer, are listed and left alone. Only the buffers and gates are
-# legalized. The nets whose pins change lose their wires, and the incremental global route gives
-# them guides for the reroute.
+# clock gate drives gets the x2 gate; nets driven by a port or by another cell, nets whose buffer
+# is fed by anything but a buffer, and the nets of the root delay chain and of repair buffers are
+# listed and left alone. Only the buffers and gates are legalized. The nets whose pins change lose
+# their wires, and the incremental global route gives them guides for the reroute.
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
@@ -68,6 +68,14 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
     puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is neither a buffer\
       with two or more sinks nor an x1 clock gate; left alone"
+    continue
+  }
+  # Only the tree builder's own buffers (clkbuf_*) are copied. The root delay chain (delaybuf_*)
+  # sets the insertion of every register, and the repair buffers (wire*, load_slew*) feed the SRAM
+  # clock buffers: a copy of either would move the arrivals of whole banks or of the whole tree.
+  if {![string match clkbuf_* [[$driver getInst] getName]]} {
+    puts "eco clock: [$net getName] is over the limit, but its driver ($driver_name) is not a buffer of\
+      the tree builder; left alone"
     continue
   }
   # A copy of the buffer loads its parent net with a second buffer input. Under a clock gate that

@@ -62,6 +62,9 @@ proc read_constraints {} {
   # runs above M4). With the platform's 32.3 ohm and 0.173 fF, run 13's setup repair read +8.8 ps
   # on the changed nets, and the extracted result after the reroute was -51.5 ps.
   set_wire_rc -signal -resistance 4.01e-02 -capacitance [expr {1.971e-01 * $::env(ECO_SIGNAL_CAP_SCALE)}]
+  # Clock wires of changed clock nets as the frozen flow's tree stages estimate them (M5), in place of
+  # the platform's 51 ohm per um
+  set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-03
   set_layer_rc -layer M9 -resistance 8.9e-03
 

@@ -15,15 +15,14 @@ global_route -start_incremental
 set before [eco_snapshot]
 
 # Repair hold once more at SS, then setup. The setup repair is bounded by endpoints and passes as
-# in the frozen flow (ECO_SETUP_PERCENT of the failing endpoints, two passes each), because it has
-# no overall bound, and the frozen setup misses come from clock skew that sizing cannot remove.
-# Buffers are not removed, so that the hold buffers stay.
+# in the frozen flow (ECO_SETUP_PERCENT of the failing endpoints, ECO_SETUP_PASSES passes each),
+# because it has no overall bound. Buffers are not removed, so that the hold buffers stay.
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
 repair_timing -setup -skip_buffer_removal -repair_tns $::env(ECO_SETUP_PERCENT) \
-  -max_passes 2 -skip_last_gasp -verbose
+  -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -verbose
 
 # Setup repair has no slew check of its own, so slew and capacitance come last
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 lassign [eco_changes $before] changed
 eco_place $changed
 eco_report "after setup repair, changed nets estimated" $reports/3_repair_after.rpt

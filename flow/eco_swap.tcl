@@ -112,8 +112,9 @@ eco_unroute $nets
 eco_extract $build/1_swap.spef
 eco_report "after the swap, changed nets estimated" $reports/1_swap_slow.rpt
 
-# Repair slew and capacitance with the new capacitance
-repair_design -verbose
+# Repair slew and capacitance with the new capacitance, with ECO_SLEW_MARGIN percent in hand for
+# the difference between the changed nets' estimate and their routes
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 lassign [eco_changes $before] changed
 eco_place $changed
 eco_report "after repair_design, changed nets estimated" $reports/1_design_slow.rpt
