@@ -29,16 +29,16 @@ banned-cells: kit
 	$(PYTHON) scripts/banned_cells.py --list $(KIT)/banned_cells.txt $(BANNED_DESIGN)
 
 # ECO on the frozen database, one corner a session, into ECO_BUILD: the banned cells swapped and
-# slew repaired at SS, hold at FF, then hold and a bounded setup repair at SS and one incremental
-# route of every changed net, fill and GDS. The frozen database comes from the finish stage; a
+# slew repaired at SS, hold at FF, then hold and setup repair at SS on every failing endpoint, and
+# a reroute of every signal net along the kept and renewed guides, fill and GDS. The frozen database comes from the finish stage; a
 # trial on a copied database can set ECO_FROZEN_STAGE empty to skip rebuilding it.
 ECO_FROZEN_STAGE ?= finish
 ECO_THREADS := 4
-ECO_ROUTE_THREADS := 6
+ECO_ROUTE_THREADS := 12
 ECO_ROUTE_ITERATIONS := 15
 ECO_HOLD_MARGIN := 10
-ECO_SETUP_PERCENT := 2
-ECO_SETUP_PASSES := 2
+ECO_SETUP_PERCENT := 100
+ECO_SETUP_PASSES := 6
 # Slew and capacitance repair keeps this many percent below the limits, for the difference between
 # the changed nets' estimate and their routes (run 16: 10 merger pins that the repair had fixed on
 # the estimate were over the limit again after the reroute)
