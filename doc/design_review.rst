@@ -328,29 +328,34 @@ below has a run that tested it.
        overflowed into the G1 and G2 channels; the channels are now 12 um and
        the spine 112.5 um, inside the same outline. M6 there fell to 38 to
        57%, and the router converged to 2 violations (runs 12, 13 and 15).
-       The incremental reroute of the route ECO stopped with DRT-1231, so it
-       is out of the chain; a full reroute along the guides is on trial.
+       The incremental reroute of the route ECO stopped with DRT-1231, so
+       the route ECO in the chain reroutes every signal net along its
+       guides: none left in run 16, 3 M6 spacing violations over bank 11's
+       read bus in run 17.
      - Run 8 (router stopped at 5,078 violations); run 12 (2 violations after
-       15 iterations), ``runs/run12_floorplan.rst``; run 16's trial
+       15 iterations), ``runs/run12_floorplan.rst``; runs 16 and 17
+       (``runs/run17_route_eco.rst``)
    * - C5
      - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
      - medium
-     - Repair of the routed database with extracted parasitics. Its
-       incremental reroute (``make route_eco``) stopped with DRT-1231 on
-       untouched nets' pins and is out of the chain from commit 028d664;
-       runs 13 and 15, without it, have 53 signal and 18 clock pins over.
-       The trial of ``flow/route_eco_trial.sh`` repairs slew at SS and
-       splits each clock net with a sink over 50 ps at TT between its
-       buffer and a copy, then reroutes the whole block along its guides.
+     - Repair of the routed database with extracted parasitics, in the
+       chain from commit 2333abd (``make route_eco``): the slow clock nets
+       of the tree builder's buffers split between the buffer and a copy
+       first, slew repair with a 15% margin, then a reroute of every signal
+       net. Run 17 has no signal pin over the limit and 3 clock pins at
+       76.2 ps, all under a slot clock net that the split changed.
      - Run 10; run 12's trials (``runs/run12_floorplan.rst``); runs 13 and
-       15; run 16 (``runs/run16_route_eco.rst``)
+       15; runs 16 and 17 (``runs/run16_route_eco.rst``,
+       ``runs/run17_route_eco.rst``)
    * - C6
      - Hold at FF missed by 3.1 ps on 9 scan inputs after extraction.
      - medium
      - Hold repair at FF with a 15 ps margin after the tree and 20 ps with
        the global-route estimate before detailed routing, and 10 ps on
        extracted parasitics in the routed-database ECO.
-     - Run 13: hold met at every corner (+2.4 ps at FF) without the ECO
+     - Run 13: hold met at every corner (+2.4 ps at FF) without the ECO.
+       Run 17, with it: -9.4 ps at FF on 3 scan inputs behind a slot clock
+       net that the ECO changed and timed with the estimate
    * - C7
      - ``rst_n`` to ``trig_ready`` was last stated in run 4, 11.3 ps short.
      - low

@@ -44,6 +44,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 13   9822657     kit ECO       28           -51.5   --        +7.9 (FF)   --        0    --
 15   028d664     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
 16   2ad8caa     route ECO     28           -67.8   -6,829    -75.9 (FF)  --        0    --
+17   2333abd     route ECO     28           -6.8    -39       -9.4 (FF)   --        3    --
+17   2333abd     sign-off      28           -6.8    -39       -9.4 (FF)   --        3    --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -99,12 +101,20 @@ along its guides. Its row is the flow's own extraction after the reroute (hold
 at SS read -135.8 ps) and the router's count; the clock split overloaded
 seventeen clock gates, which the script now avoids, untried.
 
+Run 17 is ``make finish`` at commit 2333abd in run 15's checkout and build
+folder, which put the routed-database ECO into the chain: every stage up to the
+detailed route was up to date by content, and the run began at the ECO. Its
+route ECO row is the flow's own extraction after the reroute, its sign-off row
+the command's figures; both DRC columns are the router's count. Run 18 is the
+kit-update ECO of commit 2f3e28e on a copy of run 15's final database, which
+had reached its reroute when the records were written.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
-``run16_route_eco.rst``.
+``run16_route_eco.rst``, ``run17_route_eco.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

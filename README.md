@@ -17,8 +17,15 @@ machine to the same figures; `signoff run --release` on it ends `SIGNOFF FAIL` o
 items. The kit-update ECO has no verdict: run 13 routed it with no
 violation and no banned cell, but its sign-off run was lost with that machine, and run 15 stopped
 it for lack of time (`doc/eco.rst`). `signoff/pending` lists every open item, and `runs/` gives
-the diagnosis of each. Later commits carry a trial of the routed-database ECO on the installed kit
-(`flow/route_eco_trial.sh`, run 16, `runs/run16_route_eco.rst`), which is not in make's chain.
+the diagnosis of each.
+
+**Run 17 (commit 2333abd, `runs/run17_route_eco.rst`) is the newest build of the frozen block and
+is not signed off either.** It put the routed-database ECO into make's chain (a clock split of the
+slow tree nets, slew, hold and setup repair with extracted parasitics, and a reroute of every
+signal net) and ran from run 15's detailed route, whose stages were unchanged. Its sign-off:
+setup at SS misses by 6.8 ps on 10 endpoints, hold misses by 9.4 ps at FF on 3 scan inputs, 3
+clock pins exceed the clock slew limit at TT and 1 port register the port skew limit, and the
+router left 3 M6 spacing violations; signal slew and LVS now pass.
 
 ![Routed design, run 13](runs/mpf_layout.png)
 
@@ -31,17 +38,17 @@ are hidden.
 ## Targets and results
 
 Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0), which run
-15 repeated to the digit, unless stated. The ECO column is run 13's ECO measured by the flow's own
+15 repeated to the digit, and from run 17's sign-off where the route ECO changed them. The ECO column is run 13's ECO measured by the flow's own
 extraction on the updated kit after its reroute (`doc/eco.rst`), since its sign-off run was lost;
 none of it is a sign-off figure.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -25.1 ps on 10 of 18,234 endpoints, extracted (run 13); run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
-| Hold, also at FF | no violation | met: +2.4 ps at FF, +22.5 ps at SS (run 13) | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | 53 pins over at SS (worst 0.351 ns) and 6 at FF; clock pins 87.9 ps on 18 of 7,983 at TT (run 13) | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -6.8 ps on 10 of 18,234 endpoints, extracted (run 17); -25.1 ps on 10 (run 13); run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
+| Hold, also at FF | no violation | -9.4 ps at FF on 3 scan inputs and -0.9 ps at TT on 1, met at SS (run 17); met in run 13: +2.4 ps at FF, +22.5 ps at SS | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | signal slew met at every corner; clock pins 76.2 ps on 3 of 7,983 at TT (run 17); run 13: 53 pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +38.3 ps at SS; port registers within 58.6 ps of the mean clock, limit 58.8 (run 13) | not run |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +38.3 ps at SS; port registers within 58.6 ps of the mean clock, limit 58.8 (run 13); run 17: one port register 61.6 ps from the mean | not run |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
@@ -51,7 +58,7 @@ none of it is a sign-off figure.
 | Clock tree | 350 ps insertion, 58 ps skew at SS | 219.2 ps insertion, 60.3 ps skew at SS on the final database (run 13): skew missed by 2.3 ps | not measured |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
-| DRC, LVS, equivalence | clean | DRC and equivalence pass; the router left 2 violations, and LVS fails on the one short (run 13) | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
+| DRC, LVS, equivalence | clean | DRC, LVS and equivalence pass, and the router left 3 M6 spacing violations (run 17); run 13: 2 violations, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
 | Banned cells after the kit-update ECO | none | 6,490 `INVx1` in run 13's frozen database | 0 of 79,450 cells in the final database and netlist (run 13) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
@@ -68,9 +75,8 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 20 minutes from a clean checkout with an empty HOME, at commit a2f85be on a machine shared with a flow run; about 33 minutes at commit 59ecf35 on the slower machine of runs 15 and 16): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, fill and GDS |
-| `make route_eco` | repair of the routed database with extracted parasitics (hold at FF with a 10 ps margin, slew and bounded setup at SS) and a reroute of the changed nets and of the nets that the detailed route left in a violation; a trial stage, not in the chain (`make finish` reads the detailed route) |
-| `PLATFORM_DIR=$FLOW_HOME/platforms/asap7 flow/route_eco_trial.sh build/flow/mpf/5_2_detail_route.odb [DIR]` | the routed-database ECO trial on the installed kit (run 16): slew, hold and setup repair with extracted parasitics, the clock slew split, a reroute of every signal net along its guides, fill and GDS, into `DIR` (default `build/flow/mpf-route-eco`); not in the chain |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO, fill and GDS |
+| `make route_eco` | the routed-database ECO on the installed kit, one corner a session with the routed nets extracted (stages `route_eco_clock` to `route_eco_route`): clock nets over 50 ps at TT split between their tree buffer and a copy, slew and capacitance at SS with a 15% margin, hold at FF with a 10 ps margin, hold and setup at SS, then every signal net rerouted along its guides on 12 threads, and an FF report; the output is `build/flow/mpf/5_3_eco.odb`, the sessions' reports are in `build/flow/mpf/route_eco/reports` |
 | `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
@@ -109,22 +115,24 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup at SS misses by 25.1 ps on 10 endpoints, from the expansion engine's pending flags into
-  the scheduler (runs 13 and 15); signal slew misses on 53 pins at SS, 47 of them in the merger,
-  and clock slew on 18 clock pins at TT, worst at merger entry 16. The routed-database ECO is not in
-  make's chain: its incremental reroute stopped with DRT-1231 on pins of nets that no repair
-  touched (`runs/run12_floorplan.rst`). Its trial on the installed kit, run 16
-  (`runs/run16_route_eco.rst`), rerouted the whole block along its guides to no violation, but
-  its split of the slow clock nets overloaded seventeen clock gates, and after the reroute hold
-  read -135.8 ps at SS and setup -67.8 ps. The script now leaves such nets alone; that version is
-  untried.
-- Routing and LVS: the router of runs 13 and 15 converged to 2 violations in the mid-height gap
-  beside the east spine-side SRAM column, one of them an M2 short. The 12 um channels cured the M6
-  overfill that stopped runs 8 and 11.
-- The clock tree misses its skew target by 2.3 ps (60.3 ps against 58 at SS, runs 13 and 15).
-- The kit-update ECO has no sign-off verdict (run 13's was lost with its machine; run 15 stopped the
-  ECO). Its sessions now estimate changed nets with the frozen flow's wire RC, which no ECO run has
-  used yet.
+- Setup and hold (run 17): setup at SS misses by 6.8 ps on 10 endpoints into the scheduler; hold
+  misses by 9.4 ps at FF (0.9 ps at TT) on 3 scan inputs of tree slot `g_context[4].g_slot[1]`,
+  whose clock gate the route ECO made x2 and whose level-2 slot clock net it split. The hold
+  session timed that net with the wire estimate before it was routed. The same slot's 3 registers
+  see 76.2 ps of clock slew at TT (limit 60), and one register of slot `g_context[11].g_slot[1]`
+  is 61.6 ps from the port registers' mean clock (limit 58.8). The next step is a last ECO stage
+  on the rerouted database (hold repair with the routed clock extracted, an incremental route of
+  the few changed nets) and leaving the slot clock nets out of the split.
+- Routing (run 17): the full reroute along the guides ended with 3 M6 spacing violations between
+  bank 11's read bus and the supply straps at x = 221.3 to 221.9 um, y = 121.6 to 122.0 um, after
+  16 passes and 11,520 s; run 16's reroute of the same database had converged to none in 4,230 s.
+  Runs 13 and 15 left 2 violations, one of them a short.
+- The clock tree missed its skew target by 2.3 ps in runs 13 and 15 (60.3 ps against 58 at SS);
+  run 17's figure is in `runs/run17_route_eco.rst`.
+- The kit-update ECO has no sign-off verdict. Run 18 ran the ECO of commit 2f3e28e on a copy of
+  run 15's final database; it had reached its reroute when this was written, and no sign-off run
+  of `mpf-eco` exists. `signoff run --release` has not been run on either configuration since run
+  15.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
