@@ -309,7 +309,8 @@ below has a run that tested it.
        the clock pins, targets of 350 ps and 58 ps in the specification,
        checked by ``scripts/clock_report.tcl``.
      - Run 7 trials; run 8's tree (378.0 ps, 118.6 ps); run 13's final tree
-       219.2 ps and 60.3 ps, skew still 2.3 ps over
+       219.2 ps and 60.3 ps, skew still 2.3 ps over; run 17's, after the
+       route ECO's clock split, 220.9 ps and 67.8 ps
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high

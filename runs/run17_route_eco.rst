@@ -26,23 +26,23 @@ passes on every failing endpoint.
 Sessions
 --------
 
-==============  ======  ========  =================================================
-Stage           Corner  Time (s)  Result
-==============  ======  ========  =================================================
-route_eco_clock TT      203       21 nets over 50 ps split (11 of them level-4
-                                  nets of the register tree, up to 116.2 ps),
-                                  2 x1 gates made x2; 23 nets left alone
-route_eco_design SS     275       after the split -24.1 ps on 4 endpoints, 48 pins
-                                  over the slew limit with the margin; 37 buffers
-                                  and 15 resized cells, 0 pins after
-route_eco_hold  FF      279       -17.8 ps on 73 endpoints; 316 hold buffers,
-                                  +10.0 ps after
-route_eco_repair SS     379       -17.6 ps on 1 endpoint; 16 cells resized,
-                                  +0.5 ps on the estimate
-route_eco_route SS      11,520    see below
-route_eco       FF      307       extracted, see below
-finish                  92        fill, GDS
-==============  ======  ========  =================================================
+================  ======  ========  ===============================================
+Stage             Corner  Time (s)  Result
+================  ======  ========  ===============================================
+route_eco_clock   TT      203       21 nets over 50 ps split (11 of them level-4
+                                    nets of the register tree, up to 116.2 ps),
+                                    2 x1 gates made x2; 23 nets left alone
+route_eco_design  SS      275       after the split -24.1 ps on 4 endpoints, 48
+                                    pins over the slew limit with the margin; 37
+                                    buffers and 15 resized cells, 0 pins after
+route_eco_hold    FF      279       -17.8 ps on 73 endpoints; 316 hold buffers,
+                                    +10.0 ps after
+route_eco_repair  SS      379       -17.6 ps on 1 endpoint; 16 cells resized,
+                                    +0.5 ps on the estimate
+route_eco_route   SS      11,520    see below
+route_eco         FF      307       extracted, see below
+finish            --      92        fill, GDS
+================  ======  ========  ===============================================
 
 The split took the session's setup figure from -35.0 ps (run 16, the same
 database before any change) to -24.1 ps before any repair. The worst launch
@@ -64,16 +64,16 @@ VDD and VSS straps, at x = 221.3 to 221.9 um, y = 121.6 to 122.0 um, where the
 bank buses cross the east SRAM column. Run 16's route had 45 hold buffers and
 run 17's has 316.
 
-=============================  =======================  =======================
-Flow extraction, after reroute  Run 16                   Run 17
-=============================  =======================  =======================
-Setup at SS                     -67.8 ps, 170 endpoints  -6.8 ps, 10 endpoints,
-                                                         38.5 ps in all
-Hold at SS                      -135.8 ps, 449           met, +18.1 ps
-Hold at FF                      -75.9 ps, 622            -9.4 ps, 3 endpoints
-Pins over the slew limit, SS    32                       0
-Router violations               0                        3
-=============================  =======================  =======================
+================================  =========================  =======================
+Flow extraction, after reroute    Run 16                     Run 17
+================================  =========================  =======================
+Setup at SS                       -67.8 ps, 170 endpoints    -6.8 ps, 10 endpoints,
+                                                             38.5 ps in all
+Hold at SS                        -135.8 ps, 449             met, +18.1 ps
+Hold at FF                        -75.9 ps, 622              -9.4 ps, 3 endpoints
+Pins over the slew limit, SS      32                         0
+Router violations                 0                          3
+================================  =========================  =======================
 
 The flow's extraction read run 15's database about 10 ps worse than sign-off
 (-35.0 against -25.1 ps). The worst setup endpoint is still the scheduler's
@@ -83,7 +83,12 @@ Sign-off
 --------
 
 ``signoff run signoff/mpf.toml -j 8`` on run 17's final database, with
-the pending rows of commit 2333abd:
+the pending rows of commit 2333abd, ended ``SIGNOFF FAIL mpf (not signed
+off): 24 passed; failed: lvs, electrical; open: routing, slack, clocks``.
+DRC (0 beyond the stock markers), IR drop (2.13%), power (111.2 mW at TT),
+equivalence, the bench, gate simulation, coverage, mutants and the record
+check passed. Placed cells rose from 79,341 to 79,715 and cell area from
+10,543 to 10,579 um2 (61.6% of the core with the SRAMs).
 
 =============  ==========================================  =====================
 Check          Run 17                                      Runs 13 and 15
@@ -96,6 +101,7 @@ clocks         clock slew at TT 76.2 ps on 3 of 7,983      87.9 ps on 18 pins;
                pins; port skew 61.6 ps against 58.8 on 1   port skew met
                of 212 port registers                       (58.6 ps)
 lvs            passes                                      1 short
+routing        3 M6 spacing violations                     2, one an M2 short
 =============  ==========================================  =====================
 
 Electrical and LVS passed, and failed only because their pending rows were
@@ -114,3 +120,25 @@ estimate, before it was routed. The port register over the skew limit,
 ``g_context[11].g_slot[1].stored_addr[6]``, is clocked at 367.5 ps at SS against
 a mean of 306 ps. The split of the register tree's level-4 nets did what it
 was for: merger entry 16's registers no longer appear.
+
+Project checks (``make -k signoff-scripts``): the bump list, the scan shift of
+every chain, the four-state reset check, the SLVT share (15.9% of 79,715
+cells) and the floorplan and scan targets pass. The clock tree check fails
+by more than before: ``scripts/clock_report.tcl`` gives 220.9 ps of insertion
+and 67.8 ps of skew at SS (registers from 153.0 to 220.9 ps), against 60.3 ps
+(158.9 to 219.2 ps) in runs 13 and 15. The split made the registers under the
+slow level-4 nets earlier, while the latest registers stayed where they were.
+
+What follows
+------------
+
+The slot clock nets should stay out of the split: their registers were not
+over the limit at sign-off, and the one slot whose net was split now carries
+every hold and clock slew miss. The split of the level-4 nets should also be
+balanced against the rest of the tree, since it widened the skew. The last
+hold misses and the three M6 spacing violations call for one more scripted
+stage on the rerouted database, with the changed nets routed incrementally
+rather than a third full reroute, which took 11,520 s here.
+
+Excerpts: ``excerpts/run17_route_eco.txt``.
+

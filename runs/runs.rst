@@ -5,48 +5,48 @@ Each row is one run of the flow on the full design, at SS with placement
 parasitics and ideal clocks unless the stage says otherwise. Slacks are in ps,
 areas are cell area plus macros over the core.
 
-===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
-Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overflow  DRC  Area (um2), core util.
-===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
-1    (snapshot)  placed        32           -128.2  -128.9    +11.3       not run   --   30,660, 55.8%
-2    ad58d1e     placed        24           +21.5   0.0       --          not run   --   30,823, 58%
-3    d2abba3     placed        28           +5.4    0.0       +11.4       not run   --   31,243, 58%
-4    51db322     placed        28           -75.1   -7,247    +11.7       0         --   31,604, 59%
-4    51db322     tree, hold    28           -102.8  -69,390   +14.1 (FF)  --        --   32,698, 61%
-4    51db322     global route  28           -273.0  -174,167  -60.9       0         --   32,698, 61%
-4    51db322     sign-off      28           -275.9  -224,100  -75.1 (FF)  --        0    --
-5    7563e6f     global route  28           -273.0  -174,167  -41.9       0         --   --
-5    7563e6f     route repair  28           -139.8  -81,551   +27.4       --        --   --
-5    7563e6f     detail route  28           --      --        --          --        26   stopped
-6    02cd947     placed        28           -28.5   -1,143    --          --        --   --
-6    02cd947     global route  28           -316.2  -256,295  -71.1       0         --   --
-6    02cd947     route repair  28           -175.6  -90,413   --          --        --   --
-6    02cd947     sign-off      28           -210.6  -148,900  -3.1 (FF)   --        53   --
-7    02cd947     tree trials   28           -86.5   -57,144   --          --        --   --
-8    46b401d     placed        28           +25.7   0         --          --        --   --
-8    46b401d     tree, hold    28           -7.8    -98       +16.2       --        --   32,912, 61%
-8    46b401d     global route  28           -292.2  -32,473   -117.2      0         --   --
-8    46b401d     route repair  28           -195.9  -14,473   +36.1       --        --   --
-8    46b401d     detail route  28           --      --        --          --        5078 stopped
-9    242fcc1     kit ECO       28           -180.0  -95,600   +7.9 (FF)   --        --   --
-10   06ccd7b     route ECO     28           --      --        +10.0 (FF)  --        --   --
-11   a2f85be     tree, hold    28           -7.8    -98       +16.2       --        --   --
-11   a2f85be     global route  28           -8.7    -18       -10.1       0         --   --
-11   a2f85be     route fix     28           +3.7    0         -24.5       --        --   --
-11   a2f85be     route repair  28           +5.1    0         +25.7       --        --   --
-11   a2f85be     detail route  28           --      --        --          --        8258 stopped
-12   15f06ae     placed        28           +20.3   0         --          --        --   --
-12   15f06ae     tree, hold    28           -64.7   -2,189    +21.7       --        --   32,935, 61%
-12   15f06ae     global route  28           -25.9   -392      -14.8       0         --   --
-12   15f06ae     route repair  28           +3.8    0         +37.6       --        --   --
-12   15f06ae     detail route  28           --      --        --          --        2    --
-13   9822657     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
-13   9822657     kit ECO       28           -51.5   --        +7.9 (FF)   --        0    --
-15   028d664     sign-off      28           -25.1   -150      +2.4 (FF)   --        2    33,015, 61.5%
-16   2ad8caa     route ECO     28           -67.8   -6,829    -75.9 (FF)  --        0    --
-17   2333abd     route ECO     28           -6.8    -39       -9.4 (FF)   --        3    --
-17   2333abd     sign-off      28           -6.8    -39       -9.4 (FF)   --        3    --
-===  ==========  ============  ===========  ======  ========  ==========  ========  ===  ======================
+===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
+Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overflow  DRC   Area (um2), core util.
+===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
+1    (snapshot)  placed        32           -128.2  -128.9    +11.3       not run   --    30,660, 55.8%
+2    ad58d1e     placed        24           +21.5   0.0       --          not run   --    30,823, 58%
+3    d2abba3     placed        28           +5.4    0.0       +11.4       not run   --    31,243, 58%
+4    51db322     placed        28           -75.1   -7,247    +11.7       0         --    31,604, 59%
+4    51db322     tree, hold    28           -102.8  -69,390   +14.1 (FF)  --        --    32,698, 61%
+4    51db322     global route  28           -273.0  -174,167  -60.9       0         --    32,698, 61%
+4    51db322     sign-off      28           -275.9  -224,100  -75.1 (FF)  --        0     --
+5    7563e6f     global route  28           -273.0  -174,167  -41.9       0         --    --
+5    7563e6f     route repair  28           -139.8  -81,551   +27.4       --        --    --
+5    7563e6f     detail route  28           --      --        --          --        26    stopped
+6    02cd947     placed        28           -28.5   -1,143    --          --        --    --
+6    02cd947     global route  28           -316.2  -256,295  -71.1       0         --    --
+6    02cd947     route repair  28           -175.6  -90,413   --          --        --    --
+6    02cd947     sign-off      28           -210.6  -148,900  -3.1 (FF)   --        53    --
+7    02cd947     tree trials   28           -86.5   -57,144   --          --        --    --
+8    46b401d     placed        28           +25.7   0         --          --        --    --
+8    46b401d     tree, hold    28           -7.8    -98       +16.2       --        --    32,912, 61%
+8    46b401d     global route  28           -292.2  -32,473   -117.2      0         --    --
+8    46b401d     route repair  28           -195.9  -14,473   +36.1       --        --    --
+8    46b401d     detail route  28           --      --        --          --        5078  stopped
+9    242fcc1     kit ECO       28           -180.0  -95,600   +7.9 (FF)   --        --    --
+10   06ccd7b     route ECO     28           --      --        +10.0 (FF)  --        --    --
+11   a2f85be     tree, hold    28           -7.8    -98       +16.2       --        --    --
+11   a2f85be     global route  28           -8.7    -18       -10.1       0         --    --
+11   a2f85be     route fix     28           +3.7    0         -24.5       --        --    --
+11   a2f85be     route repair  28           +5.1    0         +25.7       --        --    --
+11   a2f85be     detail route  28           --      --        --          --        8258  stopped
+12   15f06ae     placed        28           +20.3   0         --          --        --    --
+12   15f06ae     tree, hold    28           -64.7   -2,189    +21.7       --        --    32,935, 61%
+12   15f06ae     global route  28           -25.9   -392      -14.8       0         --    --
+12   15f06ae     route repair  28           +3.8    0         +37.6       --        --    --
+12   15f06ae     detail route  28           --      --        --          --        2     --
+13   9822657     sign-off      28           -25.1   -150      +2.4 (FF)   --        2     33,015, 61.5%
+13   9822657     kit ECO       28           -51.5   --        +7.9 (FF)   --        0     --
+15   028d664     sign-off      28           -25.1   -150      +2.4 (FF)   --        2     33,015, 61.5%
+16   2ad8caa     route ECO     28           -67.8   -6,829    -75.9 (FF)  --        0     --
+17   2333abd     route ECO     28           -6.8    -39       -9.4 (FF)   --        3     --
+17   2333abd     sign-off      28           -6.8    -39       -9.4 (FF)   --        3     33,051, 61.6%
+===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
 the working tree), so it cannot be rebuilt from a commit. Run 2's hold slack was

@@ -25,11 +25,12 @@ slow tree nets, slew, hold and setup repair with extracted parasitics, and a rer
 signal net) and ran from run 15's detailed route, whose stages were unchanged. Its sign-off:
 setup at SS misses by 6.8 ps on 10 endpoints, hold misses by 9.4 ps at FF on 3 scan inputs, 3
 clock pins exceed the clock slew limit at TT and 1 port register the port skew limit, and the
-router left 3 M6 spacing violations; signal slew and LVS now pass.
+router left 3 M6 spacing violations; signal slew and LVS now pass. The project's checks pass
+except the clock tree's skew (67.8 ps against 58).
 
-![Routed design, run 13](runs/mpf_layout.png)
+![Routed design, run 17](runs/mpf_layout.png)
 
-The picture is run 13's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is run 17's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
 between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
@@ -55,7 +56,7 @@ none of it is a sign-off figure.
 | SLVT share | 28% of cells at most | 16.0% of 79,341 cells (run 13) | not measured |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | 219.2 ps insertion, 60.3 ps skew at SS on the final database (run 13): skew missed by 2.3 ps | not measured |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | 220.9 ps insertion, 67.8 ps skew at SS on the final database (run 17): skew missed by 9.8 ps; run 13: 219.2 ps and 60.3 ps | not measured |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
 | DRC, LVS, equivalence | clean | DRC, LVS and equivalence pass, and the router left 3 M6 spacing violations (run 17); run 13: 2 violations, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
@@ -127,8 +128,8 @@ result is rebuilt from the committed files.
   bank 11's read bus and the supply straps at x = 221.3 to 221.9 um, y = 121.6 to 122.0 um, after
   16 passes and 11,520 s; run 16's reroute of the same database had converged to none in 4,230 s.
   Runs 13 and 15 left 2 violations, one of them a short.
-- The clock tree missed its skew target by 2.3 ps in runs 13 and 15 (60.3 ps against 58 at SS);
-  run 17's figure is in `runs/run17_route_eco.rst`.
+- The clock tree misses its skew target: 67.8 ps against 58 at SS in run 17, whose split of the
+  slow level-4 tree nets made their registers earlier (60.3 ps in runs 13 and 15).
 - The kit-update ECO has no sign-off verdict. Run 18 ran the ECO of commit 2f3e28e on a copy of
   run 15's final database; it had reached its reroute when this was written, and no sign-off run
   of `mpf-eco` exists. `signoff run --release` has not been run on either configuration since run
