@@ -2,13 +2,13 @@
 
 # A clock net whose sinks see a slower edge than ECO_CLOCK_SLEW (ps) at TT, with routed nets
 # extracted, gets a second driver: a copy of its buffer, fed from the same parent net, takes the
-# half of the sinks that lies on one side of the median along the sinks' longer extent, and each
-# of the two buffers stands at the centre of its half. Both halves stay at the depth of the tree
-# that they had, so the registers' arrivals move by the change in load only. A slow net that an x1
-# clock gate drives gets the x2 gate; nets driven by a port or by another cell, nets whose buffer
-# is fed by anything but a buffer, and the nets of the root delay chain and of repair buffers are
-# listed and left alone. Only the buffers and gates are legalized. The nets whose pins change lose
-# their wires, and the incremental global route gives them guides for the reroute.
+# sinks on one side of the cut along the sinks' longer extent that gives the two smallest boxes,
+# and each of the two buffers stands at the centre of its group. Both groups stay at the depth of
+# the tree that they had, so the registers' arrivals move by the change in load only. A slow net
+# that an x1 clock gate drives gets the x2 gate; nets driven by a port or by another cell, nets
+# whose buffer is fed by anything but a buffer, and the nets of the root delay chain and of repair
+# buffers are listed and left alone. Only the buffers and gates are legalized. The nets whose pins
+# change lose their wires, and the incremental global route gives them guides for the reroute.
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
@@ -30,6 +30,13 @@ proc sink_slew {iterm} {
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 # Find the slow clock nets
@@ -122,14 +129,26 @@ foreach candidate $candidates {
   set master [$inst getMaster]
   set parent [[$inst findITerm A] getNet]
 
-  # Split the sinks at the median of their longer extent
+  # Split the sinks along their longer extent where the two groups' boxes are smallest, with a third
+  # of the sinks at least in each group so that both buffers shed load. A split at the median put a
+  # register 41 um east of its group into the western half of a slot net in run 17, which left it at
+  # 76 ps of clock slew and late enough to miss hold.
   set points [lmap iterm $sinks {list $iterm {*}[iterm_point $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
+  set best_cost -1
+  set least [expr {max(1, ([llength $sorted] + 2) / 3)}]
+  for {set cut $least} {$cut <= [llength $sorted] - $least} {incr cut} {
+    set cost [expr {[half_perimeter [lrange $sorted 0 [expr {$cut - 1}]]] + \
+      [half_perimeter [lrange $sorted $cut end]]}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best_cost $cost
+      set half $cut
+    }
+  }
   set first [lrange $sorted 0 [expr {$half - 1}]]
   set second [lrange $sorted $half end]
 

@@ -132,9 +132,16 @@ slow level-4 nets earlier, while the latest registers stayed where they were.
 What follows
 ------------
 
-The slot clock nets should stay out of the split: their registers were not
-over the limit at sign-off, and the one slot whose net was split now carries
-every hold and clock slew miss. The split of the level-4 nets should also be
+The cause of the slot's misses is the split itself. Slot
+``g_context[4].g_slot[1]`` has registers from x = 142 to 266 um. Its level-2
+net ``clknet_2_0_0`` had eight sinks, and the split at the median of x kept
+``stored_addr[13]`` (x = 225.5 um) with the three western sinks (x = 162 to
+184 um), so the buffer placed at their centre (184.0, 128.3 um) drives it
+over about 70 um of wire. The split now cuts where the two groups' boxes are
+smallest, with a third of the sinks at least in each group; on run 15's
+detailed route that keeps the three western sinks together and moves
+``stored_addr[13]`` to the copy. That version of ``flow/eco_clock.tcl`` has
+not been through a reroute. The split of the level-4 nets should also be
 balanced against the rest of the tree, since it widened the skew. The last
 hold misses and the three M6 spacing violations call for one more scripted
 stage on the rerouted database, with the changed nets routed incrementally
