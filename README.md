@@ -121,9 +121,11 @@ result is rebuilt from the committed files.
   whose clock gate the route ECO made x2 and whose level-2 slot clock net it split. The hold
   session timed that net with the wire estimate before it was routed. The same slot's 3 registers
   see 76.2 ps of clock slew at TT (limit 60), and one register of slot `g_context[11].g_slot[1]`
-  is 61.6 ps from the port registers' mean clock (limit 58.8). The next step is a last ECO stage
-  on the rerouted database (hold repair with the routed clock extracted, an incremental route of
-  the few changed nets) and leaving the slot clock nets out of the split.
+  is 61.6 ps from the port registers' mean clock (limit 58.8). The split at the median had left a
+  register about 70 um from its buffer; from commit ba2f07c the split cuts where both groups'
+  boxes are smallest, which no reroute has tried yet. A last ECO stage on the rerouted database
+  (hold repair with the routed clock extracted and an incremental route of the few changed nets)
+  is not written.
 - Routing (run 17): the full reroute along the guides ended with 3 M6 spacing violations between
   bank 11's read bus and the supply straps at x = 221.3 to 221.9 um, y = 121.6 to 122.0 um, after
   16 passes and 11,520 s; run 16's reroute of the same database had converged to none in 4,230 s.
