@@ -51,18 +51,18 @@ Run 13's frozen database holds 6,490 banned instances, all ``INVx1`` (6,388
 LVT and 102 SLVT, 50 of them on clock nets). Each became ``INVx2`` of the same
 threshold voltage, and no other banned cell was found.
 
-============================================  ==================
-Change                                        Count (run 13)
-============================================  ==================
-``INVx1_ASAP7_75t_L`` to ``INVx2_ASAP7_75t_L``    6,388
-``INVx1_ASAP7_75t_SL`` to ``INVx2_ASAP7_75t_SL``  102
-Swapped cells moved by the legalizer          1,631 (mean 0.28 um, at most 4.97 um)
-Unchanged cells moved                         0
-Slew buffers added at SS                      1
-Hold buffers added at FF (10 ps margin)       108, and 145 cells moved to make room
-Setup repair at SS (worst 2% of endpoints)    13 cells changed
-Nets left without wires for the router        12,988
-============================================  ==================
+==================================================  ==================
+Change                                              Count (run 13)
+==================================================  ==================
+``INVx1_ASAP7_75t_L`` to ``INVx2_ASAP7_75t_L``      6,388
+``INVx1_ASAP7_75t_SL`` to ``INVx2_ASAP7_75t_SL``    102
+Swapped cells moved by the legalizer                1,631 (mean 0.28 um, at most 4.97 um)
+Unchanged cells moved                               0
+Slew buffers added at SS                            1
+Hold buffers added at FF (10 ps margin)             108, and 145 cells moved to make room
+Setup repair at SS (worst 2% of endpoints)          13 cells changed
+Nets left without wires for the router              12,988
+==================================================  ==================
 
 Timing
 ======
@@ -126,7 +126,37 @@ C3 of the design review). The setup repair therefore worked
 on estimates that were kinder than the route that followed. From commit
 d102056 on, the ECO sessions use the frozen flow's figures, with the
 capacitance scaled by 1.12 for the M1 to M4 rise (an upper bound, since part
-of each wire runs above M4). No run of the kit-update ECO has used them yet.
+of each wire runs above M4). Run 18 is the first ECO run with them.
+
+Run 18
+======
+
+Run 18 ran the ECO of commit 2f3e28e (``make eco-signoff ECO_FROZEN_STAGE=``)
+on a copy of run 15's final database, which has run 13's figures. Its setup
+repair worked on every failing endpoint with six passes, where run 13's took
+the worst 2% with two, and its sessions used the frozen flow's wire estimate.
+
+====================================  ==========  ======================
+Updated kit, SS unless stated         Run 13      Run 18
+====================================  ==========  ======================
+Banned cells swapped (all ``INVx1``)  6,490       6,490
+Hold buffers at FF                    108         81
+After the repairs, estimate           +8.8 ps     +4.5 ps
+Reroute                               4,223 s     6,815 s on 12 threads,
+                                                  0 violations
+Setup after the reroute, extracted    -51.5 ps    -56.8 ps, 30 endpoints,
+                                                  492.1 ps in all
+Hold at FF after the reroute          +7.9 ps     +6.9 ps
+Pins over the slew limit, SS / FF     12 / 14     0 / 4
+Banned instances in the final         0           0 of 79,447
+====================================  ==========  ======================
+
+The wire estimate closed the gap only in part: the repairs read +4.5 ps, and
+the extracted reroute -56.8 ps, worst into the scheduler's ``older_upper``
+flags, the frozen block's own worst family. A repair on the rerouted
+database with its extraction, and a second route of the few changed nets,
+would be needed. Run 18's router went 30,606, 9,391, 8,160, 484, 118, 43, 31,
+31 and 0 violations (peak 18.8 GB).
 
 Not measured
 ============

@@ -46,6 +46,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 16   2ad8caa     route ECO     28           -67.8   -6,829    -75.9 (FF)  --        0     --
 17   2333abd     route ECO     28           -6.8    -39       -9.4 (FF)   --        3     --
 17   2333abd     sign-off      28           -6.8    -39       -9.4 (FF)   --        3     33,051, 61.6%
+18   2f3e28e     kit ECO       28           -56.8   -492      +6.9 (FF)   --        0     --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -106,8 +107,9 @@ folder, which put the routed-database ECO into the chain: every stage up to the
 detailed route was up to date by content, and the run began at the ECO. Its
 route ECO row is the flow's own extraction after the reroute, its sign-off row
 the command's figures; both DRC columns are the router's count. Run 18 is the
-kit-update ECO of commit 2f3e28e on a copy of run 15's final database, which
-had reached its reroute when the records were written.
+kit-update ECO of commit 2f3e28e on a copy of run 15's final database; its
+row is the flow's own extraction on the updated kit after the reroute, and its
+DRC column the router's count (``doc/eco.rst``).
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
