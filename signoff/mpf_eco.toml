@@ -105,16 +105,16 @@ input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# Clock pins and the scan enable
+# Clock pins, each driven by the chip's clock buffer, and the scan enable
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
-driver = "BUFx2_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "ring_clk"
 modes = ["func", "shift"]
-driver = "BUFx2_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_en"
