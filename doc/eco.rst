@@ -7,8 +7,8 @@ threshold voltage and every AOI and OAI cell of six or more inputs, and raises
 the capacitance per unit length of M1 to M4 by 12%. The ECO takes the frozen
 routed database of ``mpf`` onto the updated kit within the same outline. This
 page gives what it changed and what it measured. Neither the frozen block nor
-the ECO is signed off (see the README): the ECO was routed, filled and
-streamed to GDS, but its sign-off run did not complete.
+the ECO is signed off (see the README). Run 13's ECO sign-off was lost; run
+18's ended ``SIGNOFF FAIL``.
 
 The figures come from run 13, the release run of version 1.0, whose
 ``make signoff`` ran the ECO stages of ``flow/eco.mk`` on its own frozen final
@@ -158,12 +158,25 @@ database with its extraction, and a second route of the few changed nets,
 would be needed. Run 18's router went 30,606, 9,391, 8,160, 484, 118, 43, 31,
 31 and 0 violations (peak 18.8 GB).
 
+``signoff run signoff/mpf_eco.toml`` on run 18 ended ``SIGNOFF FAIL mpf-eco
+(not signed off): 25 passed; failed: slack, clocks, electrical, sdc,
+record``. Setup at SS misses by 56.8 ps on 30 endpoints, as the flow read.
+Clock slew at TT is 92.4 ps on the 18 pins of the frozen block's
+``clknet_4_9__leaf_clk_regs`` (87.9 ps on the installed kit), and one port
+register is 60.5 ps from the mean clock against 58.8. Four merger pins reach
+0.325 ns of slew at FF. The sdc items failed because this configuration still
+named ``BUFx2`` as the clock pins' driver, where the frozen configuration and
+the SDC have ``BUFx8`` (corrected from commit 3d6e296), and the record check
+because ``runs/signoff.csv`` has no ``mpf-eco`` row. Routing, DRC, LVS, IR
+drop, power, equivalence, the frozen items and the bench passed.
+
 Not measured
 ============
 
-Run 13's ECO sign-off run (``signoff run signoff/mpf_eco.toml``), its views of
-the fast corner and of shift mode, and ``signoff run --release`` on the ECO
-were under way when that machine was replaced, and their results were lost.
-There is therefore no ECO verdict, and no ECO figure for IR drop, power, DRC,
-LVS or the clock tree. Run 15 stopped its ECO before the swap: on its slower
-machine the ECO and its sign-off would not have ended in the time left.
+Run 13's ECO sign-off run, its views of the fast corner and of shift mode, and
+``signoff run --release`` on the ECO were under way when that machine was
+replaced, and their results were lost. Run 15 stopped its ECO before the swap.
+Run 18 built every view of the ECO and ran its sign-off, but its figures of IR
+drop, power and the clock tree report were not copied here, the ECO has not
+been run on run 17's database, and ``runs/signoff.csv`` has no ``mpf-eco``
+row.

@@ -105,7 +105,10 @@ routing        3 M6 spacing violations                     2, one an M2 short
 =============  ==========================================  =====================
 
 Electrical and LVS passed, and failed only because their pending rows were
-still in place; the rows are removed. Setup came out equal to the flow's
+still in place; the rows are removed. ``signoff run signoff/mpf.toml
+--release`` on the same build with the pending rows of commit 009275e ended
+``SIGNOFF FAIL mpf (not signed off): 26 passed; failed: routing, slack,
+clocks``. Setup came out equal to the flow's
 extraction after the reroute (-6.8 ps), where the flow had read run 15's
 database 10 ps worse than sign-off.
 

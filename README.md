@@ -14,10 +14,9 @@ clock slew limit at TT, and the detailed router left 2 violations, one of them a
 sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. Run 15
 (commit 028d664, `runs/run15_rerun.rst`) rebuilt the frozen block from a clean checkout on a new
 machine to the same figures; `signoff run --release` on it ends `SIGNOFF FAIL` on the same five
-items. The kit-update ECO has no verdict: run 13 routed it with no
-violation and no banned cell, but its sign-off run was lost with that machine, and run 15 stopped
-it for lack of time (`doc/eco.rst`). `signoff/pending` lists every open item, and `runs/` gives
-the diagnosis of each.
+items. The kit-update ECO is not signed off either: run 18 (`doc/eco.rst`) ends `SIGNOFF FAIL
+mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC driver items and the
+record check. `signoff/pending` lists every open item, and `runs/` gives the diagnosis of each.
 
 **Run 17 (commit 2333abd, `runs/run17_route_eco.rst`) is the newest build of the frozen block and
 is not signed off either.** It put the routed-database ECO into make's chain (a clock split of the
@@ -26,7 +25,9 @@ signal net) and ran from run 15's detailed route, whose stages were unchanged. I
 setup at SS misses by 6.8 ps on 10 endpoints, hold misses by 9.4 ps at FF on 3 scan inputs, 3
 clock pins exceed the clock slew limit at TT and 1 port register the port skew limit, and the
 router left 3 M6 spacing violations; signal slew and LVS now pass. The project's checks pass
-except the clock tree's skew (67.8 ps against 58).
+except the clock tree's skew (67.8 ps against 58). `signoff run signoff/mpf.toml --release` on
+run 17's build with the pending rows of commit 009275e ends `SIGNOFF FAIL mpf`, 26 passed; failed
+routing, slack and clocks.
 
 ![Routed design, run 17](runs/mpf_layout.png)
 
@@ -132,10 +133,13 @@ result is rebuilt from the committed files.
   Runs 13 and 15 left 2 violations, one of them a short.
 - The clock tree misses its skew target: 67.8 ps against 58 at SS in run 17, whose split of the
   slow level-4 tree nets made their registers earlier (60.3 ps in runs 13 and 15).
-- The kit-update ECO has no sign-off verdict. Run 18 ran the ECO of commit 2f3e28e on a copy of
-  run 15's final database; it had reached its reroute when this was written, and no sign-off run
-  of `mpf-eco` exists. `signoff run --release` has not been run on either configuration since run
-  15.
+- The kit-update ECO is not signed off. Run 18 ran the ECO of commit 2f3e28e on a copy of run 15's
+  final database: `SIGNOFF FAIL mpf-eco`, 25 passed; failed slack (setup at SS -56.8 ps on 30
+  endpoints), clocks (the frozen block's 18 clock pins, now 92.4 ps, and one port register),
+  electrical (4 pins at FF), sdc (the configuration's clock-pin drivers, corrected in commit
+  3d6e296) and record (no `mpf-eco` row in `runs/signoff.csv`). Routing, DRC, LVS, IR drop and the
+  frozen items pass, and no banned instance remains (`doc/eco.rst`). The ECO has not been run on
+  run 17's database.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
