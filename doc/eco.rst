@@ -168,7 +168,9 @@ register is 60.5 ps from the mean clock against 58.8. Four merger pins reach
 named ``BUFx2`` as the clock pins' driver, where the frozen configuration and
 the SDC have ``BUFx8`` (corrected from commit 3d6e296), and the record check
 because ``runs/signoff.csv`` has no ``mpf-eco`` row. Routing, DRC, LVS, IR
-drop, power, equivalence, the frozen items and the bench passed.
+drop, power, equivalence, the frozen items and the bench passed. ``signoff
+run signoff/mpf_eco.toml --release`` on the same build ended with the same
+verdict and the same five failed checks.
 
 Not measured
 ============
