@@ -138,8 +138,8 @@ result is rebuilt from the committed files.
   endpoints), clocks (the frozen block's 18 clock pins, now 92.4 ps, and one port register),
   electrical (4 pins at FF), sdc (the configuration's clock-pin drivers, corrected in commit
   3d6e296) and record (no `mpf-eco` row in `runs/signoff.csv`). Routing, DRC, LVS, IR drop and the
-  frozen items pass, and no banned instance remains (`doc/eco.rst`). The ECO has not been run on
-  run 17's database.
+  frozen items pass, and no banned instance remains (`doc/eco.rst`); `signoff run --release` on it
+  fails the same five checks. The ECO has not been run on run 17's database.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
