@@ -3,7 +3,8 @@
 SETUP_BACKEND := flow/setup.tcl flow/setup_corners.tcl $(SDC_FUNC)
 
 .PHONY: scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route \
-  route_eco_clock route_eco_design route_eco_hold route_eco_repair route_eco_route route_eco finish route scan-shift clock-report layout-picture
+  route_eco_clock route_eco_design route_eco_hold route_eco_repair route_eco_route route_eco \
+  route_eco_vt route_eco_last_hold route_eco_last_route route_eco_last finish route scan-shift clock-report layout-picture
 
 scan_stitch: place
 	@$(STAGE) scan_stitch --stamp $(BUILD)/4_1_scan.sha256 --log $(BUILD)/logs/4_1_scan.log \
@@ -134,10 +135,49 @@ route_eco: route_eco_route
 	  --outputs $(ROUTE_ECO)/reports/5_3_eco_fast.rpt -- \
 	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_eco.odb,,fast,ECO_CHECK=5_3_eco_fast,flow/eco_check.tcl)'
 
-# Fill and GDS read the routed-database ECO
-finish: route_eco
+# Last round on the rerouted database, with every net extracted: threshold-voltage swaps at SS and
+# FF in one session, which change no wire; hold repair at FF with buffers; then an incremental
+# route of the nets that the round left without wires and of the nets that the reroute's
+# violations name, every other wire kept. Its reports go to $(ROUTE_ECO)/last.
+ROUTE_ECO_LAST := $(ROUTE_ECO)/last
+ROUTE_ECO_VT_SETUP_MARGIN := 3
+ROUTE_ECO_VT_HOLD_MARGIN := 3
+ROUTE_ECO_VT_PASSES := 3
+ROUTE_ECO_LAST_HOLD_MARGIN := 5
+
+route_eco_vt: route_eco
+	@$(STAGE) route_eco_vt --stamp $(BUILD)/5_4_1_vt.sha256 --log $(BUILD)/logs/5_4_1_vt.log \
+	  --inputs $(BUILD)/5_3_eco.odb flow/eco_vt.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(BUILD)/5_4_1_vt.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_1_vt.odb,slow,\
+	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_VT_SETUP_MARGIN=$(ROUTE_ECO_VT_SETUP_MARGIN) \
+	    ECO_VT_HOLD_MARGIN=$(ROUTE_ECO_VT_HOLD_MARGIN) ECO_VT_PASSES=$(ROUTE_ECO_VT_PASSES),flow/eco_vt.tcl)'
+
+route_eco_last_hold: route_eco_vt
+	@$(STAGE) route_eco_last_hold --stamp $(BUILD)/5_4_2_hold.sha256 --log $(BUILD)/logs/5_4_2_hold.log \
+	  --inputs $(BUILD)/5_4_1_vt.odb flow/eco_last_hold.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(BUILD)/5_4_2_hold.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_1_vt.odb,$(BUILD)/5_4_2_hold.odb,fast,\
+	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_HOLD_MARGIN=$(ROUTE_ECO_LAST_HOLD_MARGIN),flow/eco_last_hold.tcl)'
+
+route_eco_last_route: route_eco_last_hold
+	@$(STAGE) route_eco_last_route --stamp $(BUILD)/5_4_3_route.sha256 --log $(BUILD)/logs/5_4_3_route.log \
+	  --inputs $(BUILD)/5_4_2_hold.odb $(ROUTE_ECO)/reports/4_route_drc.rpt flow/eco_iroute.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(BUILD)/5_4_eco.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_2_hold.odb,$(BUILD)/5_4_eco.odb,slow,\
+	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_DRC_INPUT=$(ROUTE_ECO)/reports/4_route_drc.rpt \
+	    ECO_ROUTE_THREADS=$(ROUTE_ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS),flow/eco_iroute.tcl)'
+
+route_eco_last: route_eco_last_route
+	@$(STAGE) route_eco_last --stamp $(BUILD)/5_4_4_fast.sha256 --log $(BUILD)/logs/5_4_4_fast.log \
+	  --inputs $(BUILD)/5_4_eco.odb flow/eco_check.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(ROUTE_ECO_LAST)/reports/5_4_eco_fast.rpt -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_eco.odb,,fast,ECO_BUILD=$(ROUTE_ECO_LAST) ECO_CHECK=5_4_eco_fast,flow/eco_check.tcl)'
+
+# Fill and GDS read the last round of the routed-database ECO
+finish: route_eco_last
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_3_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_4_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 

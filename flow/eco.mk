@@ -30,7 +30,8 @@ banned-cells: kit
 
 # ECO on the frozen database, one corner a session, into ECO_BUILD: the banned cells swapped and
 # slew repaired at SS, hold at FF, then hold and setup repair at SS on every failing endpoint, and
-# a reroute of every signal net along the kept and renewed guides, fill and GDS. The frozen database comes from the finish stage; a
+# a reroute of every signal net along the kept and renewed guides; then a last round on the
+# rerouted database (threshold-voltage swaps, hold repair, incremental route), fill and GDS. The frozen database comes from the finish stage; a
 # trial on a copied database can set ECO_FROZEN_STAGE empty to skip rebuilding it.
 ECO_FROZEN_STAGE ?= finish
 ECO_THREADS := 4
@@ -52,9 +53,12 @@ ECO_ENV = env KIT=$(KIT) ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) ECO_S
 # the flow's scripts
 KIT_FILES := $(filter-out $(KIT)/config.mk,$(patsubst $(PLATFORM_DIR)/%,$(KIT)/%,$(KIT_SOURCES))) \
 	$(KIT)/banned_cells.txt
-SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl flow/eco.mk $(SDC_FUNC) $(KIT_FILES)
+# Each stage's command, with every setting that it passes, is hashed with its inputs, so this file
+# itself is not an input: a stage added here leaves the others up to date.
+SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl $(SDC_FUNC) $(KIT_FILES)
 
-.PHONY: eco eco_before eco_before_slow eco_before_fast eco_swap eco_hold eco_repair eco_route eco_after eco_finish eco-signoff
+.PHONY: eco eco_before eco_before_slow eco_before_fast eco_swap eco_hold eco_repair eco_route eco_vt eco_last_hold \
+  eco_last_route eco_after eco_finish eco-signoff
 
 # Frozen database at SS and FF on the updated kit, for comparison
 eco_before: eco_before_slow eco_before_fast
@@ -101,19 +105,54 @@ eco_route: eco_repair
 	  ECO_INPUT=$(ECO_BUILD)/3_repair.odb ECO_OUTPUT=$(ECO_BUILD)/4_route.odb \
 	  $(OPENROAD_ECO) flow/eco_droute.tcl
 
-# Rerouted database at FF, extracted
-eco_after: eco_route
+# Last round on the rerouted database, as in the frozen block's route ECO (flow/backend.mk):
+# threshold-voltage swaps at SS and FF, hold repair at FF, and an incremental route of the changed
+# nets and of the nets that the reroute's violations name. Its reports go to $(ECO_BUILD)/last.
+ECO_LAST := $(ECO_BUILD)/last
+ECO_VT_SETUP_MARGIN := 3
+ECO_VT_HOLD_MARGIN := 3
+ECO_VT_PASSES := 3
+ECO_LAST_HOLD_MARGIN := 5
+
+eco_vt: eco_route
+	@$(STAGE) eco_vt --stamp $(ECO_BUILD)/5_1_vt.sha256 --log $(ECO_BUILD)/logs/5_1_vt.log \
+	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_vt.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/5_1_vt.odb -- \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=slow ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+	  ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
+	  ECO_INPUT=$(ECO_BUILD)/4_route.odb ECO_OUTPUT=$(ECO_BUILD)/5_1_vt.odb \
+	  $(OPENROAD_ECO) flow/eco_vt.tcl
+
+eco_last_hold: eco_vt
+	@$(STAGE) eco_last_hold --stamp $(ECO_BUILD)/5_2_hold.sha256 --log $(ECO_BUILD)/logs/5_2_hold.log \
+	  --inputs $(ECO_BUILD)/5_1_vt.odb flow/eco_last_hold.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/5_2_hold.odb -- \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=fast ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
+	  ECO_INPUT=$(ECO_BUILD)/5_1_vt.odb ECO_OUTPUT=$(ECO_BUILD)/5_2_hold.odb \
+	  $(OPENROAD_ECO) flow/eco_last_hold.tcl
+
+eco_last_route: eco_last_hold
+	@$(STAGE) eco_last_route --stamp $(ECO_BUILD)/5_3_route.sha256 --log $(ECO_BUILD)/logs/5_3_route.log \
+	  --inputs $(ECO_BUILD)/5_2_hold.odb $(ECO_BUILD)/reports/4_route_drc.rpt flow/eco_iroute.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/5_eco.odb -- \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=slow ECO_DRC_INPUT=$(ECO_BUILD)/reports/4_route_drc.rpt \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_INPUT=$(ECO_BUILD)/5_2_hold.odb ECO_OUTPUT=$(ECO_BUILD)/5_eco.odb \
+	  $(OPENROAD_ECO) flow/eco_iroute.tcl
+
+# Last database at FF, extracted
+eco_after: eco_last_route
 	@$(STAGE) eco_after --stamp $(ECO_BUILD)/5_after_fast.sha256 --log $(ECO_BUILD)/logs/5_after_fast.log \
-	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_check.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/5_eco.odb flow/eco_check.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/reports/5_after_fast.rpt -- \
-	  $(ECO_ENV) FLOW_CORNER=fast ECO_INPUT=$(ECO_BUILD)/4_route.odb ECO_CHECK=5_after_fast \
+	  $(ECO_ENV) FLOW_CORNER=fast ECO_INPUT=$(ECO_BUILD)/5_eco.odb ECO_CHECK=5_after_fast \
 	  $(OPENROAD_ECO) flow/eco_check.tcl
 
-eco_finish: eco_route
+eco_finish: eco_last_route
 	@$(STAGE) eco_finish --stamp $(ECO_BUILD)/final.sha256 --log $(ECO_BUILD)/logs/6_final.log \
-	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_finish.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/5_eco.odb flow/eco_finish.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds -- \
-	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(ECO_BUILD)/4_route.odb \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(ECO_BUILD)/5_eco.odb \
 	  $(OPENROAD_ECO) flow/eco_finish.tcl
 
 # The whole ECO, ending in the banned-cell count, which fails on any

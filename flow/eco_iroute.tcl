@@ -1,0 +1,80 @@
+# Incremental detailed route of the last ECO round on a routed database
+#
+# The router routes the nets that the round left without wires (the nets of changed cells) and
+# the nets named in the previous route's violation report (ECO_DRC_INPUT), whose wires are taken
+# off first; every other wire stays. The round changes few cells, each legalized with its
+# neighbours held, so that the pins of untouched cells keep their access.
+
+source flow/eco_kit.tcl
+source flow/eco_common.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set reports $build/reports
+eco_load $input
+set block [ord::get_db_block]
+
+# Nets of the previous route's violations, from lines such as
+#   srcs: net:u_engine.u_xbar/net18500 net:VDD
+proc violation_nets {report} {
+  set names [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach token [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {[regsub {^net:} $token {} name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $handle
+  dict keys $names
+}
+
+set drc_input $::env(ECO_DRC_INPUT)
+if {![file exists $drc_input]} {
+  error "eco: the previous route's violation report $drc_input is missing"
+}
+set marked {}
+foreach name [violation_nets $drc_input] {
+  # The report escapes brackets as the database names them; try the plain name as well
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: net $name of $drc_input is not in $input"
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  lappend marked [$net getName]
+}
+puts "eco: [llength $marked] signal nets named in $drc_input: $marked"
+eco_unroute $marked
+set open [eco_open_nets]
+puts "eco: $open nets without wires for the router"
+
+# With nothing to route, the router is not started; its report is then empty
+set drc_report $reports/5_route_drc.rpt
+file delete $drc_report
+if {$open} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -save_guide_updates \
+    -verbose 1
+  set_thread_count $::env(ECO_THREADS)
+} else {
+  close [open $drc_report w]
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [llength [regexp -all -inline {violation type} [read $handle]]]
+  close $handle
+}
+puts "eco: $violations routing violations, [eco_open_nets] nets left without wires"
+write_db $output
+
+eco_extract $build/5_route.spef
+eco_report "after the incremental route, extracted" $reports/5_route_slow.rpt

@@ -1,0 +1,77 @@
+# Hold repair of the last ECO round, at the fast corner, on a routed database
+#
+# As the first round's hold session (flow/eco_hold.tcl), but only the nets whose connections
+# change, and the nets of cells that are added, resized or moved, lose their wires. A register whose
+# scan or data input moves to a new hold buffer keeps the wires of its clock and other nets.
+
+source flow/eco_kit.tcl
+source flow/eco_common.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set reports $build/reports
+eco_load $input
+set block [ord::get_db_block]
+
+# Pins of every net, as instance and pin names
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+eco_extract $build/2_hold_input.spef
+eco_report "before the last hold repair, routed nets extracted" $reports/2_hold_before.rpt
+
+global_route -start_incremental
+set before [eco_snapshot]
+set pins_before [net_pins]
+set places_before [inst_places]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+lassign [eco_changes $before] changed
+eco_place $changed
+eco_report "after the last hold repair, changed nets estimated" $reports/2_hold_after.rpt
+
+# Nets whose pins changed, and every net of a cell that is new, resized or moved
+set nets [dict create]
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set nets $name 1
+  }
+}
+set places_after [inst_places]
+set placed 0
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+  incr placed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, $placed of them new, resized or moved,\
+  [dict size $nets] nets with new pins or on those cells"
+eco_update_guides $reports/2_hold_congestion.rpt
+eco_unroute [dict keys $nets]
+write_db $output

@@ -1,0 +1,161 @@
+# Threshold-voltage swap on a routed database, at SS and FF in one session
+#
+# The LVT and SLVT cells of the kit have the same outline and pins, so a swap between them leaves
+# every wire valid and needs no routing. It runs on a database whose nets are all routed. Setup misses at SS take SLVT on the cells of their worst
+# path, and hold misses at FF take LVT, each swap kept only where it helps its endpoint and does
+# not break the other corner's check through the cell. The two corners share one session: the
+# constraints have no generated clock, whose latency a multi-corner session would mix.
+
+set corner_names {slow fast}
+define_corners {*}$corner_names
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner $::load_corner $file
+}
+foreach ::load_corner $corner_names {
+  set ::env(FLOW_CORNER) $::load_corner
+  source flow/eco_kit.tcl
+}
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+source flow/eco_common.tcl
+set corner "slow and fast"
+
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set setup_target $::env(ECO_VT_SETUP_MARGIN)
+set hold_target $::env(ECO_VT_HOLD_MARGIN)
+set max_passes $::env(ECO_VT_PASSES)
+set reports $build/reports
+eco_load $input
+
+# Every net is routed and extracted, for both corners. The session reads no placement estimate, so
+# that the swaps keep the extracted parasitics of their nets.
+if {[set open [eco_open_nets]]} {
+  error "eco vt: $open nets of $input have no wires; the swap reads a routed database"
+}
+define_process_corner -ext_model_index 0 nominal
+set spef $build/vt_input.spef
+file delete $spef
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $spef
+foreach name $corner_names {
+  read_spef -corner $name $spef
+}
+
+proc vt_report {label file} {
+  set handle [open $file w]
+  puts $handle $label
+  foreach {name kind} {slow max fast min} {
+    set path [lindex [find_timing_paths -path_delay $kind -corner $name -sort_by_slack] 0]
+    set worst [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
+    set failing [llength [find_timing_paths -path_delay $kind -corner $name -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
+    puts "eco vt: $label, $name corner, worst $kind slack $worst ps, $failing endpoints below 0"
+    puts $handle "$name corner worst $kind slack $worst ps, endpoints below 0: $failing"
+  }
+  close $handle
+}
+
+# The twin of a cell in the other flavour, if the session may use it
+proc vt_twin {ref to} {
+  set from [expr {$to eq "SL" ? "L" : "SL"}]
+  if {![regsub "_ASAP7_75t_${from}\$" $ref "_ASAP7_75t_${to}" twin]} {
+    return ""
+  }
+  if {$twin in $::banned_cells} {
+    return ""
+  }
+  foreach pattern $::flow_dont_use {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if {![llength $cells]} {
+    return ""
+  }
+  lindex $cells 0
+}
+
+proc worst_slack {kind corner args} {
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack {*}$args] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+
+proc output_pins {cell} {
+  get_pins -quiet -of_objects $cell -filter "direction == output"
+}
+
+# Worst slack of the other check through a cell's outputs
+proc other_slack {cell kind corner} {
+  set pins [output_pins $cell]
+  if {![llength $pins]} {
+    return 1e9
+  }
+  worst_slack $kind $corner -through $pins
+}
+
+# One pass over the endpoints below the target: swap the cells of each endpoint's worst path,
+# first the launching register's output stage and then along the path, until the endpoint meets the
+# target. Returns the number of swaps kept.
+proc vt_pass {kind corner target to other_kind other_corner other_target} {
+  set kept 0
+  set ends [find_timing_paths -path_delay $kind -corner $corner -slack_max $target \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set endpoints [lmap path $ends {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to $endpoint] 0]
+    set slack [get_property $path slack]
+    if {$slack >= $target} continue
+    # Path objects do not survive a swap: take the cells' names first
+    set names {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+    set seen [dict create]
+    foreach name $names {
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set cell [get_cells $name]
+      set ref [get_property $cell ref_name]
+      # Clock gates stay as the tree was built
+      if {[string match ICG* $ref]} continue
+      set twin [vt_twin $ref $to]
+      if {$twin eq ""} continue
+      set other_before [other_slack $cell $other_kind $other_corner]
+      replace_cell $cell $twin
+      set after [worst_slack $kind $corner -to $endpoint]
+      set other_after [other_slack $cell $other_kind $other_corner]
+      if {$after > $slack + 0.05 && $other_after >= min($other_before, $other_target)} {
+        puts [format "eco vt: %s %s -> %s, %s %s slack at %s %.2f -> %.2f ps" \
+          $name $ref [get_name $twin] [get_full_name $endpoint] $kind $corner $slack $after]
+        set slack $after
+        incr kept
+        lappend ::vt_swaps $name
+        if {$slack >= $target} break
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$ref] 0]
+      }
+    }
+  }
+  return $kept
+}
+
+set ::vt_swaps {}
+vt_report "before the swap" $reports/vt_before.rpt
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set setup_swaps [vt_pass max slow $setup_target SL min fast $hold_target]
+  set hold_swaps [vt_pass min fast $hold_target L max slow $setup_target]
+  puts "eco vt: pass $pass, $setup_swaps swaps to SLVT for setup, $hold_swaps to LVT for hold"
+  if {$setup_swaps + $hold_swaps == 0} break
+}
+puts "eco vt: [llength [lsort -unique $::vt_swaps]] cells swapped"
+vt_report "after the swap" $reports/vt_after.rpt
+write_db $output
