@@ -31,8 +31,9 @@ banned-cells: kit
 # ECO on the frozen database, one corner a session, into ECO_BUILD: the banned cells swapped and
 # slew repaired at SS, hold at FF, then hold and setup repair at SS on every failing endpoint, and
 # a reroute of every signal net along the kept and renewed guides; then a last round on the
-# rerouted database (threshold-voltage swaps, hold repair, incremental route), fill and GDS. The frozen database comes from the finish stage; a
-# trial on a copied database can set ECO_FROZEN_STAGE empty to skip rebuilding it.
+# rerouted database (threshold-voltage swaps, hold and slew repair, incremental route), fill and
+# GDS. The frozen database comes from the finish stage; a trial on a copied database can set
+# ECO_FROZEN_STAGE empty to skip rebuilding it.
 ECO_FROZEN_STAGE ?= finish
 ECO_THREADS := 4
 ECO_ROUTE_THREADS := 12
@@ -106,28 +107,31 @@ eco_route: eco_repair
 	  $(OPENROAD_ECO) flow/eco_droute.tcl
 
 # Last round on the rerouted database, as in the frozen block's route ECO (flow/backend.mk):
-# threshold-voltage swaps at SS and FF, hold repair at FF, and an incremental route of the changed
+# threshold-voltage swaps at SS and FF, hold and slew repair at FF, and an incremental route of the changed
 # nets and of the nets that the reroute's violations name. Its reports go to $(ECO_BUILD)/last.
 ECO_LAST := $(ECO_BUILD)/last
 ECO_VT_SETUP_MARGIN := 3
 ECO_VT_HOLD_MARGIN := 3
 ECO_VT_PASSES := 3
 ECO_LAST_HOLD_MARGIN := 5
+ECO_LAST_SLEW_MARGIN := 5
 
 eco_vt: eco_route
 	@$(STAGE) eco_vt --stamp $(ECO_BUILD)/5_1_vt.sha256 --log $(ECO_BUILD)/logs/5_1_vt.log \
-	  --inputs $(ECO_BUILD)/4_route.odb flow/eco_vt.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/4_route.odb $(ECO_BUILD)/4_route.spef flow/eco_vt.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/5_1_vt.odb -- \
-	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=slow ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/4_route.spef FLOW_CORNER=slow \
+	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
 	  ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
 	  ECO_INPUT=$(ECO_BUILD)/4_route.odb ECO_OUTPUT=$(ECO_BUILD)/5_1_vt.odb \
 	  $(OPENROAD_ECO) flow/eco_vt.tcl
 
 eco_last_hold: eco_vt
 	@$(STAGE) eco_last_hold --stamp $(ECO_BUILD)/5_2_hold.sha256 --log $(ECO_BUILD)/logs/5_2_hold.log \
-	  --inputs $(ECO_BUILD)/5_1_vt.odb flow/eco_last_hold.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/5_1_vt.odb $(ECO_BUILD)/4_route.spef flow/eco_last_hold.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/5_2_hold.odb -- \
-	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=fast ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/4_route.spef FLOW_CORNER=fast \
+	  ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) ECO_LAST_SLEW_MARGIN=$(ECO_LAST_SLEW_MARGIN) \
 	  ECO_INPUT=$(ECO_BUILD)/5_1_vt.odb ECO_OUTPUT=$(ECO_BUILD)/5_2_hold.odb \
 	  $(OPENROAD_ECO) flow/eco_last_hold.tcl
 

@@ -1,4 +1,4 @@
-# Hold repair of the last ECO round, at the fast corner, on a routed database
+# Hold and slew repair of the last ECO round, at the fast corner, on a routed database
 #
 # As the first round's hold session (flow/eco_hold.tcl), but only the nets whose connections
 # change, and the nets of cells that are added, resized or moved, lose their wires. A register whose
@@ -38,17 +38,30 @@ proc inst_places {} {
   return $places
 }
 
-eco_extract $build/2_hold_input.spef
-eco_report "before the last hold repair, routed nets extracted" $reports/2_hold_before.rpt
+# Parasitics: the placement estimate for every net, replaced by the SPEF of the rerouted database
+# (ECO_SPEF) for the routed nets, whose wires the threshold-voltage swaps kept. The session does not
+# extract, since OpenRCX rewrites the wires' encoding in the database and the incremental router
+# then routes every kept net again (see flow/eco_vt.tcl).
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+  error "eco: the rerouted database's SPEF $spef is missing"
+}
+estimate_parasitics -placement
+read_spef $spef
+eco_report "before the last hold and slew repair, routed nets extracted" $reports/2_hold_before.rpt
 
 global_route -start_incremental
 set before [eco_snapshot]
 set pins_before [net_pins]
 set places_before [inst_places]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+# Slew and capacitance at FF, with a margin for the route of the changed nets. Run 18's four pins
+# over the limit at FF sat on one long net of a BUFx24 repeater, whose slew the wire sets, so a
+# threshold-voltage swap of the driver gained 1.3 ps of 5 (flow/eco_vt.tcl).
+repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN) -cap_margin $::env(ECO_LAST_SLEW_MARGIN) -verbose
 lassign [eco_changes $before] changed
 eco_place $changed
-eco_report "after the last hold repair, changed nets estimated" $reports/2_hold_after.rpt
+eco_report "after the last hold and slew repair, changed nets estimated" $reports/2_hold_after.rpt
 
 # Nets whose pins changed, and every net of a cell that is new, resized or moved
 set nets [dict create]

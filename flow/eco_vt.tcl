@@ -29,16 +29,18 @@ set max_passes $::env(ECO_VT_PASSES)
 set reports $build/reports
 eco_load $input
 
-# Every net is routed and extracted, for both corners. The session reads no placement estimate, so
-# that the swaps keep the extracted parasitics of their nets.
+# Every net is routed; its parasitics come from the SPEF that the reroute session extracted from the
+# same wires (ECO_SPEF). The session does not extract: OpenRCX rewrites the wires' encoding in the
+# database (u_merge/net17663 went from 258 to 50 wire opcodes), and the incremental router then
+# reads every kept net as unrouted and routes it again over its old wires (1.9 million violations
+# in the first iteration on run 17's database, against 15 without the extraction).
 if {[set open [eco_open_nets]]} {
   error "eco vt: $open nets of $input have no wires; the swap reads a routed database"
 }
-define_process_corner -ext_model_index 0 nominal
-set spef $build/vt_input.spef
-file delete $spef
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $spef
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+  error "eco vt: the rerouted database's SPEF $spef is missing"
+}
 foreach name $corner_names {
   read_spef -corner $name $spef
 }
@@ -148,8 +150,71 @@ proc vt_pass {kind corner target to other_kind other_corner other_target} {
   return $kept
 }
 
+# Pins over the slew limit at a corner, read from the violator report, whose every line below the
+# header must be a pin line
+proc slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  set in_table 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^-+$} $line]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table || [string trim $line] eq ""} {
+      set in_table [expr {$in_table && [string trim $line] ne ""}]
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "eco vt: unparsed slew report line '$line'"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Slew misses: the driver of each pin over the limit takes SLVT, whose stronger output stage
+# sharpens the edge, where that lowers the pin's slew and keeps hold at FF through the driver
+proc slew_pass {target_hold} {
+  set kept 0
+  foreach corner {slow fast} {
+    foreach name [slew_violators $corner] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} continue
+      set cell [get_cells -of_objects $drivers]
+      set ref [get_property $cell ref_name]
+      set twin [vt_twin $ref SL]
+      if {$twin eq ""} {
+        puts "eco vt: $name over the slew limit at $corner, driver [get_full_name $cell] $ref has no SLVT twin"
+        continue
+      }
+      set before [get_property $pin slew_max]
+      set hold_before [other_slack $cell min fast]
+      replace_cell $cell $twin
+      set after [get_property $pin slew_max]
+      set hold_after [other_slack $cell min fast]
+      if {$after < $before && $hold_after >= min($hold_before, $target_hold)} {
+        puts [format "eco vt: %s %s -> %s for the slew of %s, %.1f -> %.1f ps at the worst corner" \
+          [get_full_name $cell] $ref [get_name $twin] $name $before $after]
+        incr kept
+        lappend ::vt_swaps [get_full_name $cell]
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$ref] 0]
+      }
+    }
+  }
+  return $kept
+}
+
 set ::vt_swaps {}
 vt_report "before the swap" $reports/vt_before.rpt
+puts "eco vt: [llength [slew_violators slow]] pins over the slew limit at SS, [llength [slew_violators fast]] at FF"
+set slew_swaps [slew_pass $hold_target]
+puts "eco vt: $slew_swaps swaps to SLVT for slew"
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set setup_swaps [vt_pass max slow $setup_target SL min fast $hold_target]
   set hold_swaps [vt_pass min fast $hold_target L max slow $setup_target]
@@ -158,4 +223,5 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 }
 puts "eco vt: [llength [lsort -unique $::vt_swaps]] cells swapped"
 vt_report "after the swap" $reports/vt_after.rpt
+puts "eco vt: [llength [slew_violators slow]] pins over the slew limit at SS, [llength [slew_violators fast]] at FF"
 write_db $output
