@@ -144,11 +144,10 @@ ROUTE_ECO_VT_SETUP_MARGIN := 3
 ROUTE_ECO_VT_HOLD_MARGIN := 3
 ROUTE_ECO_VT_PASSES := 3
 ROUTE_ECO_LAST_HOLD_MARGIN := 5
-ROUTE_ECO_LAST_SLEW_MARGIN := 5
 
 route_eco_vt: route_eco
 	@$(STAGE) route_eco_vt --stamp $(BUILD)/5_4_1_vt.sha256 --log $(BUILD)/logs/5_4_1_vt.log \
-	  --inputs $(BUILD)/5_3_eco.odb $(ROUTE_ECO)/4_route.spef flow/eco_vt.tcl $(SETUP_ROUTE_ECO) \
+	  --inputs $(BUILD)/5_3_eco.odb $(ROUTE_ECO)/4_route.spef flow/eco_vt.tcl flow/eco_slew.tcl $(SETUP_ROUTE_ECO) \
 	  --outputs $(BUILD)/5_4_1_vt.odb -- \
 	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_3_eco.odb,$(BUILD)/5_4_1_vt.odb,slow,\
 	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_SPEF=$(ROUTE_ECO)/4_route.spef ECO_VT_SETUP_MARGIN=$(ROUTE_ECO_VT_SETUP_MARGIN) \
@@ -156,11 +155,11 @@ route_eco_vt: route_eco
 
 route_eco_last_hold: route_eco_vt
 	@$(STAGE) route_eco_last_hold --stamp $(BUILD)/5_4_2_hold.sha256 --log $(BUILD)/logs/5_4_2_hold.log \
-	  --inputs $(BUILD)/5_4_1_vt.odb $(ROUTE_ECO)/4_route.spef flow/eco_last_hold.tcl $(SETUP_ROUTE_ECO) \
+	  --inputs $(BUILD)/5_4_1_vt.odb $(ROUTE_ECO)/4_route.spef flow/eco_last_hold.tcl flow/eco_slew.tcl $(SETUP_ROUTE_ECO) \
 	  --outputs $(BUILD)/5_4_2_hold.odb -- \
 	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_1_vt.odb,$(BUILD)/5_4_2_hold.odb,fast,\
 	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_SPEF=$(ROUTE_ECO)/4_route.spef \
-	    ECO_HOLD_MARGIN=$(ROUTE_ECO_LAST_HOLD_MARGIN) ECO_LAST_SLEW_MARGIN=$(ROUTE_ECO_LAST_SLEW_MARGIN),flow/eco_last_hold.tcl)'
+	    ECO_HOLD_MARGIN=$(ROUTE_ECO_LAST_HOLD_MARGIN),flow/eco_last_hold.tcl)'
 
 route_eco_last_route: route_eco_last_hold
 	@$(STAGE) route_eco_last_route --stamp $(BUILD)/5_4_3_route.sha256 --log $(BUILD)/logs/5_4_3_route.log \

@@ -114,11 +114,10 @@ ECO_VT_SETUP_MARGIN := 3
 ECO_VT_HOLD_MARGIN := 3
 ECO_VT_PASSES := 3
 ECO_LAST_HOLD_MARGIN := 5
-ECO_LAST_SLEW_MARGIN := 5
 
 eco_vt: eco_route
 	@$(STAGE) eco_vt --stamp $(ECO_BUILD)/5_1_vt.sha256 --log $(ECO_BUILD)/logs/5_1_vt.log \
-	  --inputs $(ECO_BUILD)/4_route.odb $(ECO_BUILD)/4_route.spef flow/eco_vt.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/4_route.odb $(ECO_BUILD)/4_route.spef flow/eco_vt.tcl flow/eco_slew.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/5_1_vt.odb -- \
 	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/4_route.spef FLOW_CORNER=slow \
 	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
@@ -128,10 +127,10 @@ eco_vt: eco_route
 
 eco_last_hold: eco_vt
 	@$(STAGE) eco_last_hold --stamp $(ECO_BUILD)/5_2_hold.sha256 --log $(ECO_BUILD)/logs/5_2_hold.log \
-	  --inputs $(ECO_BUILD)/5_1_vt.odb $(ECO_BUILD)/4_route.spef flow/eco_last_hold.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/5_1_vt.odb $(ECO_BUILD)/4_route.spef flow/eco_last_hold.tcl flow/eco_slew.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/5_2_hold.odb -- \
 	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/4_route.spef FLOW_CORNER=fast \
-	  ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) ECO_LAST_SLEW_MARGIN=$(ECO_LAST_SLEW_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
 	  ECO_INPUT=$(ECO_BUILD)/5_1_vt.odb ECO_OUTPUT=$(ECO_BUILD)/5_2_hold.odb \
 	  $(OPENROAD_ECO) flow/eco_last_hold.tcl
 

@@ -6,6 +6,7 @@
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
+source flow/eco_slew.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -55,10 +56,12 @@ set before [eco_snapshot]
 set pins_before [net_pins]
 set places_before [inst_places]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
-# Slew and capacitance at FF, with a margin for the route of the changed nets. Run 18's four pins
-# over the limit at FF sat on one long net of a BUFx24 repeater, whose slew the wire sets, so a
-# threshold-voltage swap of the driver gained 1.3 ps of 5 (flow/eco_vt.tcl).
-repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN) -cap_margin $::env(ECO_LAST_SLEW_MARGIN) -verbose
+# Loads over the slew limit at FF get a repeater halfway along their wire. Run 18's four pins over
+# the limit at FF sat on one long net of a BUFx24 repeater, whose slew the wire sets, so a
+# threshold-voltage swap of the driver gained 1.3 ps of 5 (flow/eco_vt.tcl). repair_design is not
+# used here: on the rerouted database it stops with RSZ-0074, since the guides that the router saved
+# do not form a tree for every net.
+puts "eco: [slew_repeaters BUFx6f_ASAP7_75t_L] repeaters for loads over the slew limit"
 lassign [eco_changes $before] changed
 eco_place $changed
 eco_report "after the last hold and slew repair, changed nets estimated" $reports/2_hold_after.rpt

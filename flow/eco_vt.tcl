@@ -19,6 +19,7 @@ foreach ::load_corner $corner_names {
 rename read_liberty {}
 rename read_liberty_corner read_liberty
 source flow/eco_common.tcl
+source flow/eco_slew.tcl
 set corner "slow and fast"
 
 set input $::env(ECO_INPUT)
@@ -148,31 +149,6 @@ proc vt_pass {kind corner target to other_kind other_corner other_target} {
     }
   }
   return $kept
-}
-
-# Pins over the slew limit at a corner, read from the violator report, whose every line below the
-# header must be a pin line
-proc slew_violators {corner} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner $corner
-  set text [sta::redirect_string_end]
-  set pins {}
-  set in_table 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^-+$} $line]} {
-      set in_table 1
-      continue
-    }
-    if {!$in_table || [string trim $line] eq ""} {
-      set in_table [expr {$in_table && [string trim $line] ne ""}]
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      error "eco vt: unparsed slew report line '$line'"
-    }
-    lappend pins $pin
-  }
-  return $pins
 }
 
 # Slew misses: the driver of each pin over the limit takes SLVT, whose stronger output stage
