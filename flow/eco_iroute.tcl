@@ -55,13 +55,52 @@ puts "eco: $open nets without wires for the router"
 # With nothing to route, the router is not started; its report is then empty
 set drc_report $reports/5_route_drc.rpt
 file delete $drc_report
+#
+# The router can stop with DRT-1231, a pin without an access point, on a net that no stage touched
+# (run 19: g_context[6].g_slot[3].stored_addr[24]'s D pin, on the frozen and the kit-update
+# database alike). The stop's pin is read from the router's messages, its net loses its wires too,
+# and the router starts again, at most ECO_ROUTE_ATTEMPTS times.
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: instance $inst_name of pin $pin is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $pin has no net"
+  }
+  [$iterm getNet] getName
+}
+
 if {$open} {
   set_thread_count $::env(ECO_ROUTE_THREADS)
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -save_guide_updates \
-    -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+        -save_guide_updates \
+        -verbose 1
+    } message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+      error "eco: the router stopped: $message"
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "eco: the router stopped with DRT-1231 on $pin in attempt $attempt of $::env(ECO_ROUTE_ATTEMPTS)"
+    }
+    set net [pin_net $pin]
+    puts "eco: attempt $attempt stopped with DRT-1231 on $pin; net $net loses its wires and the router starts again"
+    eco_unroute [list $net]
+  }
   set_thread_count $::env(ECO_THREADS)
 } else {
   close [open $drc_report w]
