@@ -59,7 +59,8 @@ file delete $drc_report
 # The router can stop with DRT-1231, a pin without an access point, on a net that no stage touched
 # (run 19: g_context[6].g_slot[3].stored_addr[24]'s D pin, on the frozen and the kit-update
 # database alike). The stop's pin is read from the router's messages, its net loses its wires too,
-# and the router starts again, at most ECO_ROUTE_ATTEMPTS times.
+# and the router starts again; so it does when violations are left, with their nets unrouted. At
+# most ECO_ROUTE_ATTEMPTS attempts are made.
 proc pin_net {pin} {
   set block [ord::get_db_block]
   set split [string last / $pin]
@@ -90,7 +91,26 @@ if {$open} {
         -verbose 1
     } message]
     set messages [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+      # Violations left: their nets lose their wires and the router starts again, within the same
+      # bound of attempts (run 19: 4 shorts between kept nets of g_rank[1] stayed through the last
+      # seven iterations of the second attempt)
+      set left [violation_nets $drc_report]
+      set signal_nets {}
+      foreach name $left {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend signal_nets [$net getName]
+        }
+      }
+      if {![llength $signal_nets] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} break
+      puts "eco: attempt $attempt left violations on [llength $signal_nets] signal nets; they lose their wires and the router starts again"
+      eco_unroute $signal_nets
+      continue
+    }
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
       error "eco: the router stopped: $message"
     }

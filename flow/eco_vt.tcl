@@ -114,6 +114,15 @@ proc vt_pass {kind corner target to other_kind other_corner other_target} {
     set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to $endpoint] 0]
     set slack [get_property $path slack]
     if {$slack >= $target} continue
+    # Port paths are left to the one-corner sessions. The port delays refer to the register that
+    # at_mean_arrival picks, and with two corners loaded it picks the register nearest the mean of
+    # both: in run 19 rst_n to trig_ready read -48.2 ps here and +0.9 ps in a session of SS alone.
+    set start [get_full_name [get_property $path startpoint]]
+    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet [get_full_name $endpoint]]]} {
+      puts [format "eco vt: %s %s slack %.2f ps at %s is a port path; left to the one-corner sessions" \
+        [get_full_name $endpoint] $kind $slack $corner]
+      continue
+    }
     # Path objects do not survive a swap: take the cells' names first
     set names {}
     foreach point [get_property $path points] {
