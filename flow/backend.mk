@@ -168,7 +168,7 @@ route_eco_last_route: route_eco_last_hold
 	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_2_hold.odb,$(BUILD)/5_4_eco.odb,slow,\
 	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_DRC_INPUT=$(ROUTE_ECO)/reports/4_route_drc.rpt \
 	    ECO_ROUTE_THREADS=$(ROUTE_ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) \
-	    ECO_ROUTE_ATTEMPTS=4,flow/eco_iroute.tcl)'
+	    ECO_ROUTE_ATTEMPTS=4 ECO_RIPUP_MARGIN=2,flow/eco_iroute.tcl)'
 
 route_eco_last: route_eco_last_route
 	@$(STAGE) route_eco_last --stamp $(BUILD)/5_4_4_fast.sha256 --log $(BUILD)/logs/5_4_4_fast.log \

@@ -139,7 +139,7 @@ eco_last_route: eco_last_hold
 	  --inputs $(ECO_BUILD)/5_2_hold.odb $(ECO_BUILD)/reports/4_route_drc.rpt flow/eco_iroute.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/5_eco.odb -- \
 	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) FLOW_CORNER=slow ECO_DRC_INPUT=$(ECO_BUILD)/reports/4_route_drc.rpt \
-	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=4 \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=4 ECO_RIPUP_MARGIN=2 \
 	  ECO_INPUT=$(ECO_BUILD)/5_2_hold.odb ECO_OUTPUT=$(ECO_BUILD)/5_eco.odb \
 	  $(OPENROAD_ECO) flow/eco_iroute.tcl
 

@@ -30,6 +30,47 @@ proc violation_nets {report} {
   dict keys $names
 }
 
+# Marker boxes of a violation report, in um, from lines such as
+#   bbox = (221.5570, 122.0010) - (221.8430, 122.0480) on Layer M6
+proc violation_boxes {report} {
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {bbox} $line]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      close $handle
+      error "eco: unparsed marker line '$line' in $report"
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  close $handle
+  return $boxes
+}
+
+# Signal nets of the cells within a margin of the marker boxes
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign [lmap value $marker {expr {round($value * $units)}}] x1 y1 x2 y2
+      set reach [expr {round($margin * $units)}]
+      if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach ||
+          [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+  dict keys $nets
+}
+
 set drc_input $::env(ECO_DRC_INPUT)
 if {![file exists $drc_input]} {
   error "eco: the previous route's violation report $drc_input is missing"
@@ -107,7 +148,13 @@ if {$open} {
         }
       }
       if {![llength $signal_nets] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} break
-      puts "eco: attempt $attempt left violations on [llength $signal_nets] signal nets; they lose their wires and the router starts again"
+      # The nets of the cells around each marker lose their wires too, so that the router has room
+      # (run 19: the same 4 shorts among dense hold buffers came back after their 7 nets alone were
+      # rerouted twice)
+      set near [nets_near [violation_boxes $drc_report] $::env(ECO_RIPUP_MARGIN)]
+      set signal_nets [lsort -unique [concat $signal_nets $near]]
+      puts "eco: attempt $attempt left violations; [llength $signal_nets] signal nets on and around\
+        them lose their wires and the router starts again"
       eco_unroute $signal_nets
       continue
     }
