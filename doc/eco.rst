@@ -172,6 +172,34 @@ drop, power, equivalence, the frozen items and the bench passed. ``signoff
 run signoff/mpf_eco.toml --release`` on the same build ended with the same
 verdict and the same five failed checks.
 
+Last round, tried on run 18's database
+=======================================
+
+From commit a6643f1 the ECO ends in the same last round as the frozen block's
+route ECO (``runs/run19_last_round.rst``): threshold-voltage swaps between the
+LVT and SLVT twins of a cell, which share outline and pins, at SS and FF in one
+session; hold repair and slew repeaters at FF; and a route of the changed nets
+among the kept wires. Its sessions were run by hand, with the stage settings,
+on run 18's rerouted database and SPEF (not through make, since the new stages
+change the earlier stages' input lists):
+
+* The swap session (at commit bf89220, before port paths were left out)
+  gave SLVT to 13 cells for setup: four launching registers, one capturing
+  register (``u_sched/grant[59]``) and eight gates and buffers of
+  ``u_expand``, ``u_trigger_in`` and ``u_merge/u_select``; it took setup at SS from
+  -56.76 ps on 30 endpoints to +3.05 ps; hold at FF went from +6.89 to +5.78
+  ps. One more swap, of the ``BUFx24`` repeater ``u_merge/wire34552``, took
+  the FF slew of its four loads from 325.0 to 323.7 ps, against a limit of
+  320.
+* The FF session found no hold miss; one ``BUFx6f`` halfway along
+  ``u_merge/net34552`` took the four loads, with no pin over the slew limit
+  on the estimate.
+* The route of the two changed nets stopped with DRT-1231 on
+  ``g_context[6].g_slot[3].stored_addr[24]``'s D pin, as run 19's did; with
+  that net unrouted, the second attempt ended with 62 violations, and the
+  session was stopped in its third attempt to give run 19 the machine. No
+  extracted figure or sign-off run of this round exists.
+
 Not measured
 ============
 
