@@ -310,7 +310,8 @@ below has a run that tested it.
        checked by ``scripts/clock_report.tcl``.
      - Run 7 trials; run 8's tree (378.0 ps, 118.6 ps); run 13's final tree
        219.2 ps and 60.3 ps, skew still 2.3 ps over; run 17's, after the
-       route ECO's clock split, 220.9 ps and 67.8 ps
+       route ECO's clock split, 220.9 ps and 67.8 ps; run 19's, with the
+       split's new cut, 220.9 ps and 69.5 ps
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high
@@ -332,10 +333,12 @@ below has a run that tested it.
        The incremental reroute of the route ECO stopped with DRT-1231, so
        the route ECO in the chain reroutes every signal net along its
        guides: none left in run 16, 3 M6 spacing violations over bank 11's
-       read bus in run 17.
+       read bus in run 17, none in run 19, whose last round routes only the
+       changed nets among the kept wires.
      - Run 8 (router stopped at 5,078 violations); run 12 (2 violations after
        15 iterations), ``runs/run12_floorplan.rst``; runs 16 and 17
-       (``runs/run17_route_eco.rst``)
+       (``runs/run17_route_eco.rst``); run 19: sign-off's routing, DRC and
+       LVS pass (``runs/run19_last_round.rst``)
    * - C5
      - 182 signal pins over 320 ps and 10 clock pins over 60 ps.
      - medium
@@ -344,7 +347,8 @@ below has a run that tested it.
        of the tree builder's buffers split between the buffer and a copy
        first, slew repair with a 15% margin, then a reroute of every signal
        net. Run 17 has no signal pin over the limit and 3 clock pins at
-       76.2 ps, all under a slot clock net that the split changed.
+       76.2 ps, all under a slot clock net that the split changed; run 19,
+       with the split's new cut, has none over either limit.
      - Run 10; run 12's trials (``runs/run12_floorplan.rst``); runs 13 and
        15; runs 16 and 17 (``runs/run16_route_eco.rst``,
        ``runs/run17_route_eco.rst``)
@@ -356,12 +360,15 @@ below has a run that tested it.
        extracted parasitics in the routed-database ECO.
      - Run 13: hold met at every corner (+2.4 ps at FF) without the ECO.
        Run 17, with it: -9.4 ps at FF on 3 scan inputs behind a slot clock
-       net that the ECO changed and timed with the estimate
+       net that the ECO changed and timed with the estimate. Run 19's last
+       round repairs hold with the routed clock extracted: met at every
+       corner, +3.9 ps at FF
    * - C7
      - ``rst_n`` to ``trig_ready`` was last stated in run 4, 11.3 ps short.
      - low
-     - None needed: run 6's sign-off has it at +44.2 ps at SS, run 13's at
-       +38.3 ps.
+     - None needed for runs 6 and 13: run 6's sign-off has it at +44.2 ps
+       at SS, run 13's at +38.3 ps. Run 19 misses it by 11.4 ps at SS
+       (open, ``runs/run19_last_round.rst``).
      - Runs 6 and 13 sign-off, ``output_setup`` item
    * - C8
      - The size-ceiling pending row listed a limit that is not a miss.

@@ -124,7 +124,59 @@ between earlier hold buffers in rows already full of them, at x = 231, 244
 and 267 um. The next commit gives the round's new cells a free site on each
 side; a hand-run trial of that is under *Padding trial*.
 
-RESULTS_PLACEHOLDER
+Sign-off
+--------
+
+``signoff run signoff/mpf.toml -j 8`` on the final database, with the pending
+rows of commit 7de7d2b (run 17's), ended ``SIGNOFF FAIL mpf (not signed off):
+26 passed; failed: routing; open: slack, clocks``
+(``excerpts/run19_signoff.txt``):
+
+* routing failed only on its stale pending row: no routing item fails, so
+  the row ``mpf:routing`` is removed. Sign-off's routing, DRC and LVS checks
+  found nothing where the router's own last check counted 4 shorts.
+* slack: setup at SS misses by 11.4 ps on 1 of 18,234 endpoints, the reset
+  port path ``rst_n`` to ``u_trigger_in/trig_ready``, which the flow's
+  one-corner extraction read as met (+0.9 ps after the reroute, no miss after
+  the last round); every internal path meets setup, and hold is met at every
+  corner (+3.9 ps at FF, +10.1 ps at TT, +12.3 ps at SS). Run 17: -6.8 ps on
+  10 endpoints and -9.4 ps of hold at FF.
+* clocks: clock slew is met (47.4 ps at TT at most; run 17 76.2 ps on 3
+  pins). One port register, ``g_context[11].g_slot[1].stored_addr[6]``, is
+  clocked 61.9 ps from the port registers' mean against 58.8 (run 17: 61.6).
+* electrical, LVS, DRC, IR drop, power, equivalence, gate simulation, the
+  bench, coverage and mutants pass; the record check passes.
+
+``make -k signoff-scripts`` (``excerpts/run19_scripts.txt``): bump list,
+scan shift (eight chains), four-state reset, SLVT share (15.9% of 79,724
+cells) and the floorplan and scan targets pass; the clock report fails its
+skew target: 220.9 ps of insertion (at most 350) and 69.5 ps of skew against
+58, registers from 151.4 to 220.9 ps at SS (run 17: 67.8 ps).
+
+Not closed, and why
+-------------------
+
+* The reset port path is a port budget: ``rst_n`` arrives 400 ps after the
+  port clock, and the path through three hold buffers, the input buffer
+  and ``u_trigger_in``'s reset logic to ``trig_ready`` has
+  no slack left at SS. The flow's sessions and sign-off refer the port delay
+  to different registers (``at_mean_arrival``), 12 ps apart here. The swap
+  session leaves port paths alone since commit 93a7781; a one-corner SS swap
+  of the path's LVT cells (input buffer, ``_779_``, ``place14771``,
+  ``place14772`` among them) is the next step, untried.
+* The port register and the tree's skew come from the slot clock trees,
+  whose registers sit near their consumers 142 to 266 um apart (run 17's
+  record); the split improved slew, not skew.
+
+Padding trial
+-------------
+
+The last FF session at commit 673f03f, which pads the round's new cells by a
+site each side, was run by hand on run 19's ``5_4_1_vt.odb`` with the stage
+settings: the 6 hold buffers landed elsewhere (mean move 0.84 um against
+0.49), and its route's second attempt ended with 11 violations on other
+nets; its third attempt, with 569 nets around the markers unrouted, had not
+ended when this record was written.
 
 Trial on run 17's database
 --------------------------

@@ -47,6 +47,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 17   2333abd     route ECO     28           -6.8    -39       -9.4 (FF)   --        3     --
 17   2333abd     sign-off      28           -6.8    -39       -9.4 (FF)   --        3     33,051, 61.6%
 18   2f3e28e     kit ECO       28           -56.8   -492      +6.9 (FF)   --        0     --
+19   f9b2572     route ECO     28           -3.1    -10       -7.6 (FF)   --        0     --
+19   7de7d2b     last round    28           met     0         met (FF)    --        4     --
+19   7de7d2b     sign-off      28           -11.4   -11       +3.9 (FF)   --        4     --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -111,12 +114,22 @@ kit-update ECO of commit 2f3e28e on a copy of run 15's final database; its
 row is the flow's own extraction on the updated kit after the reroute, and its
 DRC column the router's count (``doc/eco.rst``).
 
+Run 19 is ``make route_eco`` at commit f9b2572 and then ``make finish`` at
+commit 7de7d2b in run 15's checkout and build folder: the route ECO again from
+run 15's detailed route with the clock split of commit ba2f07c, and the new
+last round on its rerouted database. Both rows are the flow's own extraction
+(the last round's at SS from its route session and at FF from
+``route_eco_last``) and the router's count; "met" means no failing endpoint,
+and the figure of the worst slack was not printed. Its sign-off row is the
+command's figures; its DRC column is the router's count (4 shorts), where
+sign-off's routing, DRC and LVS checks found none (``run19_last_round.rst``).
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
-``run16_route_eco.rst``, ``run17_route_eco.rst``.
+``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

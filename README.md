@@ -18,20 +18,21 @@ items. The kit-update ECO is not signed off either: run 18 (`doc/eco.rst`) ends 
 mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC driver items and the
 record check. `signoff/pending` lists every open item, and `runs/` gives the diagnosis of each.
 
-**Run 17 (commit 2333abd, `runs/run17_route_eco.rst`) is the newest build of the frozen block and
-is not signed off either.** It put the routed-database ECO into make's chain (a clock split of the
-slow tree nets, slew, hold and setup repair with extracted parasitics, and a reroute of every
-signal net) and ran from run 15's detailed route, whose stages were unchanged. Its sign-off:
-setup at SS misses by 6.8 ps on 10 endpoints, hold misses by 9.4 ps at FF on 3 scan inputs, 3
-clock pins exceed the clock slew limit at TT and 1 port register the port skew limit, and the
-router left 3 M6 spacing violations; signal slew and LVS now pass. The project's checks pass
-except the clock tree's skew (67.8 ps against 58). `signoff run signoff/mpf.toml --release` on
-run 17's build with the pending rows of commit 009275e ends `SIGNOFF FAIL mpf`, 26 passed; failed
-routing, slack and clocks.
+**Run 19 (commit 7de7d2b, `runs/run19_last_round.rst`) is the newest build of the frozen block and
+is not signed off: `SIGNOFF FAIL mpf`, 26 passed, with two items open.** It reran the
+routed-database ECO from run 15's detailed route with the new clock split (the reroute converged to
+no violation) and ended in a new last round on the rerouted database: threshold-voltage swaps
+between LVT and SLVT twins, hold repair and slew repeaters at FF, and a route of the changed nets
+among the kept wires. Its sign-off: setup at SS misses by 11.4 ps on 1 of 18,234 endpoints, the
+reset port path `rst_n` to `trig_ready`; one port register is clocked 61.9 ps from the port
+registers' mean against 58.8. Hold at every corner, clock and signal slew, routing, DRC, LVS, IR
+drop, power, equivalence, the bench, coverage and mutants pass; the routing check failed only on
+its stale pending row, now removed. The project's checks pass except the clock tree's skew (69.5 ps
+against 58).
 
-![Routed design, run 17](runs/mpf_layout.png)
+![Routed design, run 19](runs/mpf_layout.png)
 
-The picture is run 17's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is run 19's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
 between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
@@ -40,27 +41,27 @@ are hidden.
 ## Targets and results
 
 Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0), which run
-15 repeated to the digit, and from run 17's sign-off where the route ECO changed them. The ECO column is run 13's ECO measured by the flow's own
+15 repeated to the digit, and from runs 17 and 19's sign-off where the route ECO changed them. The ECO column is run 13's ECO measured by the flow's own
 extraction on the updated kit after its reroute (`doc/eco.rst`), since its sign-off run was lost;
 none of it is a sign-off figure.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -6.8 ps on 10 of 18,234 endpoints, extracted (run 17); -25.1 ps on 10 (run 13); run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
-| Hold, also at FF | no violation | -9.4 ps at FF on 3 scan inputs and -0.9 ps at TT on 1, met at SS (run 17); met in run 13: +2.4 ps at FF, +22.5 ps at SS | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | signal slew met at every corner; clock pins 76.2 ps on 3 of 7,983 at TT (run 17); run 13: 53 pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; every internal path met (run 19); run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
+| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.1 ps at TT, +12.3 ps at SS (run 19); run 17: -9.4 ps at FF on 3 scan inputs | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (run 19); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met; `rst_n` to `trig_ready` +38.3 ps at SS; port registers within 58.6 ps of the mean clock, limit 58.8 (run 13); run 17: one port register 61.6 ps from the mean | not run |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | one port register 61.9 ps from the mean clock, limit 58.8, and `rst_n` to `trig_ready` -11.4 ps at SS (run 19); run 13: met, `rst_n` to `trig_ready` +38.3 ps | not run |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
-| SLVT share | 28% of cells at most | 16.0% of 79,341 cells (run 13) | not measured |
+| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (run 19); 16.0% of 79,341 (run 13) | not measured |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | 220.9 ps insertion, 67.8 ps skew at SS on the final database (run 17): skew missed by 9.8 ps; run 13: 219.2 ps and 60.3 ps | not measured |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | 220.9 ps insertion, 69.5 ps skew at SS on the final database (run 19): skew missed by 11.5 ps; run 17: 67.8 ps; run 13: 219.2 ps and 60.3 ps | not measured |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
-| DRC, LVS, equivalence | clean | DRC, LVS and equivalence pass, and the router left 3 M6 spacing violations (run 17); run 13: 2 violations, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
+| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (run 19; the router's own last check counted 4 shorts that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
 | Banned cells after the kit-update ECO | none | 6,490 `INVx1` in run 13's frozen database | 0 of 79,450 cells in the final database and netlist (run 13) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
@@ -77,8 +78,9 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 20 minutes from a clean checkout with an empty HOME, at commit a2f85be on a machine shared with a flow run; about 33 minutes at commit 59ecf35 on the slower machine of runs 15 and 16): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO, fill and GDS |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO and its last round, fill and GDS |
 | `make route_eco` | the routed-database ECO on the installed kit, one corner a session with the routed nets extracted (stages `route_eco_clock` to `route_eco_route`): clock nets over 50 ps at TT split between their tree buffer and a copy, slew and capacitance at SS with a 15% margin, hold at FF with a 10 ps margin, hold and setup at SS, then every signal net rerouted along its guides on 12 threads, and an FF report; the output is `build/flow/mpf/5_3_eco.odb`, the sessions' reports are in `build/flow/mpf/route_eco/reports` |
+| `make route_eco_vt route_eco_last_hold route_eco_last_route route_eco_last` | the last round on the rerouted database, reading the reroute's SPEF (`build/flow/mpf/route_eco/4_route.spef`): LVT and SLVT swaps for setup at SS and hold at FF (port paths left alone), hold repair at FF with a 5 ps margin and a repeater on each net whose loads exceed the slew limit, then a route of the changed nets and of the reroute's violation nets among the kept wires, restarted with more nets unrouted after DRT-1231 or leftover violations (four attempts), and an FF report; the output is `build/flow/mpf/5_4_eco.odb`, the reports are in `build/flow/mpf/route_eco/last/reports`; the kit-update ECO ends in the same round (`eco_vt`, `eco_last_hold`, `eco_last_route`) |
 | `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
@@ -117,29 +119,28 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup and hold (run 17): setup at SS misses by 6.8 ps on 10 endpoints into the scheduler; hold
-  misses by 9.4 ps at FF (0.9 ps at TT) on 3 scan inputs of tree slot `g_context[4].g_slot[1]`,
-  whose clock gate the route ECO made x2 and whose level-2 slot clock net it split. The hold
-  session timed that net with the wire estimate before it was routed. The same slot's 3 registers
-  see 76.2 ps of clock slew at TT (limit 60), and one register of slot `g_context[11].g_slot[1]`
-  is 61.6 ps from the port registers' mean clock (limit 58.8). The split at the median had left a
-  register about 70 um from its buffer; from commit ba2f07c the split cuts where both groups'
-  boxes are smallest, which no reroute has tried yet. A last ECO stage on the rerouted database
-  (hold repair with the routed clock extracted and an incremental route of the few changed nets)
-  is not written.
-- Routing (run 17): the full reroute along the guides ended with 3 M6 spacing violations between
-  bank 11's read bus and the supply straps at x = 221.3 to 221.9 um, y = 121.6 to 122.0 um, after
-  16 passes and 11,520 s; run 16's reroute of the same database had converged to none in 4,230 s.
-  Runs 13 and 15 left 2 violations, one of them a short.
-- The clock tree misses its skew target: 67.8 ps against 58 at SS in run 17, whose split of the
-  slow level-4 tree nets made their registers earlier (60.3 ps in runs 13 and 15).
+- Setup (run 19): the reset port path `rst_n` to `trig_ready` misses by 11.4 ps at SS; the flow's
+  one-corner sessions read it as met, since they refer the port delay to another register than
+  sign-off does (12 ps apart). The last round's swap session leaves port paths alone; a one-corner
+  swap of that path's LVT cells is the next step, untried.
+- Port skew (run 19): register `g_context[11].g_slot[1].stored_addr[6]` is clocked 61.9 ps from
+  the port registers' mean against 58.8.
+- The clock tree misses its skew target: 69.5 ps against 58 at SS in run 19 (registers from 151.4
+  to 220.9 ps); the slot clock trees span 142 to 266 um, since their registers sit near their
+  consumers.
+- The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
+  three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
+  DRC and LVS checks found none). Commit 673f03f pads the round's new cells by a site each side; a
+  hand-run trial had not finished when this was written, and no make run has used it.
 - The kit-update ECO is not signed off. Run 18 ran the ECO of commit 2f3e28e on a copy of run 15's
   final database: `SIGNOFF FAIL mpf-eco`, 25 passed; failed slack (setup at SS -56.8 ps on 30
   endpoints), clocks (the frozen block's 18 clock pins, now 92.4 ps, and one port register),
   electrical (4 pins at FF), sdc (the configuration's clock-pin drivers, corrected in commit
   3d6e296) and record (no `mpf-eco` row in `runs/signoff.csv`). Routing, DRC, LVS, IR drop and the
   frozen items pass, and no banned instance remains (`doc/eco.rst`); `signoff run --release` on it
-  fails the same five checks. The ECO has not been run on run 17's database.
+  fails the same five checks. The ECO has not been run on run 17's or run 19's database. Its new last round took setup on
+  run 18's rerouted database from -56.8 to +3.05 ps by 13 threshold-voltage swaps, in a hand-run
+  trial whose route did not finish; no sign-off has run on it.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
