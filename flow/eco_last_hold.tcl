@@ -63,18 +63,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 # do not form a tree for every net.
 puts "eco: [slew_repeaters BUFx6f_ASAP7_75t_L] repeaters for loads over the slew limit"
 lassign [eco_changes $before] changed
-# New cells keep a free site on each side, so that the router can reach their pins. Run 19's last
-# round placed three hold buffers between earlier hold buffers, and the router left one short at
-# each of their input nets through four attempts, 461 nets around them rerouted in the last.
-set new_cells {}
-foreach name $changed {
-  if {![dict exists $places_before $name]} {
-    lappend new_cells $name
-  }
-}
-if {[llength $new_cells]} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
 eco_place $changed
 eco_report "after the last hold and slew repair, changed nets estimated" $reports/2_hold_after.rpt
 

@@ -9,9 +9,9 @@ ba2f07c), and replaced run 17's route-ECO databases.
 
 * ``make route_eco`` at commit f9b2572: the first round of the route ECO,
   with the clock split that cuts where both groups' boxes are smallest.
-* ``make finish`` at commit 7de7d2b (the last round as it stands but for the
-  new cells' placement padding of the next commit; earlier attempts of the
-  round at a6643f1 to 93a7781 are described under *Last round*): the new
+* ``make finish`` at commit 7de7d2b (the last round as it stands; earlier
+  attempts of the round at a6643f1 to 93a7781 are described under *Last
+  round*): the new
   last round on the rerouted database (``route_eco_vt``,
   ``route_eco_last_hold``, ``route_eco_last_route``, ``route_eco_last``),
   then fill and GDS; then ``signoff run signoff/mpf.toml -j 8`` and ``make -k
@@ -121,8 +121,9 @@ unrouted, went 1,490, 140, 89 ... and ended with the same 4 shorts. Each
 short is on the input net of one of the round's new hold buffers
 (``hold34908``, ``hold34910``, ``hold34911``), which the legalizer had put
 between earlier hold buffers in rows already full of them, at x = 231, 244
-and 267 um. The next commit gives the round's new cells a free site on each
-side; a hand-run trial of that is under *Padding trial*.
+and 267 um. Commit 673f03f gave the round's new cells a free site on each
+side; a hand-run trial of that made it worse and it was taken out again
+(under *Padding trial*).
 
 Sign-off
 --------
@@ -171,23 +172,13 @@ Not closed, and why
 Padding trial
 -------------
 
-The last FF session at commit 673f03f, which pads the round's new cells by a
-site each side, was run by hand on run 19's ``5_4_1_vt.odb`` with the stage
-settings: the 6 hold buffers landed elsewhere (mean move 0.84 um against
-0.49), and its route's second attempt ended with 11 violations on other
-nets; its third attempt, with 569 nets around the markers unrouted, had not
-ended when this record was written.
-
-Trial on run 17's database
---------------------------
-
-Before run 19's reroute ended, the last round's sessions were run by hand, with
-the stage settings, on a copy of run 17's rerouted database (``5_3_eco.odb``,
-its SPEF and violation report). The swap session changed 5 cells (four
-launching registers to SLVT flops and one ``AND4x2``) and took setup at SS
-from -6.79 ps on 10 endpoints to +3.25 ps; the hold session added 10
-buffers for the 3 scan inputs at -9.37 ps; the router routed their nets and
-the two nets of run 17's three M6 spacing violations in 82, 8, 6, 2, 2 ...
-and 0 violations (the log of that session was lost, the counts are from its
-progress lines). Extracted after it: no setup, hold, slew or capacitance
-miss at SS or at FF. The trial had no sign-off run.
+The last FF session at commit 673f03f, which padded the round's new cells by
+a site each side, was run by hand on run 19's ``5_4_1_vt.odb`` with the stage
+settings. The 6 hold buffers landed elsewhere (mean move 0.84 um against
+0.49), but the route did worse: its second attempt went 32, 15, 17 and then 11
+violations through six iterations, and its third, with 569 nets around the
+markers unrouted, 1,683, 182, 108, 13 and again 11, on the new buffers' nets
+among the same dense hold buffers and bank 11's read bus. The padding was
+taken out again (the commit after 2e758d2), so the chain is the one that built run
+19. The hold buffers of the first round crowd these rows; placing the round's
+buffers away from them, or fewer hold buffers there, is untried.

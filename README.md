@@ -130,8 +130,9 @@ result is rebuilt from the committed files.
   consumers.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
-  DRC and LVS checks found none). Commit 673f03f pads the round's new cells by a site each side; a
-  hand-run trial had not finished when this was written, and no make run has used it.
+  DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
+  worse (11 violations) and was taken out again; placing the round's buffers away from the first
+  round's hold buffers is untried.
 - The kit-update ECO is not signed off. Run 18 ran the ECO of commit 2f3e28e on a copy of run 15's
   final database: `SIGNOFF FAIL mpf-eco`, 25 passed; failed slack (setup at SS -56.8 ps on 30
   endpoints), clocks (the frozen block's 18 clock pins, now 92.4 ps, and one port register),
