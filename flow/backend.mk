@@ -176,10 +176,36 @@ route_eco_last: route_eco_last_route
 	  --outputs $(ROUTE_ECO_LAST)/reports/5_4_eco_fast.rpt -- \
 	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_eco.odb,,fast,ECO_BUILD=$(ROUTE_ECO_LAST) ECO_CHECK=5_4_eco_fast,flow/eco_check.tcl)'
 
+# Port paths and port registers' clocks at SS, then hold at FF: threshold-voltage swaps, with the
+# constraints read after the extracted SPEF, in sign-off's order (flow/eco_port.tcl). The other
+# sessions read the constraints before any parasitics, and their port delays counted from a
+# register 12 ps from sign-off's (run 19). No wire changes.
+ROUTE_ECO_PORT_SETUP_MARGIN := 15
+ROUTE_ECO_PORT_SKEW_TARGET := 55
+ROUTE_ECO_PORT_HOLD_MARGIN := 3
+
+route_eco_port_setup: route_eco_last
+	@$(STAGE) route_eco_port_setup --stamp $(BUILD)/5_4_5_port.sha256 --log $(BUILD)/logs/5_4_5_port.log \
+	  --inputs $(BUILD)/5_4_eco.odb $(ROUTE_ECO_LAST)/5_4_eco_fast.spef flow/eco_port.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(BUILD)/5_4_5_port.odb $(ROUTE_ECO_LAST)/port_swaps.txt -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_eco.odb,$(BUILD)/5_4_5_port.odb,slow,\
+	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_SPEF=$(ROUTE_ECO_LAST)/5_4_eco_fast.spef ECO_PORT_STEP=setup \
+	    ECO_PORT_SWAPS=$(ROUTE_ECO_LAST)/port_swaps.txt ECO_PORT_SETUP_MARGIN=$(ROUTE_ECO_PORT_SETUP_MARGIN) \
+	    ECO_PORT_SKEW_TARGET=$(ROUTE_ECO_PORT_SKEW_TARGET),flow/eco_port.tcl)'
+
+route_eco_port_hold: route_eco_port_setup
+	@$(STAGE) route_eco_port_hold --stamp $(BUILD)/5_4_6_port.sha256 --log $(BUILD)/logs/5_4_6_port.log \
+	  --inputs $(BUILD)/5_4_5_port.odb $(ROUTE_ECO_LAST)/5_4_eco_fast.spef $(ROUTE_ECO_LAST)/port_swaps.txt \
+	    flow/eco_port.tcl $(SETUP_ROUTE_ECO) \
+	  --outputs $(BUILD)/5_4_port.odb -- \
+	  sh -c '$(call ROUTE_ECO_RUN,$(BUILD)/5_4_5_port.odb,$(BUILD)/5_4_port.odb,fast,\
+	    ECO_BUILD=$(ROUTE_ECO_LAST) ECO_SPEF=$(ROUTE_ECO_LAST)/5_4_eco_fast.spef ECO_PORT_STEP=hold \
+	    ECO_PORT_SWAPS=$(ROUTE_ECO_LAST)/port_swaps.txt ECO_PORT_HOLD_MARGIN=$(ROUTE_ECO_PORT_HOLD_MARGIN),flow/eco_port.tcl)'
+
 # Fill and GDS read the last round of the routed-database ECO
-finish: route_eco_last
+finish: route_eco_port_hold
 	@$(STAGE) finish --stamp $(BUILD)/6_final.sha256 --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/5_4_eco.odb flow/finish.tcl $(SETUP_BACKEND) \
+	  --inputs $(BUILD)/5_4_port.odb flow/finish.tcl $(SETUP_BACKEND) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds -- \
 	  $(OPENROAD_RUN) flow/finish.tcl
 

@@ -59,7 +59,7 @@ KIT_FILES := $(filter-out $(KIT)/config.mk,$(patsubst $(PLATFORM_DIR)/%,$(KIT)/%
 SETUP_ECO := flow/eco_kit.tcl flow/eco_common.tcl $(SDC_FUNC) $(KIT_FILES)
 
 .PHONY: eco eco_before eco_before_slow eco_before_fast eco_swap eco_hold eco_repair eco_route eco_vt eco_last_hold \
-  eco_last_route eco_after eco_finish eco-signoff
+  eco_last_route eco_after eco_port_setup eco_port_hold eco_finish eco-signoff
 
 # Frozen database at SS and FF on the updated kit, for comparison
 eco_before: eco_before_slow eco_before_fast
@@ -151,11 +151,37 @@ eco_after: eco_last_route
 	  $(ECO_ENV) FLOW_CORNER=fast ECO_INPUT=$(ECO_BUILD)/5_eco.odb ECO_CHECK=5_after_fast \
 	  $(OPENROAD_ECO) flow/eco_check.tcl
 
-eco_finish: eco_last_route
+# Port paths and port registers' clocks at SS, then hold at FF, with the constraints read after the
+# extracted SPEF as sign-off reads them (flow/eco_port.tcl); no wire changes
+ECO_PORT_SETUP_MARGIN := 15
+ECO_PORT_SKEW_TARGET := 55
+ECO_PORT_HOLD_MARGIN := 3
+
+eco_port_setup: eco_after
+	@$(STAGE) eco_port_setup --stamp $(ECO_BUILD)/5_4_port.sha256 --log $(ECO_BUILD)/logs/5_4_port.log \
+	  --inputs $(ECO_BUILD)/5_eco.odb $(ECO_BUILD)/5_after_fast.spef flow/eco_port.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/5_4_port.odb $(ECO_LAST)/port_swaps.txt -- \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/5_after_fast.spef FLOW_CORNER=slow \
+	  ECO_PORT_STEP=setup ECO_PORT_SWAPS=$(ECO_LAST)/port_swaps.txt \
+	  ECO_PORT_SETUP_MARGIN=$(ECO_PORT_SETUP_MARGIN) ECO_PORT_SKEW_TARGET=$(ECO_PORT_SKEW_TARGET) \
+	  ECO_INPUT=$(ECO_BUILD)/5_eco.odb ECO_OUTPUT=$(ECO_BUILD)/5_4_port.odb \
+	  $(OPENROAD_ECO) flow/eco_port.tcl
+
+eco_port_hold: eco_port_setup
+	@$(STAGE) eco_port_hold --stamp $(ECO_BUILD)/5_5_port.sha256 --log $(ECO_BUILD)/logs/5_5_port.log \
+	  --inputs $(ECO_BUILD)/5_4_port.odb $(ECO_BUILD)/5_after_fast.spef $(ECO_LAST)/port_swaps.txt \
+	    flow/eco_port.tcl $(SETUP_ECO) \
+	  --outputs $(ECO_BUILD)/5_port.odb -- \
+	  $(ECO_ENV) ECO_BUILD=$(ECO_LAST) ECO_SPEF=$(ECO_BUILD)/5_after_fast.spef FLOW_CORNER=fast \
+	  ECO_PORT_STEP=hold ECO_PORT_SWAPS=$(ECO_LAST)/port_swaps.txt ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+	  ECO_INPUT=$(ECO_BUILD)/5_4_port.odb ECO_OUTPUT=$(ECO_BUILD)/5_port.odb \
+	  $(OPENROAD_ECO) flow/eco_port.tcl
+
+eco_finish: eco_port_hold
 	@$(STAGE) eco_finish --stamp $(ECO_BUILD)/final.sha256 --log $(ECO_BUILD)/logs/6_final.log \
-	  --inputs $(ECO_BUILD)/5_eco.odb flow/eco_finish.tcl $(SETUP_ECO) \
+	  --inputs $(ECO_BUILD)/5_port.odb flow/eco_finish.tcl $(SETUP_ECO) \
 	  --outputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds -- \
-	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(ECO_BUILD)/5_eco.odb \
+	  $(ECO_ENV) FLOW_CORNER=slow ECO_INPUT=$(ECO_BUILD)/5_port.odb \
 	  $(OPENROAD_ECO) flow/eco_finish.tcl
 
 # The whole ECO, ending in the banned-cell count, which fails on any

@@ -1,7 +1,7 @@
 # Final database and views
 
 source flow/setup.tcl
-read_db $build/5_4_eco.odb
+read_db $build/5_4_port.odb
 read_constraints
 
 # Fill every row
