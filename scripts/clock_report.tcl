@@ -13,7 +13,11 @@ read_db $database
 set ::clock_tree_built 1
 read_constraints
 
-# Use routed parasitics when the database has routes, else the placement estimate
+# A routed database is extracted, as sign-off extracts it, and the SPEF read at both corners; an
+# unrouted one takes the placement estimate. Run 21's final database read 220.9 ps of insertion and
+# 69.5 ps of skew with the global-route estimate that this script used before (EST-0026: many nets
+# had no route in it), and 369.9 ps and 113.7 ps extracted; the extracted mean arrival at SS, 306.3
+# ps, is sign-off's (306.4 ps).
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -21,13 +25,23 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+file mkdir $build/reports
 if {$routed} {
-  estimate_parasitics -global_routing
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/reports/clock_report.spef
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "clock report: extraction wrote no SPEF"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-
 # Collect the clock pins of the registers on functional port paths
 set inputs {}
 set outputs {}
@@ -71,7 +85,6 @@ proc arrivals {pins} {
 }
 
 # Print insertion delay and spread for each group
-file mkdir $build/reports
 set report [open $build/reports/clock.rpt w]
 set header [format "%-16s %-9s %-5s %6s %9s %9s %9s %9s" group clock corner pins "min ps" "max ps" "mean ps" "spread ps"]
 puts $header
