@@ -311,7 +311,12 @@ below has a run that tested it.
      - Run 7 trials; run 8's tree (378.0 ps, 118.6 ps); run 13's final tree
        219.2 ps and 60.3 ps, skew still 2.3 ps over; run 17's, after the
        route ECO's clock split, 220.9 ps and 67.8 ps; run 19's, with the
-       split's new cut, 220.9 ps and 69.5 ps
+       split's new cut, 220.9 ps and 69.5 ps. Those final-database figures
+       read a global-route estimate that had lost many routes; extracted
+       (commit 03ee8f5), run 21's final tree has 369.9 ps and 113.7 ps, the
+       slot registers behind the tree contexts' gates arriving last. Both
+       targets are open (``runs/run21_port_stages.rst``); sign-off's
+       port-register bound is met (50.1 ps against 58.8)
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high
@@ -367,9 +372,13 @@ below has a run that tested it.
      - ``rst_n`` to ``trig_ready`` was last stated in run 4, 11.3 ps short.
      - low
      - None needed for runs 6 and 13: run 6's sign-off has it at +44.2 ps
-       at SS, run 13's at +38.3 ps. Run 19 misses it by 11.4 ps at SS
-       (open, ``runs/run19_last_round.rst``).
-     - Runs 6 and 13 sign-off, ``output_setup`` item
+       at SS, run 13's at +38.3 ps. Run 19 missed it by 11.4 ps at SS,
+       which the flow read as met because its sessions read the constraints
+       before the parasitics and referred the port delays to another
+       register. The port stages (``flow/eco_port.tcl``) read them in
+       sign-off's order and swap the path's cells to SLVT: met in run 21.
+     - Runs 6 and 13 sign-off, ``output_setup`` item; run 21 sign-off,
+       setup at SS +7.9 ps (``runs/run21_port_stages.rst``)
    * - C8
      - The size-ceiling pending row listed a limit that is not a miss.
      - low

@@ -817,7 +817,13 @@ detoured around the SRAMs and broke the 60 ps clock slew limit.
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.
 ``scripts/clock_report.tcl`` reports insertion delay and spread at the port
-registers, the SRAMs and all registers, at both corners.
+registers, the SRAMs and all registers, at both corners, on a routed
+database from its own extraction. Run 21's final database reads 256.2 to
+369.9 ps at SS extracted (113.7 ps of skew), where the registers behind the
+tree contexts' slot gates arrive last; until commit 03ee8f5 the report read
+a global-route estimate, which gave the same database 69.5 ps. Sign-off's
+bound on the port registers, 5% of the period from their mean, is met (50.1
+ps in run 21).
 
 Floorplan
 =========

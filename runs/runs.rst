@@ -50,6 +50,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 19   f9b2572     route ECO     28           -3.1    -10       -7.6 (FF)   --        0     --
 19   7de7d2b     last round    28           met     0         met (FF)    --        4     --
 19   7de7d2b     sign-off      28           -11.4   -11       +3.9 (FF)   --        4     --
+21   15ef8c3     port stages   28           +7.9    0         +3.9 (FF)   --        4     --
+21   15ef8c3     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -124,12 +126,19 @@ and the figure of the worst slack was not printed. Its sign-off row is the
 command's figures; its DRC column is the router's count (4 shorts), where
 sign-off's routing, DRC and LVS checks found none (``run19_last_round.rst``).
 
+Run 21 is ``make finish`` at commit 15ef8c3 in run 15's checkout and build
+folder, atop run 19: the two port stages and fill and GDS. Its port-stage row
+is the flow's own extraction, read in sign-off's order, and the router's count
+from run 19; its sign-off row is the command's figures, where sign-off's
+routing, DRC and LVS checks found no violation (``run21_port_stages.rst``).
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
-``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``.
+``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
+``run21_port_stages.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.
