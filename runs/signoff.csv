@@ -3,16 +3,16 @@ mpf,bench_latency_first_cycles,9
 mpf,bench_latency_last_cycles,22
 mpf,bench_lookups_per_trigger,7
 mpf,bench_trigger_interval_cycles,1.801
-mpf,cell_area_um2,10543.3
+mpf,cell_area_um2,10579.7
 mpf,core_area_um2,54023.6
 mpf,die_area_um2,56106.5
 mpf,excepted_endpoints,332
 mpf,exceptions,6
-mpf,hold_slack_ns,0.002363
+mpf,hold_slack_ns,0.003909
 mpf,max_delays_ns,1.176
 mpf,period_ns,1.176
-mpf,power_mw,111.176
-mpf,setup_slack_ns,-0.025079
+mpf,power_mw,111.177
+mpf,setup_slack_ns,0.0079
 mpf,synth_cells,61166
 mpf,timed_endpoints,36602
-mpf,wire_length_um,1.02721e+06
+mpf,wire_length_um,1.02741e+06
