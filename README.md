@@ -18,21 +18,23 @@ items. The kit-update ECO is not signed off either: run 18 (`doc/eco.rst`) ends 
 mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC driver items and the
 record check. `signoff/pending` lists every open item, and `runs/` gives the diagnosis of each.
 
-**Run 19 (commit 7de7d2b, `runs/run19_last_round.rst`) is the newest build of the frozen block and
-is not signed off: `SIGNOFF FAIL mpf`, 26 passed, with two items open.** It reran the
-routed-database ECO from run 15's detailed route with the new clock split (the reroute converged to
-no violation) and ended in a new last round on the rerouted database: threshold-voltage swaps
-between LVT and SLVT twins, hold repair and slew repeaters at FF, and a route of the changed nets
-among the kept wires. Its sign-off: setup at SS misses by 11.4 ps on 1 of 18,234 endpoints, the
-reset port path `rst_n` to `trig_ready`; one port register is clocked 61.9 ps from the port
-registers' mean against 58.8. Hold at every corner, clock and signal slew, routing, DRC, LVS, IR
-drop, power, equivalence, the bench, coverage and mutants pass; the routing check failed only on
-its stale pending row, now removed. The project's checks pass except the clock tree's skew (69.5 ps
-against 58).
+**The frozen block is signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
+its figures in `runs/signoff.csv`; `runs/run21_port_stages.rst`).** Run 21 is not a clean `make
+signoff`: it is `make finish` at commit 15ef8c3 in the
+checkout and build folder of run 15 (a clean clone of 028d664), whose stages up to the route ECO's
+last round were run 19's and were up to date by content, so only the two new port stages, fill and
+GDS ran. The port stages read the extracted SPEF before the constraints, as sign-off does, so that
+the port delays count from sign-off's reference register, and swap cells to SLVT: the reset path
+`rst_n` to `trig_ready` went from -11.4 ps to met, and the port register that was 61.9 ps from the
+mean clock to 48.8 ps. Sign-off: setup at SS +7.9 ps, hold +3.9 ps at FF, port registers within
+50.1 ps of the mean (limit 58.8), clock slew 47.4 ps at TT, no router, DRC or LVS violation, IR
+drop 2.13%. The project's checks pass except the clock report, which now extracts the routed
+database and finds 369.9 ps of insertion and 113.7 ps of skew at SS against the specification's
+350 and 58 (until commit 03ee8f5 it read a global-route estimate that gave 220.9 and 69.5 ps).
 
-![Routed design, run 19](runs/mpf_layout.png)
+![Routed design, run 21](runs/mpf_layout.png)
 
-The picture is run 19's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is run 21's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
 between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
@@ -40,28 +42,28 @@ are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 13's sign-off (release 1.0), which run
-15 repeated to the digit, and from runs 17 and 19's sign-off where the route ECO changed them. The ECO column is run 13's ECO measured by the flow's own
+Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), and
+from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is run 13's ECO measured by the flow's own
 extraction on the updated kit after its reroute (`doc/eco.rst`), since its sign-off run was lost;
 none of it is a sign-off figure.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; every internal path met (run 19); run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
-| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.1 ps at TT, +12.3 ps at SS (run 19); run 17: -9.4 ps at FF on 3 scan inputs | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (run 19); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
+| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
 | Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | one port register 61.9 ps from the mean clock, limit 58.8, and `rst_n` to `trig_ready` -11.4 ps at SS (run 19); run 13: met, `rst_n` to `trig_ready` +38.3 ps | not run |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | not run |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
-| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (run 19); 16.0% of 79,341 (run 13) | not measured |
+| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (runs 19 and 21); 16.0% of 79,341 (run 13) | not measured |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | 220.9 ps insertion, 69.5 ps skew at SS on the final database (run 19): skew missed by 11.5 ps; run 17: 67.8 ps; run 13: 219.2 ps and 60.3 ps | not measured |
-| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 13) | not measured |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (run 13) | not measured |
-| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (run 19; the router's own last check counted 4 shorts that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | missed: 369.9 ps insertion, 113.7 ps skew at SS on run 21's final database, extracted; the slot registers behind the tree contexts' gates arrive last. Runs 13 to 19 read 219.2 to 220.9 ps and 60.3 to 69.5 ps with a global-route estimate that had lost many routes | not measured |
+| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | not measured |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | not measured |
+| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
 | Banned cells after the kit-update ECO | none | 6,490 `INVx1` in run 13's frozen database | 0 of 79,450 cells in the final database and netlist (run 13) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
@@ -78,9 +80,10 @@ which is the project's sign-off and judges every check.
 | `make ci` | the test command (about 20 minutes from a clean checkout with an empty HOME, at commit a2f85be on a machine shared with a flow run; about 33 minutes at commit 59ecf35 on the slower machine of runs 15 and 16): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
-| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO and its last round, fill and GDS |
+| `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco route_eco_port_hold finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO, its last round and the port stages, fill and GDS |
 | `make route_eco` | the routed-database ECO on the installed kit, one corner a session with the routed nets extracted (stages `route_eco_clock` to `route_eco_route`): clock nets over 50 ps at TT split between their tree buffer and a copy, slew and capacitance at SS with a 15% margin, hold at FF with a 10 ps margin, hold and setup at SS, then every signal net rerouted along its guides on 12 threads, and an FF report; the output is `build/flow/mpf/5_3_eco.odb`, the sessions' reports are in `build/flow/mpf/route_eco/reports` |
 | `make route_eco_vt route_eco_last_hold route_eco_last_route route_eco_last` | the last round on the rerouted database, reading the reroute's SPEF (`build/flow/mpf/route_eco/4_route.spef`): LVT and SLVT swaps for setup at SS and hold at FF (port paths left alone), hold repair at FF with a 5 ps margin and a repeater on each net whose loads exceed the slew limit, then a route of the changed nets and of the reroute's violation nets among the kept wires, restarted with more nets unrouted after DRT-1231 or leftover violations (four attempts), and an FF report; the output is `build/flow/mpf/5_4_eco.odb`, the reports are in `build/flow/mpf/route_eco/last/reports`; the kit-update ECO ends in the same round (`eco_vt`, `eco_last_hold`, `eco_last_route`) |
+| `make route_eco_port_setup route_eco_port_hold` | the port stages after the last round (`flow/eco_port.tcl`), one corner a session, reading the last round's extracted SPEF before the constraints as sign-off does: at SS, SLVT twins on each port path under 15 ps and on the clock buffers of each port register clocked more than 55 ps after the mean; at FF, each swap undone where hold through it is under 3 ps; the output is `build/flow/mpf/5_4_port.odb`, which fill and GDS read, and the kit-update ECO ends in the same two stages (`eco_port_setup`, `eco_port_hold`) |
 | `make views` | hand-off views of the frozen block in `build/flow/mpf/views`: abstract LEF (`mpf.lef`), netlist (`mpf.v`), SPEF (`mpf.spef`), the SDC of each mode (`mpf.sdc` functional, `mpf_shift.sdc`) and a Liberty model (`mpf_slow.lib`, `mpf_typical.lib`, `mpf_fast.lib`) for each corner, each written in a session of its own; the GDS is `build/flow/mpf/final.gds` |
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
@@ -119,15 +122,17 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- Setup (run 19): the reset port path `rst_n` to `trig_ready` misses by 11.4 ps at SS; the flow's
-  one-corner sessions read it as met, since they refer the port delay to another register than
-  sign-off does (12 ps apart). The last round's swap session leaves port paths alone; a one-corner
-  swap of that path's LVT cells is the next step, untried.
-- Port skew (run 19): register `g_context[11].g_slot[1].stored_addr[6]` is clocked 61.9 ps from
-  the port registers' mean against 58.8.
-- The clock tree misses its skew target: 69.5 ps against 58 at SS in run 19 (registers from 151.4
-  to 220.9 ps); the slot clock trees span 142 to 266 um, since their registers sit near their
-  consumers.
+- The frozen block's sign-off pass (run 21) comes from a build that ran in stages across commits
+  (run 15's clean clone, then runs 19 and 21 in its build folder), not from one `make signoff`
+  from a clean checkout, which takes longer than a working session on this machine.
+- The clock tree misses both targets of the specification at SS on the extracted final database
+  of run 21: 369.9 ps of insertion against 350, 113.7 ps of skew against 58, registers from 256.2
+  to 369.9 ps. The 2,656 slot registers behind the tree contexts' gates arrive last (1,664 of them
+  at 330 ps or later), the free and merger registers mostly between 260 and 310 ps
+  (`runs/excerpts/run21_clock_arrivals.txt`). The attempts so far (run 7's tree design, run 13's
+  tree without root delay buffers, runs 17 and 19's clock split in the route ECO) were judged with a
+  global-route estimate that understated the tree, so none was measured against these figures.
+  Sign-off's own bound on the port registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
