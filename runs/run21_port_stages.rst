@@ -80,7 +80,8 @@ ps. Every other check passed:
 * electrical, routing (0 router violations), DRC, LVS, IR drop (2.13%),
   power (111.2 mW), equivalence, bench, coverage, mutants and goals.
 
-The run with ``--record`` is described under *Recorded run* below.
+The runs with ``--record`` and ``--release`` are described under *Recorded run*
+below.
 
 Project checks
 --------------
@@ -97,3 +98,21 @@ the cause (``excerpts/run21_clock_arrivals.txt``): the 2,656 slot registers
 behind the tree contexts' gates arrive at 270 to 370 ps, 1,664 of them at 330
 ps or later, where the free and merger registers arrive mostly between 260 and 310
 ps. Sign-off holds only the port registers to the mean, and those pass.
+
+Recorded run
+------------
+
+``signoff run signoff/mpf.toml --record -j 5`` at commit 15ef8c3, with the
+two rows out of ``signoff/pending`` in the working tree as commit fd873f7 then
+committed them: ``SIGNOFF PASS mpf: 28 passed``, the record
+check not applicable since it wrote the 17 figures to ``runs/signoff.csv``
+(``excerpts/run21_signoff_record.txt``; committed in 661469d). Then ``signoff
+run signoff/mpf.toml --release -j 5`` at commit 661469d: ``SIGNOFF PASS mpf:
+29 passed``, the record check comparing its figures with those rows
+(``excerpts/run21_release.txt``).
+
+Run 21 is built in stages: run 15's clean clone of 028d664 to the detailed
+route, run 19's route ECO and last round at f9b2572 and 7de7d2b, and run 21's
+port stages at 15ef8c3, each stage skipped where its inputs' content was
+unchanged. A ``make signoff`` from a clean checkout of the same commit has not
+been run.

@@ -50,6 +50,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 19   f9b2572     route ECO     28           -3.1    -10       -7.6 (FF)   --        0     --
 19   7de7d2b     last round    28           met     0         met (FF)    --        4     --
 19   7de7d2b     sign-off      28           -11.4   -11       +3.9 (FF)   --        4     --
+20   1f47c07     kit ECO       28           -8.0    -62       met (FF)    --        0     --
+20   fd873f7     port stages   28           +4.1    0         +4.7 (FF)   --        0     --
+20   661469d     sign-off      28           +4.1    0         +4.7 (FF)   --        0     --
 21   15ef8c3     port stages   28           +7.9    0         +3.9 (FF)   --        4     --
 21   15ef8c3     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
@@ -125,6 +128,14 @@ last round on its rerouted database. Both rows are the flow's own extraction
 and the figure of the worst slack was not printed. Its sign-off row is the
 command's figures; its DRC column is the router's count (4 shorts), where
 sign-off's routing, DRC and LVS checks found none (``run19_last_round.rst``).
+
+Run 20 is the kit-update ECO in a checkout of its own: ``make
+ECO_FROZEN_STAGE= eco_before eco_last_route`` at commit 1f47c07 and ``make
+ECO_FROZEN_STAGE= eco_finish`` at commit fd873f7, on a copy of run 19's final
+database. Its kit-ECO row is the flow's extraction on the updated kit after the
+reroute (6,003 s, 0 violations), its port-stage row the port sessions' reading,
+and its sign-off row the command's figures (``signoff run
+signoff/mpf_eco.toml --record``, ``SIGNOFF PASS mpf-eco``; ``doc/eco.rst``).
 
 Run 21 is ``make finish`` at commit 15ef8c3 in run 15's checkout and build
 folder, atop run 19: the two port stages and fill and GDS. Its port-stage row

@@ -14,9 +14,10 @@ clock slew limit at TT, and the detailed router left 2 violations, one of them a
 sees. Hold, DRC, IR drop, power, equivalence, the bench, coverage and mutants pass. Run 15
 (commit 028d664, `runs/run15_rerun.rst`) rebuilt the frozen block from a clean checkout on a new
 machine to the same figures; `signoff run --release` on it ends `SIGNOFF FAIL` on the same five
-items. The kit-update ECO is not signed off either: run 18 (`doc/eco.rst`) ends `SIGNOFF FAIL
+items. The kit-update ECO was not signed off then either: run 18 ended `SIGNOFF FAIL
 mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC driver items and the
-record check. `signoff/pending` lists every open item, and `runs/` gives the diagnosis of each.
+record check. Runs 20 and 21 below close both; `signoff/pending` lists what stays open, and `runs/`
+gives the diagnosis of each.
 
 **The frozen block is signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
 its figures in `runs/signoff.csv`; `runs/run21_port_stages.rst`).** Run 21 is not a clean `make
@@ -32,6 +33,15 @@ drop 2.13%. The project's checks pass except the clock report, which now extract
 database and finds 369.9 ps of insertion and 113.7 ps of skew at SS against the specification's
 350 and 58 (until commit 03ee8f5 it read a global-route estimate that gave 220.9 and 69.5 ps).
 
+**The kit-update ECO is signed off on run 20: `SIGNOFF PASS mpf-eco`, 29 passed (`doc/eco.rst`).**
+Run 20 ran the ECO stages of commit 1f47c07 and the port stages of commit fd873f7 in a checkout of
+their own on a copy of run 19's final database (the frozen block before run 21's six port swaps):
+6,475 banned `INVx1` became `INVx2`, every signal net was rerouted to 0 violations, and the last
+round and port stages took setup at SS from -8.0 ps after the reroute to +4.1 ps. No banned
+instance remains, and the `[frozen]` items found no change of ports, pins, outline or logic.
+`signoff run --release` passes `mpf` on run 21 (29 passed, `runs/excerpts/run21_release.txt`);
+RELEASE_ECO_PLACEHOLDER
+
 ![Routed design, run 21](runs/mpf_layout.png)
 
 The picture is run 21's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
@@ -43,28 +53,27 @@ are hidden.
 ## Targets and results
 
 Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), and
-from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is run 13's ECO measured by the flow's own
-extraction on the updated kit after its reroute (`doc/eco.rst`), since its sign-off run was lost;
-none of it is a sign-off figure.
+from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is run 20's sign-off (`SIGNOFF PASS mpf-eco`), the
+kit-update ECO of run 19's final database (`doc/eco.rst`).
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | -51.5 ps on 28 endpoints after the reroute, flow extraction (run 13); the frozen database reads -65.0 ps on the updated kit |
-| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | +7.9 ps at FF, +31.1 ps at SS, flow extraction (run 13) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | 12 pins over at SS and 14 at FF, flow extraction (run 13); clock slew not measured |
-| Ring clock and scan shift | 100 MHz | met in both modes (run 13) | not run |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | not run |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | met: +4.1 ps at SS (run 20 sign-off); the frozen database reads -21.9 ps on 46 endpoints on the updated kit (flow extraction); run 18: -56.8 ps |
+| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | met: +4.7 ps at FF, +10.0 ps at TT, +13.0 ps at SS (run 20) |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.289 ns at SS at most, clock pins 49.2 ps at TT (run 20) |
+| Ring clock and scan shift | 100 MHz | met in both modes (run 21) | met in both modes (run 20) |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 51.3 ps of the mean clock, `rst_n` to `trig_ready` met, output setup +34.8 ps (run 20) |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
-| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (runs 19 and 21); 16.0% of 79,341 (run 13) | not measured |
+| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (runs 19 and 21); 16.0% of 79,341 (run 13) | 15.9% of 79,854 cells (run 20) |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | missed: 369.9 ps insertion, 113.7 ps skew at SS on run 21's final database, extracted; the slot registers behind the tree contexts' gates arrive last. Runs 13 to 19 read 219.2 to 220.9 ps and 60.3 to 69.5 ps with a global-route estimate that had lost many routes | not measured |
-| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | not measured |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | not measured |
-| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | router: 0 violations, GDS written (run 13); DRC, LVS and equivalence not run |
-| Banned cells after the kit-update ECO | none | 6,490 `INVx1` in run 13's frozen database | 0 of 79,450 cells in the final database and netlist (run 13) |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | missed: 369.9 ps insertion, 113.7 ps skew at SS on run 21's final database, extracted; the slot registers behind the tree contexts' gates arrive last. Runs 13 to 19 read 219.2 to 220.9 ps and 60.3 to 69.5 ps with a global-route estimate that had lost many routes | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 310.6 ps and 117.1 ps from earliest to latest register at SS (run 20) |
+| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | 111.5 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 20) |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | 2.03% (14.2 mV) (run 20) |
+| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (run 20) |
+| Banned cells after the kit-update ECO | none | 6,475 `INVx1` in run 19's frozen database, from which run 20 started; `scripts/banned_cells.py` fails on it | 0 of 79,854 cells in the final database and netlist (run 20) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -138,15 +147,10 @@ result is rebuilt from the committed files.
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
   worse (11 violations) and was taken out again; placing the round's buffers away from the first
   round's hold buffers is untried.
-- The kit-update ECO is not signed off. Run 18 ran the ECO of commit 2f3e28e on a copy of run 15's
-  final database: `SIGNOFF FAIL mpf-eco`, 25 passed; failed slack (setup at SS -56.8 ps on 30
-  endpoints), clocks (the frozen block's 18 clock pins, now 92.4 ps, and one port register),
-  electrical (4 pins at FF), sdc (the configuration's clock-pin drivers, corrected in commit
-  3d6e296) and record (no `mpf-eco` row in `runs/signoff.csv`). Routing, DRC, LVS, IR drop and the
-  frozen items pass, and no banned instance remains (`doc/eco.rst`); `signoff run --release` on it
-  fails the same five checks. The ECO has not been run on run 17's or run 19's database. Its new last round took setup on
-  run 18's rerouted database from -56.8 to +3.05 ps by 13 threshold-voltage swaps, in a hand-run
-  trial whose route did not finish; no sign-off has run on it.
+- The kit-update ECO signs off on run 20, which started from run 19's final database, not from
+  run 21's, which differs by six SLVT swaps of the port stages. Both databases stand side by side
+  in different build folders on this machine, so neither `make signoff` nor the ECO's `[frozen]`
+  comparison has run on the pair that a clean build would make.
 - The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
   under way when the core is reset is acknowledged without copying the counters, and
   `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
