@@ -75,10 +75,13 @@ Note the following about the views.
   mode, both written with the built tree.
 
 Run 13, the release run of version 1.0, wrote every view from its final
-database. That database is not signed off (setup misses by 25.1 ps at SS on 10
-endpoints, 53 pins over the signal slew limit and 18 clock pins over the
-clock slew limit, and the router left 2 violations, one a short that LVS
-sees), so its views serve floorplanning and trial timing only.
+database, which was not signed off. Run 21's final database signs off
+(``SIGNOFF PASS mpf``) and run 20's ECO database too (``SIGNOFF PASS
+mpf-eco``); ``make views`` and ``make eco_views`` write their views from them.
+Both sets were written on this machine after the two sign-off runs
+(``make views`` in run 21's build folder, ``make ECO_FROZEN_STAGE=
+eco_views`` in run 20's), each corner's timing model in a session of its own;
+they are build outputs and are not committed.
 
 Clocks
 ======
@@ -231,7 +234,9 @@ side.
 The reset budgets leave the block 211 ps from ``rst_n`` to ``trig_ready`` and
 ``pf_valid`` and 965 ps from ``ring_rst_n`` to ``ring_out_valid``, before
 derate. The path from ``rst_n`` to ``trig_ready`` is the worst output path of
-run 13 at +38.3 ps at SS (run 6: +44.2 ps). The sign-off reports the input
+run 21 at +37.6 ps at SS (run 13: +38.3 ps). Run 19 missed the input path
+from ``rst_n`` to the ``trig_ready`` register by 11.4 ps at SS; run 21's port
+stages closed it. The sign-off reports the input
 paths only among the other setup endpoints.
 
 Pins
@@ -348,9 +353,10 @@ The drops of the chip and of the block add, so the static drop limit is shared
 between the two levels. The block's share is the specification's limit of 3%
 of the supply per rail (21 mV at 0.70 V), counted from the bump sites. The drop
 from the package to the sites belongs to the chip, which must hold it within
-its own limit less the block's 3%. Run 13's sign-off measured the block at
+its own limit less the block's 3%. Run 21's sign-off measured the block at
 2.13% (14.9 mV) on its worse rail, with 111.2 mW from the workload at TT and
-3.5 mW per SRAM (run 6: 2.52%). Budget the chip with the block's full 3%
+3.5 mW per SRAM, as run 13's did (run 6: 2.52%); run 20's ECO at 2.03%
+(14.2 mV) with 111.5 mW. Budget the chip with the block's full 3%
 rather than the measured 2.13%, because the ECO's layout may differ.
 
 Scan
