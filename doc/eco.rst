@@ -128,7 +128,9 @@ Banned instances                                6,475              0
 
 The frozen column is run 21's sign-off, whose database has six more SLVT cells
 than the run 19 database that the ECO started from. ``signoff run
-signoff/mpf_eco.toml --release`` on run 20 is described in the README.
+signoff/mpf_eco.toml --release`` on run 20 then ended ``SIGNOFF PASS
+mpf-eco: 30 passed``, its record check comparing with the recorded figures
+(``runs/excerpts/run20_eco_release.txt``).
 
 Earlier runs
 ============

@@ -40,7 +40,9 @@ their own on a copy of run 19's final database (the frozen block before run 21's
 round and port stages took setup at SS from -8.0 ps after the reroute to +4.1 ps. No banned
 instance remains, and the `[frozen]` items found no change of ports, pins, outline or logic.
 `signoff run --release` passes `mpf` on run 21 (29 passed, `runs/excerpts/run21_release.txt`);
-RELEASE_ECO_PLACEHOLDER
+and on run 20 `SIGNOFF PASS mpf-eco`, 30 passed (`runs/excerpts/run20_eco_release.txt`). These are
+release-bar verdicts on staged builds, not a new release: no `make signoff` from a clean checkout
+has built both levels at one commit since release 1.0.
 
 ![Routed design, run 21](runs/mpf_layout.png)
 
