@@ -148,6 +148,11 @@ ci-function:
 # Test command of the continuous integration
 ci: ci-function ci-flow
 
+# Cases of the interface document that the sign-off bench does not run
+.PHONY: check-interface-notes
+check-interface-notes:
+	scripts/check_interface_notes.sh
+
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk

@@ -384,3 +384,56 @@ below has a run that tested it.
      - low
      - Row removed.
      - None
+
+Interface notes against the RTL
+===============================
+
+Two corner cases that the interface notes state were found by reading the RTL
+to differ from it. ``tb/mpf_iface_tb.sv`` tests each as a directed case, and
+``make check-interface-notes`` (``scripts/check_interface_notes.sh``) runs
+them outside the sign-off bench, so that the frozen block's bench stays as it
+was signed off. Both cases fail on the frozen RTL. On a scratch copy of the RTL
+with the fixes below (not committed, not laid out) both pass, so each case can
+tell the two apart. The frozen block keeps both faults; they are listed as
+misses in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix for the next RTL revision
+     - Covered by
+   * - I1
+     - ``ring_out_first`` is a copy of ``ring_in_first`` from the node's
+       output register, which has no reset and no qualifier, and the pin is
+       not gated by ``ring_rst_n`` as ``ring_out_valid`` is. It is high with
+       ``ring_out_valid`` low in a ring reset that falls inside a frame
+       (3 ring edges in the test), on headers dropped in the three edges
+       after a ring reset (9 edges) and when ``ring_in_first`` is high with
+       ``ring_in_valid`` low (12 edges). The ports table of the interface
+       notes says the pin is low whenever ``ring_out_valid`` is low. A next
+       node that obeys the framing rules reads ``first`` only with
+       ``valid``, so the ring's framing is not shifted; a monitor that
+       reads ``first`` alone is misled.
+     - low
+     - Reset the register, load it with ``first`` and the flit's forward
+       condition, and gate the pin with ``ring_rst_n`` like
+       ``ring_out_valid``.
+     - ``make check-interface-notes``, case ``iface_first``: fails
+   * - I2
+     - A counter snapshot requested while the core is in reset is
+       acknowledged after release without copying the counters, because the
+       core's seen flag resets to 1 (a deliberate choice, so that the bank
+       never changes while the ring may read it). The status then reports a
+       valid snapshot that holds the counters of the snapshot before the
+       reset (three rounds in the test, for example 9 7 9 0 0 0 1 9 where
+       the cleared counters read 0). The interface notes say a snapshot in
+       progress completes after release with the counters as they are then.
+     - medium
+     - Reset the seen flag to 0, so that a request high at release copies
+       the cleared counters; the ring side has already cleared its valid
+       flag when it raised the request, so the copy cannot overlap a read.
+     - ``make check-interface-notes``, case ``iface_snapshot_reset``: fails

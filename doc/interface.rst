@@ -127,7 +127,8 @@ Ports
      - west
      - ``ring_clk``
      - The flit is the header of a frame, low whenever ``ring_out_valid`` is
-       low
+       low. The frozen RTL misses this (design review, I1): read it only
+       with ``ring_out_valid``
    * - ``ring_out_data``
      - out
      - 16
@@ -409,7 +410,10 @@ accept each of them.
        release. It then runs on the reset values.
    * - A core reset during a transfer or a snapshot
      - The core takes a full transfer after release. A snapshot in progress
-       completes after release with the counters as they are then.
+       completes after release with the counters as they are then. The
+       frozen RTL misses the second part (design review, I2): the snapshot
+       completes with the previous snapshot's counters; request a new
+       snapshot after a core reset
    * - Back-pressure on ``pf_ready``
      - The queue holds its entries and ``pf_valid`` stays high with its fields
        stable. Trees keep running, and survivors that find no entry free (every

@@ -99,6 +99,7 @@ which is the project's sign-off and judges every check.
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
+| `make check-interface-notes` | directed cases of the interface notes that the sign-off bench does not run (`tb/mpf_iface_tb.sv`): `ring_out_first` low whenever `ring_out_valid` is low, and a snapshot under way across a core reset; both fail on the frozen RTL (open items) |
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
 | `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
 | `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
@@ -153,6 +154,11 @@ result is rebuilt from the committed files.
   run 21's, which differs by six SLVT swaps of the port stages. Both databases stand side by side
   in different build folders on this machine, so neither `make signoff` nor the ECO's `[frozen]`
   comparison has run on the pair that a clean build would make.
-- The interface notes differ from the RTL in two corner cases, found by reading: a counter snapshot
-  under way when the core is reset is acknowledged without copying the counters, and
-  `ring_out_first` follows `ring_in_first` while `ring_out_valid` is low. Neither is tested.
+- The interface notes differ from the frozen RTL in two corner cases, and `make
+  check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
+  the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
+  reset, on dropped headers, and when `ring_in_first` is high without `ring_in_valid`), and a counter
+  snapshot requested while the core is in reset completes after release with the previous
+  snapshot's counters, marked valid, instead of the cleared ones. The check passes on a scratch copy
+  of the RTL with the fixes that the review proposes, which the frozen block does not carry; the
+  check is not part of `make ci` or `make signoff`, whose bench is the signed-off one.
