@@ -457,7 +457,7 @@ module mpf_iface_tb;
 
   // Snapshot command with rst_n asserted at the given core edge after the
   // edge that drives its second data flit
-  task automatic snapshot_across_reset(input int round, input int lead, input int load);
+  task automatic snapshot_across_reset(input int round, input int offset_cycles, input int load);
     logic [31:0] loaded [8];
     logic [31:0] released [8];
     logic [31:0] status;
@@ -485,7 +485,7 @@ module mpf_iface_tb;
       ring.write(REG_COMMAND, 32'h2, code, complete);
       begin
         @(ring.data_high_driven);
-        repeat (lead) @(posedge clk);
+        repeat (offset_cycles) @(posedge clk);
         rst_n <= 0;
         assert_cycle = core_cycle;
         assert_time = $realtime;
