@@ -6,8 +6,10 @@
 #
 # A trial, not a flow stage: it reads the clock tree that flow/cts.tcl built and changes it in two
 # steps, with the placement estimate of the tree stage (clock wires on M5) after each.
-#   1. With TRIAL_REMOVE=1, every delay buffer that the tree builder left on clk (delaybuf_*) is
-#      taken out and its loads joined to its input net.
+#   1. With TRIAL_REMOVE=1, every delay buffer that the tree builder left in the tree of clk
+#      (*delaybuf_*, found by walking the tree from the port) is taken out and its loads joined to
+#      its input net. The script's first version (commit 4069986) matched delaybuf_* by name over the
+#      whole block, which also took out the four of ring_clk and missed u_counters/delaybuf_7_clk.
 #   2. Delay is added at the input of tree nodes (buffers and clock gates) whose subtree arrives
 #      early: top-down, each node is shifted by whole buffers of TRIAL_CELL, as far as its
 #      latest register allows without passing the latest register of the tree, and only as far as
@@ -163,8 +165,10 @@ measure "as built"
 # Step 1: take out the builder's delay buffers
 if {$remove} {
   set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
+  build_tree
+  foreach node [array names ::input] {
+    if {![string match *delaybuf_* $node]} continue
+    set inst [$block findInst $node]
     set in [[$inst findITerm A] getNet]
     set out [[$inst findITerm Y] getNet]
     if {$in eq "NULL" || $out eq "NULL"} continue
