@@ -55,6 +55,12 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 20   661469d     sign-off      28           +4.1    0         +4.7 (FF)   --        0     --
 21   15ef8c3     port stages   28           +7.9    0         +3.9 (FF)   --        4     --
 21   15ef8c3     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
+22   caca401     global route  28           -25.9   -392      -14.8       0         --    --
+22   caca401     detail route  28           --      --        --          --        2     --
+22   caca401     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
+23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
+23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
+23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
 ===  ==========  ============  ===========  ======  ========  ==========  ========  ====  ======================
 
 Run 1 used the RTL as it stood before the engine was committed (a snapshot of
@@ -143,13 +149,28 @@ is the flow's own extraction, read in sign-off's order, and the router's count
 from run 19; its sign-off row is the command's figures, where sign-off's
 routing, DRC and LVS checks found no violation (``run21_port_stages.rst``).
 
+Run 22 is ``make signoff`` in a clean checkout of commit caca401 with an
+empty build folder on a new machine: every stage ran, and every figure
+equals that of the run whose inputs it shares (run 12's global route, run
+15's detailed route, run 19's route ECO and last round, run 21's port stages
+and sign-off). Its sign-off row is the command's figures; its detailed-route
+DRC column is the router's count (``run22_clean_rebuild.rst``).
+
+Run 23 is a set of clock tree trials on a copy of run 22's tree
+(``scripts/clock_balance_trial.tcl``), each carried through the stages from
+``cts_hold`` to ``global_route`` on 4 threads by ``scripts/backend_trial.sh``;
+run 22's own tree through the same stages on 4 threads gave its 8-thread
+figures to the digit. Its rows are the global-route stage's figures
+(``run23_clock_balance.rst``).
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
 ``run9_kit_eco.rst``, ``run10_route_eco.rst``, ``run11_global_route.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
 ``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
-``run21_port_stages.rst``.
+``run21_port_stages.rst``, ``run22_clean_rebuild.rst``,
+``run23_clock_balance.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

@@ -1,0 +1,89 @@
+Run 22: make signoff from a clean checkout on a new machine
+===========================================================
+
+Run 22 is ``make signoff`` in a clean checkout of commit caca401 (no local
+change) with an empty build folder (``build`` linked to
+``/var/cache/mpf-run22``), started at 04:30 UTC on 2026-12-26 on a machine
+that replaced the one of runs 15 to 21, whose build folders were lost with
+it. Every stage ran; none was taken from an earlier run. Commit caca401 has the
+stage scripts of run 21 (commit 15ef8c3) and of the kit-update ECO of run 20
+(commits 1f47c07 and fd873f7); the commits between them change documents
+only. THREADS is 8, the detailed reroutes of the ECO stages use 12.
+
+Frozen block
+------------
+
+Every stage gave the figures of the runs whose inputs it shares: the global
+route -25.85 ps and -391.8 ps of setup at SS as run 12 (and 13 and 15), 2
+violations after the detailed route as runs 13 and 15, the route ECO's
+reroute 36,241, 9,611, 8,451, 686, 127, 68 ... 0 violations as run 19, the
+last round's route the same four attempts as run 19 (DRT-1231 on
+``g_context[6].g_slot[3].stored_addr[24]``, then 4 violations left in the
+router's own count), and the port stages the six SLVT swaps of run 21
+(``rst_n`` to ``trig_ready`` -11.43 to +17.18 ps, port registers within
+50.13 ps of the mean, worst setup +7.90 ps at SS). The machine was faster
+than run 15's.
+
+====================  =========  =========  ==========
+Stage                 Run 22 (s) Run 15 (s) Run 19 (s)
+====================  =========  =========  ==========
+synth                 175        214        --
+floorplan to pdn      130        184        --
+global_place          652        935        --
+resize, placement     86         110        --
+scan_stitch, cts      138        164        --
+cts_hold              292        439        --
+cts_repair            54         86         --
+global_route          533        779        --
+route_fix             110        186        --
+route_hold            304        667        --
+route_repair          119        177        --
+detail_route          4,177      6,684      --
+route_eco_clock       167        --         216
+route_eco_design      199        --         253
+route_eco_hold        174        --         236
+route_eco_repair      193        --         222
+route_eco_route       4,285      --         6,935
+route_eco             120        --         203
+route_eco_vt          118        --         192
+route_eco_last_hold   105        --         154
+route_eco_last_route  2,376      --         3,755
+route_eco_last        122        --         219
+port stages           158        --         --
+finish                38         71         --
+views                 359        617        --
+====================  =========  =========  ==========
+
+The frozen block's final database was written about four hours after the
+start.
+
+Sign-off of the frozen block
+----------------------------
+
+``signoff run signoff/mpf.toml`` within ``make signoff``
+(``excerpts/run22_signoff.txt``): ``SIGNOFF PASS mpf: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. The ``record`` check
+passed 19 of 19 items against run 21's figures in ``runs/signoff.csv``, and
+the figures line gives run 21's to the digit: setup at SS +7.9 ps, hold at FF
++3.9 ps, 111.18 mW, 1.0274e+06 um of wire, 36,602 timed endpoints.
+
+The kit-update ECO and the project's checks ran after it in the same
+``make signoff``; their results are under *Kit-update ECO* and *Project
+checks* below.
+
+Project checks
+--------------
+
+``make -k signoff-scripts`` within ``make signoff``
+(``excerpts/run22_scripts.txt``): the bump list matches the power-grid
+stage, all eight scan chains shift (128 bits compared on each, 0 wrong), the
+four-state reset check finds 0 of 600 core edges with an unknown control
+output, the SLVT share is 15.9% of 79,724 cells, and the floorplan and scan
+targets hold. The clock report fails as in run 21, with the same figures:
+369.9 ps of insertion and 113.7 ps of skew at SS against 350 and 58,
+extracted (the open ``mpf-clock-tree`` row). ``make signoff`` therefore
+ends nonzero on this check even where both sign-off verdicts pass.
+
+The layout picture drawn from run 22's final database
+(``scripts/layout_image.tcl``) is byte for byte the committed
+``runs/mpf_layout.png`` of run 21.

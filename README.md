@@ -19,6 +19,14 @@ mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC drive
 record check. Runs 20 and 21 below close both; `signoff/pending` lists what stays open, and `runs/`
 gives the diagnosis of each.
 
+**The frozen block is signed off from a clean checkout on run 22: `SIGNOFF PASS mpf`, 29 passed
+(`runs/run22_clean_rebuild.rst`, `runs/excerpts/run22_signoff.txt`).** Run 22 is one `make
+signoff` in a clean checkout of commit caca401 with an empty build folder, on a machine that
+replaced the one of runs 15 to 21: every stage ran, the frozen block's final database was written
+about four hours after the start, and every figure equals run 21's (setup at SS +7.9 ps, hold at
+FF +3.9 ps, 111.18 mW); its `record` check passed against run 21's figures. The kit-update ECO ran
+in the same `make signoff` after the frozen block's sign-off (see *Open items* for its state).
+
 **The frozen block is signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
 its figures in `runs/signoff.csv`; `runs/run21_port_stages.rst`).** Run 21 is not a clean `make
 signoff`: it is `make finish` at commit 15ef8c3 in the
@@ -44,9 +52,10 @@ and on run 20 `SIGNOFF PASS mpf-eco`, 30 passed (`runs/excerpts/run20_eco_releas
 release-bar verdicts on staged builds, not a new release: no `make signoff` from a clean checkout
 has built both levels at one commit since release 1.0.
 
-![Routed design, run 21](runs/mpf_layout.png)
+![Routed design, runs 21 and 22](runs/mpf_layout.png)
 
-The picture is run 21's routed layout, drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is the routed layout of runs 21 and 22 (run 22's final database draws the same file,
+byte for byte), drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
 between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
@@ -54,7 +63,8 @@ are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), and
+Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), which
+run 22's clean rebuild gave again to the digit, and
 from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is run 20's sign-off (`SIGNOFF PASS mpf-eco`), the
 kit-update ECO of run 19's final database (`doc/eco.rst`).
 
