@@ -24,35 +24,35 @@ router's own count), and the port stages the six SLVT swaps of run 21
 50.13 ps of the mean, worst setup +7.90 ps at SS). The machine was faster
 than run 15's.
 
-====================  =========  =========  ==========
-Stage                 Run 22 (s) Run 15 (s) Run 19 (s)
-====================  =========  =========  ==========
-synth                 175        214        --
-floorplan to pdn      130        184        --
-global_place          652        935        --
-resize, placement     86         110        --
-scan_stitch, cts      138        164        --
-cts_hold              292        439        --
-cts_repair            54         86         --
-global_route          533        779        --
-route_fix             110        186        --
-route_hold            304        667        --
-route_repair          119        177        --
-detail_route          4,177      6,684      --
-route_eco_clock       167        --         216
-route_eco_design      199        --         253
-route_eco_hold        174        --         236
-route_eco_repair      193        --         222
-route_eco_route       4,285      --         6,935
-route_eco             120        --         203
-route_eco_vt          118        --         192
-route_eco_last_hold   105        --         154
-route_eco_last_route  2,376      --         3,755
-route_eco_last        122        --         219
-port stages           158        --         --
-finish                38         71         --
-views                 359        617        --
-====================  =========  =========  ==========
+====================  ==========  ==========  ==========
+Stage                 Run 22 (s)  Run 15 (s)  Run 19 (s)
+====================  ==========  ==========  ==========
+synth                 175         214         --
+floorplan to pdn      130         184         --
+global_place          652         935         --
+resize, placement     86          110         --
+scan_stitch, cts      138         164         --
+cts_hold              292         439         --
+cts_repair            54          86          --
+global_route          533         779         --
+route_fix             110         186         --
+route_hold            304         667         --
+route_repair          119         177         --
+detail_route          4,177       6,684       --
+route_eco_clock       167         --          216
+route_eco_design      199         --          253
+route_eco_hold        174         --          236
+route_eco_repair      193         --          222
+route_eco_route       4,285       --          6,935
+route_eco             120         --          203
+route_eco_vt          118         --          192
+route_eco_last_hold   105         --          154
+route_eco_last_route  2,376       --          3,755
+route_eco_last        122         --          219
+port stages           158         --          --
+finish                38          71          --
+views                 359         617         --
+====================  ==========  ==========  ==========
 
 The frozen block's final database was written about four hours after the
 start.
