@@ -102,3 +102,34 @@ route overflow.
 Detailed route
 --------------
 
+Trial b alone went on to the detailed route (``flow/detail_route.tcl`` on 4
+threads, at low priority beside run 22's ECO stages). The kernel's
+out-of-memory killer ended it in its 14th iteration, at 48 violations, while
+run 22's kit-update ECO reroute and sign-off ran beside it, so it wrote no
+database and no trial has an extracted clock figure. The global-route
+estimate is no substitute: on run 22's own globally routed tree it reads
+242.3 to 322.0 ps (79.7 ps), below even the placement estimate.
+
+What the figures do and do not show
+-----------------------------------
+
+Run 22's own tree reads 87.6 ps of skew with the placement estimate and
+117.9 ps extracted after the detailed route (252.7 to 370.6 ps, clock report
+on ``5_2_detail_route.odb``), so the estimate understates this tree by about
+30 ps of skew and 33 ps of insertion. If the balanced trees kept that offset,
+trial e would read about 349 ps and 66 ps extracted and trial d about 368 ps
+and 65 ps: insertion might be met by e, skew by neither. The offset was not
+measured on a balanced tree and may differ there; only an extracted route of
+a trial can tell. The trials do show that the skew at the tree
+stage comes from the builder's delay buffers and unequal subtrees, not from
+the floorplan, and that balancing the tree improves setup at global routing
+(trial d: no failing endpoint, against -25.9 ps).
+
+Next step
+---------
+
+Put trial d or e into the tree stage (``flow/cts.tcl``, after the SRAM
+buffers), and measure it through ``make signoff``. That changes every stage
+from ``cts`` on, so it waits for a full rebuild; trial e's lower insertion
+makes it the one to try first, with trial d's kept delay buffers as the
+fallback if its setup does not hold after the route stages.

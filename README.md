@@ -113,6 +113,8 @@ which is the project's sign-off and judges every check.
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
 | `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
 | `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
+| `CLOCK_DB=... [TRIAL_OUTPUT=...] openroad -exit -no_init scripts/clock_balance_trial.tcl` | clock tree balance trial on a tree-stage database: takes out the builder's delay buffers on `clk` (`TRIAL_REMOVE`), adds whole buffers at early subtrees up to a skew goal (`TRIAL_SKEW`, 35 ps), and prints register arrivals and slack before and after with the placement estimate (run 23) |
+| `scripts/backend_trial.sh FOLDER [THREADS] [LAST_STAGE]` | runs the back-end stages from `cts_hold` to `global_route` or `detail_route` on a trial's `4_2_cts.odb` outside make, with the clock report after each route |
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 | `make kit` | writes the updated kit of the kit-update ECO into `build/kit` and fails unless it differs from the installed kit only by the banned cells and the M1 to M4 capacitance |
 | `make banned-cells` | counts banned cells in the ECO's database (`build/flow/mpf-eco/final.odb`), or in the `.odb`, `.def` or `.v` given as `BANNED_DESIGN`, and fails on any |
@@ -144,17 +146,23 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The frozen block's sign-off pass (run 21) comes from a build that ran in stages across commits
-  (run 15's clean clone, then runs 19 and 21 in its build folder), not from one `make signoff`
-  from a clean checkout, which takes longer than a working session on this machine.
+- The kit-update ECO of run 22 (from run 22's own frozen final database) was still running when
+  this was written; until its verdict is recorded here, the ECO's sign-off is run 20's, from run
+  19's final database (see below).
 - The clock tree misses both targets of the specification at SS on the extracted final database
-  of run 21: 369.9 ps of insertion against 350, 113.7 ps of skew against 58, registers from 256.2
-  to 369.9 ps. The 2,656 slot registers behind the tree contexts' gates arrive last (1,664 of them
-  at 330 ps or later), the free and merger registers mostly between 260 and 310 ps
-  (`runs/excerpts/run21_clock_arrivals.txt`). The attempts so far (run 7's tree design, run 13's
-  tree without root delay buffers, runs 17 and 19's clock split in the route ECO) were judged with a
-  global-route estimate that understated the tree, so none was measured against these figures.
-  Sign-off's own bound on the port registers is met.
+  of runs 21 and 22: 369.9 ps of insertion against 350, 113.7 ps of skew against 58, registers from
+  256.2 to 369.9 ps. The 2,656 slot registers behind the tree contexts' gates arrive last (1,664 of
+  them at 330 ps or later), the free and merger registers mostly between 260 and 310 ps
+  (`runs/excerpts/run21_clock_arrivals.txt`). Run 23's trials (`runs/run23_clock_balance.rst`,
+  `scripts/clock_balance_trial.tcl`) found two causes at the tree stage: 21 delay buffers that the
+  builder leaves on `clk` despite `-delay_buffer_derate 0`, and subtrees whose earliest and latest
+  registers the builder does not balance. Taking the delay buffers out and adding whole buffers at
+  the early subtrees gives 35.4 to 36.1 ps of skew with the placement estimate (87.6 ps for the
+  flow's tree) and better setup at global routing (no failing endpoint with the delay buffers
+  kept, against -25.9 ps). No trial was extracted (the one detailed route was ended by the
+  out-of-memory killer), the estimate understates the flow's tree by about 30 ps of skew, and the
+  balance is not in the flow, whose every stage from `cts` on it would change. Sign-off's own bound
+  on the port registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
