@@ -316,7 +316,11 @@ below has a run that tested it.
        (commit 03ee8f5), run 21's final tree has 369.9 ps and 113.7 ps, the
        slot registers behind the tree contexts' gates arriving last. Both
        targets are open (``runs/run21_port_stages.rst``); sign-off's
-       port-register bound is met (50.1 ps against 58.8)
+       port-register bound is met (50.1 ps against 58.8). Run 22's clean
+       rebuild reads the same. Run 23's trials balance the tree after the
+       builder (its delay buffers out, whole buffers at early subtrees): 35.4
+       to 36.1 ps with the placement estimate against 87.6, not extracted and
+       not in the flow (``runs/run23_clock_balance.rst``)
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high
