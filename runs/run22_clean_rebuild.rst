@@ -67,6 +67,11 @@ passed 19 of 19 items against run 21's figures in ``runs/signoff.csv``, and
 the figures line gives run 21's to the digit: setup at SS +7.9 ps, hold at FF
 +3.9 ps, 111.18 mW, 1.0274e+06 um of wire, 36,602 timed endpoints.
 
+Then ``signoff run signoff/mpf.toml --record -j 4`` with an output folder
+of its own (``excerpts/run22_signoff_record.txt``): ``SIGNOFF PASS mpf: 28
+passed``, and ``runs/signoff.csv`` came out byte for byte as before, since
+run 22's figures are run 21's.
+
 The kit-update ECO and the project's checks ran after it in the same
 ``make signoff``; their results are under *Kit-update ECO* and *Project
 checks* below.
