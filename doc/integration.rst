@@ -78,10 +78,13 @@ Run 13, the release run of version 1.0, wrote every view from its final
 database, which was not signed off. Run 21's final database signs off
 (``SIGNOFF PASS mpf``) and run 20's ECO database too (``SIGNOFF PASS
 mpf-eco``); ``make views`` and ``make eco_views`` write their views from them.
-Both sets were written on this machine after the two sign-off runs
-(``make views`` in run 21's build folder, ``make ECO_FROZEN_STAGE=
-eco_views`` in run 20's), each corner's timing model in a session of its own;
-they are build outputs and are not committed.
+Both sets were written after the two sign-off runs (``make views`` in run
+21's build folder, ``make ECO_FROZEN_STAGE= eco_views`` in run 20's), each
+corner's timing model in a session of its own; they are build outputs and are
+not committed, and were lost with that machine. Run 22, ``make signoff`` from
+a clean checkout of commit caca401 on the machine that replaced it, wrote the
+frozen block's views again from a final database whose sign-off figures equal
+run 21's (``SIGNOFF PASS mpf``), one corner a session.
 
 Clocks
 ======
