@@ -72,9 +72,9 @@ of its own (``excerpts/run22_signoff_record.txt``): ``SIGNOFF PASS mpf: 28
 passed``, and ``runs/signoff.csv`` came out byte for byte as before, since
 run 22's figures are run 21's.
 
-The kit-update ECO and the project's checks ran after it in the same
-``make signoff``; their results are under *Kit-update ECO* and *Project
-checks* below.
+The kit-update ECO ran beside this sign-off, and the project's checks after
+it, in the same ``make signoff``; their results are under *Kit-update ECO*
+and *Project checks* below.
 
 Project checks
 --------------
@@ -92,3 +92,38 @@ ends nonzero on this check even where both sign-off verdicts pass.
 The layout picture drawn from run 22's final database
 (``scripts/layout_image.tcl``) is byte for byte the committed
 ``runs/mpf_layout.png`` of run 21.
+
+Kit-update ECO
+--------------
+
+The ECO stages of the same commit read run 22's own frozen final database
+(``excerpts/run22_kit_eco.txt``), so for the first time the ECO starts from
+the database that the frozen block's sign-off passed:
+
+* the updated kit (``kit``, 52 s) and the frozen database on it: -21.88 ps
+  of setup at SS in the flow's extraction (run 20, from run 19's database:
+  -21.9 ps on 46 endpoints);
+* 6,475 banned cells swapped (6,372 ``INVx1_ASAP7_75t_L`` and 103
+  ``INVx1_ASAP7_75t_SL`` to their x2 twins, 50 on clock nets), 6,568 cells
+  swapped, added, resized or moved (1,647 moved), 12,921 nets touched;
+* every signal net rerouted: 36,202, 9,706, 8,284, 543, 113, 55, 43, 31, 31,
+  19, 5, 5 and 0 violations in 3,729 s on 12 threads; then -3.12 ps at SS
+  on 13 endpoints, extracted;
+* the last round: 4 SLVT swaps, no hold or slew repair needed, nothing to
+  route, then +3.44 ps at SS and no hold, slew or capacitance miss,
+  extracted; the port stages: 1 SLVT swap on ``rst_n`` to ``trig_ready``
+  (13.82 to 25.37 ps), port registers within 51.31 ps of the mean;
+* 0 banned instances of 79,854 cells in the final database and netlist.
+
+``signoff run signoff/mpf_eco.toml`` within ``make signoff``
+(``excerpts/run22_eco_signoff.txt``): ``SIGNOFF PASS mpf-eco: 30 passed;
+not applicable: antenna, rebuilt, levels, faults``. The ``frozen`` check
+passed 5 of 5 items against run 22's frozen database, and ``record`` 19 of
+19 against run 20's figures. Setup at SS +3.4 ps (run 20: +4.1), hold at FF
++5.1 ps (+4.7), 111.53 mW, IR drop 2.03% (14.2 mV), signal slew 0.287 ns at
+SS at most, clock slew 51.4 ps at TT, port registers within 51.3 ps of the
+mean.
+
+``make signoff`` ended at 10:43 UTC, 6 h 13 min after the start, with
+``make exit 2``: both sign-off commands passed (``mpf`` and ``mpf-eco`` exit
+status 0) and the project's checks failed only on the clock report.

@@ -19,13 +19,19 @@ mpf-eco` on setup (-56.8 ps at SS), clock slew, signal slew at FF, two SDC drive
 record check. Runs 20 and 21 below close both; `signoff/pending` lists what stays open, and `runs/`
 gives the diagnosis of each.
 
-**The frozen block is signed off from a clean checkout on run 22: `SIGNOFF PASS mpf`, 29 passed
-(`runs/run22_clean_rebuild.rst`, `runs/excerpts/run22_signoff.txt`).** Run 22 is one `make
-signoff` in a clean checkout of commit caca401 with an empty build folder, on a machine that
-replaced the one of runs 15 to 21: every stage ran, the frozen block's final database was written
-about four hours after the start, and every figure equals run 21's (setup at SS +7.9 ps, hold at
-FF +3.9 ps, 111.18 mW); its `record` check passed against run 21's figures. The kit-update ECO ran
-in the same `make signoff` after the frozen block's sign-off (see *Open items* for its state).
+**Both levels are signed off from one `make signoff` in a clean checkout: run 22, commit caca401,
+`SIGNOFF PASS mpf` (29 passed) and `SIGNOFF PASS mpf-eco` (30 passed)
+(`runs/run22_clean_rebuild.rst`, `runs/excerpts/run22_signoff.txt`,
+`runs/excerpts/run22_eco_signoff.txt`).** Run 22 started with an empty build folder on a machine
+that replaced the one of runs 15 to 21; every stage ran, the frozen block's final database was
+written about four hours after the start, and the whole run, both levels to GDS and views with both
+sign-offs and the project's checks, took 6 h 13 min. The frozen block's figures equal run 21's to
+the digit (setup at SS +7.9 ps, hold at FF +3.9 ps, 111.18 mW). The kit-update ECO started, for the
+first time, from the frozen database that signed off: setup at SS +3.4 ps, hold at FF +5.1 ps, 0
+banned instances, and its `frozen` check passed on the pair. `make signoff` still ends nonzero
+(exit 2), on one project check: the clock report's insertion and skew targets (*Open items*).
+`runs/signoff.csv` holds run 22's figures for the frozen block (its `--record` rewrote the file
+unchanged).
 
 **The frozen block is signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
 its figures in `runs/signoff.csv`; `runs/run21_port_stages.rst`).** Run 21 is not a clean `make
@@ -65,16 +71,17 @@ are hidden.
 
 Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), which
 run 22's clean rebuild gave again to the digit, and
-from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is run 20's sign-off (`SIGNOFF PASS mpf-eco`), the
-kit-update ECO of run 19's final database (`doc/eco.rst`).
+from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is from run 22's sign-off (`SIGNOFF PASS mpf-eco`, the
+kit-update ECO of run 22's frozen final database) where it names run 22, and otherwise from run
+20's (the ECO of run 19's final database, `doc/eco.rst`), whose figures run 22 did not print.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | met: +4.1 ps at SS (run 20 sign-off); the frozen database reads -21.9 ps on 46 endpoints on the updated kit (flow extraction); run 18: -56.8 ps |
-| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | met: +4.7 ps at FF, +10.0 ps at TT, +13.0 ps at SS (run 20) |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.289 ns at SS at most, clock pins 49.2 ps at TT (run 20) |
-| Ring clock and scan shift | 100 MHz | met in both modes (run 21) | met in both modes (run 20) |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 51.3 ps of the mean clock, `rst_n` to `trig_ready` met, output setup +34.8 ps (run 20) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | met: +3.4 ps at SS (run 22); run 20: +4.1 ps; the frozen database reads -21.9 ps on the updated kit (flow extraction, runs 20 and 22); run 18: -56.8 ps |
+| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | met: +5.1 ps at FF (run 22); run 20: +4.7 ps at FF, +10.0 ps at TT, +13.0 ps at SS |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.287 ns at SS at most, clock pins 51.4 ps at TT (run 22); run 20: 0.289 ns, 49.2 ps |
+| Ring clock and scan shift | 100 MHz | met in both modes (run 21) | met in both modes (runs 20 and 22) |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 51.3 ps of the mean clock, `rst_n` to `trig_ready` met (runs 20 and 22); output setup +34.8 ps (run 20) |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
@@ -82,10 +89,10 @@ kit-update ECO of run 19's final database (`doc/eco.rst`).
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
 | Clock tree | 350 ps insertion, 58 ps skew at SS | missed: 369.9 ps insertion, 113.7 ps skew at SS on run 21's final database, extracted; the slot registers behind the tree contexts' gates arrive last. Runs 13 to 19 read 219.2 to 220.9 ps and 60.3 to 69.5 ps with a global-route estimate that had lost many routes | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 310.6 ps and 117.1 ps from earliest to latest register at SS (run 20) |
-| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | 111.5 mW on the workload at TT, 94.8 mW of it in the SRAMs (run 20) |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | 2.03% (14.2 mV) (run 20) |
-| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (run 20) |
-| Banned cells after the kit-update ECO | none | 6,475 `INVx1` in run 19's frozen database, from which run 20 started; `scripts/banned_cells.py` fails on it | 0 of 79,854 cells in the final database and netlist (run 20) |
+| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | 111.5 mW on the workload at TT (runs 20 and 22), 94.8 mW of it in the SRAMs (run 20) |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | 2.03% (14.2 mV) (runs 20 and 22) |
+| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (runs 20 and 22) |
+| Banned cells after the kit-update ECO | none | 6,475 `INVx1` in run 19's frozen database, from which run 20 started; `scripts/banned_cells.py` fails on it | 0 of 79,854 cells in the final database and netlist (runs 20 and 22) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -146,9 +153,6 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The kit-update ECO of run 22 (from run 22's own frozen final database) was still running when
-  this was written; until its verdict is recorded here, the ECO's sign-off is run 20's, from run
-  19's final database (see below).
 - The clock tree misses both targets of the specification at SS on the extracted final database
   of runs 21 and 22: 369.9 ps of insertion against 350, 113.7 ps of skew against 58, registers from
   256.2 to 369.9 ps. The 2,656 slot registers behind the tree contexts' gates arrive last (1,664 of
@@ -168,10 +172,9 @@ result is rebuilt from the committed files.
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
   worse (11 violations) and was taken out again; placing the round's buffers away from the first
   round's hold buffers is untried.
-- The kit-update ECO signs off on run 20, which started from run 19's final database, not from
-  run 21's, which differs by six SLVT swaps of the port stages. Both databases stand side by side
-  in different build folders on this machine, so neither `make signoff` nor the ECO's `[frozen]`
-  comparison has run on the pair that a clean build would make.
+- `make signoff` at commit caca401 (run 22) ends with exit status 2 because the clock report fails
+  (above); both sign-off verdicts pass. `signoff run --release` on run 22's databases was started
+  after the run; see `runs/run22_clean_rebuild.rst` for what it reported.
 - The interface notes differ from the frozen RTL in two corner cases, and `make
   check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
   the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
