@@ -17,6 +17,17 @@ frozen block before run 21's port stages, which swapped six of its cells to
 SLVT; run 21's final database is the one that signs off (see the README).
 Earlier ECO runs (9, 13 and 18) are summed up at the end.
 
+Run 22, ``make signoff`` from a clean checkout of commit caca401, ran the
+same ECO stages on its own frozen final database, the one that signs off
+(``runs/run22_clean_rebuild.rst``, ``runs/excerpts/run22_kit_eco.txt``): the
+same 6,475 banned ``INVx1`` swapped to ``INVx2`` (6,372 LVT, 103 SLVT), 6,568
+cells swapped, added, resized or moved (1,647 moved) and 12,921 nets touched;
+every signal net rerouted to 0 violations in 3,729 s; -21.9 ps of setup at SS
+on the updated kit before the ECO, -3.1 ps after the reroute, +3.4 ps after
+the last round and the port stages (one SLVT swap), 0 banned instances left,
+and ``SIGNOFF PASS mpf-eco``, 30 passed (hold at FF +5.1 ps, 111.53 mW, IR
+drop 2.03%). The sections below keep run 20's detail.
+
 Updated kit
 ===========
 

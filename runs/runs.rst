@@ -58,6 +58,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 22   caca401     global route  28           -25.9   -392      -14.8       0         --    --
 22   caca401     detail route  28           --      --        --          --        2     --
 22   caca401     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
+22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
+22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -154,7 +156,10 @@ empty build folder on a new machine: every stage ran, and every figure
 equals that of the run whose inputs it shares (run 12's global route, run
 15's detailed route, run 19's route ECO and last round, run 21's port stages
 and sign-off). Its sign-off row is the command's figures; its detailed-route
-DRC column is the router's count (``run22_clean_rebuild.rst``).
+DRC column is the router's count. Its kit-ECO row is the flow's extraction
+on the updated kit after the reroute and the router's count, its ECO
+sign-off row the figures of ``signoff run signoff/mpf_eco.toml``, on the ECO
+of run 22's own frozen final database (``run22_clean_rebuild.rst``).
 
 Run 23 is a set of clock tree trials on a copy of run 22's tree
 (``scripts/clock_balance_trial.tcl``), each carried through the stages from
