@@ -33,7 +33,7 @@ banned instances, and its `frozen` check passed on the pair. `make signoff` stil
 `runs/signoff.csv` holds run 22's figures for the frozen block (its `--record` rewrote the file
 unchanged).
 
-**The frozen block is signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
+**Before run 22, the frozen block was signed off on run 21: `SIGNOFF PASS mpf`, 28 passed (commit 661469d records
 its figures in `runs/signoff.csv`; `runs/run21_port_stages.rst`).** Run 21 is not a clean `make
 signoff`: it is `make finish` at commit 15ef8c3 in the
 checkout and build folder of run 15 (a clean clone of 028d664), whose stages up to the route ECO's
@@ -47,7 +47,8 @@ drop 2.13%. The project's checks pass except the clock report, which now extract
 database and finds 369.9 ps of insertion and 113.7 ps of skew at SS against the specification's
 350 and 58 (until commit 03ee8f5 it read a global-route estimate that gave 220.9 and 69.5 ps).
 
-**The kit-update ECO is signed off on run 20: `SIGNOFF PASS mpf-eco`, 29 passed (`doc/eco.rst`).**
+**Before run 22, the kit-update ECO was signed off on run 20: `SIGNOFF PASS mpf-eco`, 29 passed
+(`doc/eco.rst`).**
 Run 20 ran the ECO stages of commit 1f47c07 and the port stages of commit fd873f7 in a checkout of
 their own on a copy of run 19's final database (the frozen block before run 21's six port swaps):
 6,475 banned `INVx1` became `INVx2`, every signal net was rerouted to 0 violations, and the last
@@ -55,8 +56,8 @@ round and port stages took setup at SS from -8.0 ps after the reroute to +4.1 ps
 instance remains, and the `[frozen]` items found no change of ports, pins, outline or logic.
 `signoff run --release` passes `mpf` on run 21 (29 passed, `runs/excerpts/run21_release.txt`);
 and on run 20 `SIGNOFF PASS mpf-eco`, 30 passed (`runs/excerpts/run20_eco_release.txt`). These are
-release-bar verdicts on staged builds, not a new release: no `make signoff` from a clean checkout
-has built both levels at one commit since release 1.0.
+release-bar verdicts on staged builds; run 22 above is the first `make signoff` from a clean
+checkout since release 1.0 to build both levels at one commit.
 
 ![Routed design, runs 21 and 22](runs/mpf_layout.png)
 
