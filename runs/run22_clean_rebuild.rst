@@ -127,3 +127,16 @@ mean.
 ``make signoff`` ended at 10:43 UTC, 6 h 13 min after the start, with
 ``make exit 2``: both sign-off commands passed (``mpf`` and ``mpf-eco`` exit
 status 0) and the project's checks failed only on the clock report.
+
+After the run
+-------------
+
+In the same checkout, each with an output folder of its own:
+
+* ``signoff run signoff/mpf.toml --release -j 6``: ``SIGNOFF PASS mpf: 29
+  passed`` (``excerpts/run22_release.txt``).
+* ``signoff run signoff/mpf_eco.toml --record -j 6``: ``SIGNOFF PASS
+  mpf-eco: 29 passed``; it wrote run 22's ECO figures into
+  ``runs/signoff.csv`` (setup slack 0.003436 ns and hold slack 0.005053 ns
+  in place of run 20's 0.004106 and 0.004722; the other figures unchanged)
+  (``excerpts/run22_eco_record.txt``).

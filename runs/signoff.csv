@@ -25,11 +25,11 @@ mpf-eco,core_area_um2,54023.6
 mpf-eco,die_area_um2,56106.5
 mpf-eco,excepted_endpoints,332
 mpf-eco,exceptions,6
-mpf-eco,hold_slack_ns,0.004722
+mpf-eco,hold_slack_ns,0.005053
 mpf-eco,max_delays_ns,1.176
 mpf-eco,period_ns,1.176
 mpf-eco,power_mw,111.526
-mpf-eco,setup_slack_ns,0.004106
+mpf-eco,setup_slack_ns,0.003436
 mpf-eco,synth_cells,61166
 mpf-eco,timed_endpoints,36602
 mpf-eco,wire_length_um,1.02813e+06
