@@ -1,5 +1,5 @@
-Run 22: make signoff from a clean checkout on a new machine
-===========================================================
+Run 22: release 1.1, make signoff from a clean checkout on a new machine
+========================================================================
 
 Run 22 is ``make signoff`` in a clean checkout of commit caca401 (no local
 change) with an empty build folder (``build`` linked to
@@ -140,3 +140,7 @@ In the same checkout, each with an output folder of its own:
   ``runs/signoff.csv`` (setup slack 0.003436 ns and hold slack 0.005053 ns
   in place of run 20's 0.004106 and 0.004722; the other figures unchanged)
   (``excerpts/run22_eco_record.txt``).
+* then ``signoff run signoff/mpf_eco.toml --release -j 6``: ``SIGNOFF PASS
+  mpf-eco: 30 passed`` (``excerpts/run22_eco_release.txt``).
+
+Run 22 at commit caca401 is release 1.1 (see the README).

@@ -6,6 +6,13 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
+**Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
+`runs/run22_clean_rebuild.rst`). Signed off at both levels: `SIGNOFF PASS mpf` (29 passed) and
+`SIGNOFF PASS mpf-eco` (30 passed); `signoff run --release` passes both (29 and 30 passed).** Open:
+the specification's clock-tree targets (369.9 ps of insertion and 113.7 ps of skew at SS against
+350 and 58), for which `make signoff` ends with exit status 2 on that one project check, and the
+other items under *Open items*.
+
 **Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
 `runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF OPEN` in run 15 (run
 13's own run also failed its record check, which then held run 6's figures): setup at SS
@@ -174,8 +181,8 @@ result is rebuilt from the committed files.
   worse (11 violations) and was taken out again; placing the round's buffers away from the first
   round's hold buffers is untried.
 - `make signoff` at commit caca401 (run 22) ends with exit status 2 because the clock report fails
-  (above); both sign-off verdicts pass. `signoff run --release` on run 22's databases was started
-  after the run; see `runs/run22_clean_rebuild.rst` for what it reported.
+  (above); both sign-off verdicts pass, and so does `signoff run --release` on both
+  (`runs/excerpts/run22_release.txt`, `runs/excerpts/run22_eco_release.txt`).
 - The interface notes differ from the frozen RTL in two corner cases, and `make
   check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
   the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
