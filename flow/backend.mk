@@ -14,7 +14,7 @@ scan_stitch: place
 
 cts: scan_stitch
 	@$(STAGE) cts --stamp $(BUILD)/4_2_cts.sha256 --log $(BUILD)/logs/4_2_cts.log \
-	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
+	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_balance.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
 
 cts_hold: cts

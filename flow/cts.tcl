@@ -120,6 +120,24 @@ repair_clock_nets
 detailed_placement
 check_placement
 
+# Balance the register tree of clk (flow/clock_balance.tcl): the builder's delay buffers out, then
+# whole delay cells at the inputs of early subtrees, to a goal of 35 ps between the earliest and
+# latest register. On run 22's tree, with clock wires estimated on M5, this took the spread from
+# 87.6 ps to 36.1 ps and the global-route setup WNS from -25.9 to -16.1 ps (run 23, trial e).
+#
+# The balance estimates clock wires at 25 ohm/um and 0.21 fF/um instead of M5's 19.3 and 0.172,
+# fitted to run 22's routed tree (scripts/clock_estimate_fit.tcl): over its 551 leaf nets, extracted
+# less estimated arrival varies by 4.5 ps (standard deviation of the nets' means) against 8.2 ps
+# with M5, and the 200 earliest and 200 latest registers are off by 17.6 and 15.6 ps, against 10.8
+# and 25.5 ps with M5. With M5 the estimate reads long branches too early, so a tree balanced on it
+# spreads by about 15 ps more once routed.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -resistance 0.025 -capacitance 0.21
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+clock_balance::run
+
 # Report the tree with its clock estimate
 set ::clock_tree_built 1
 read_constraints
