@@ -14,7 +14,7 @@ scan_stitch: place
 
 cts: scan_stitch
 	@$(STAGE) cts --stamp $(BUILD)/4_2_cts.sha256 --log $(BUILD)/logs/4_2_cts.log \
-	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_balance.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
+	  --inputs $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_moves.tcl $(SETUP_BACKEND) --outputs $(BUILD)/4_2_cts.odb -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
 
 cts_hold: cts
@@ -41,7 +41,7 @@ SETUP_ROUTE_REPAIR := flow/route_common.tcl flow/setup_corner.tcl $(SETUP)
 
 route_fix: global_route
 	@$(STAGE) route_fix --stamp $(BUILD)/5_1_1_fix.sha256 --log $(BUILD)/logs/5_1_1_fix.log \
-	  --inputs $(BUILD)/5_1_global_route.odb flow/route_fix.tcl $(SETUP_ROUTE_REPAIR) \
+	  --inputs $(BUILD)/5_1_global_route.odb flow/route_fix.tcl flow/clock_moves.tcl $(SETUP_ROUTE_REPAIR) \
 	  --outputs $(BUILD)/5_1_1_fix.odb -- \
 	  env FLOW_CORNER=slow REPAIR_INPUT=$(BUILD)/5_1_global_route.odb REPAIR_OUTPUT=$(BUILD)/5_1_1_fix.odb \
 	  $(OPENROAD_RUN) flow/route_fix.tcl

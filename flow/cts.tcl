@@ -120,6 +120,14 @@ repair_clock_nets
 detailed_placement
 check_placement
 
+# Move far clock buffers to the centre of their loads (flow/clock_moves.tcl) before the balance, so
+# that the balance sees the places that the route stages keep
+source flow/clock_moves.tcl
+lassign [clock_moves::run] moved same_row
+puts "cts: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row"
+detailed_placement
+check_placement
+
 # Balance the register tree of clk (flow/clock_balance.tcl): the builder's delay buffers out, then
 # whole delay cells at the inputs of early subtrees, to a goal of 35 ps between the earliest and
 # latest register. On run 22's tree, with clock wires estimated on M5, this took the spread from

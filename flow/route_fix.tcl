@@ -15,77 +15,13 @@ file mkdir $build/reports
 route_load $input
 route_report before
 
-# Move far clock buffers to the centre of their loads' clock pins
+# Move far clock buffers to the centre of their loads' clock pins (flow/clock_moves.tcl). The tree
+# stage makes the same moves before it balances the tree, so only buffers that legalization has
+# pushed away since then move here.
 set block [ord::get_db_block]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_boxes [$inst getBBox]
-  }
-}
-proc on_sram {x y} {
-  foreach box $::sram_boxes {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc crosses_sram {x0 y0 x1 y1} {
-  for {set step 0} {$step <= 200} {incr step} {
-    if {[on_sram [expr {$x0 + ($x1 - $x0) * $step / 200.0}] [expr {$y0 + ($y1 - $y0) * $step / 200.0}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-set same_row 0
+source flow/clock_moves.tcl
 global_route -start_incremental
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    # Pin places, so that an SRAM's buffer is judged against the SRAM's clock pin and not the
-    # middle of the macro
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      error "route repair: no place for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set driver_x $x
-      set driver_y $y
-    } else {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-    }
-  }
-  if {$driver eq "" || $loads == 0 || ![string match "clkbuf_*" [$driver getName]]} continue
-  set centre_x [expr {$sum_x / $loads}]
-  set centre_y [expr {$sum_y / $loads}]
-  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / 1000.0}]
-  if {$distance > 12.0} {
-    # Cross an SRAM in the buffer's own row. Moved onto the centre of their loads, the sixteen
-    # tree-slot buffers beside bank 9 landed together near y = 120 um in the channel beyond it, and
-    # their input nets crossed the SRAM on M6 in the two gcell rows that the read buses of banks 9
-    # and 11 already filled (run 6: 53 router violations there).
-    if {![on_sram $centre_x $centre_y] && ![on_sram $centre_x $driver_y] &&
-        [crosses_sram $driver_x $driver_y $centre_x $centre_y]} {
-      set centre_y $driver_y
-      incr same_row
-    }
-    # Put the buffer's output pin on the centre
-    lassign [$driver getLocation] origin_x origin_y
-    $driver setLocation [expr {int($centre_x - ($driver_x - $origin_x))}] \
-      [expr {int($centre_y - ($driver_y - $origin_y))}]
-    incr moved
-  }
-}
+lassign [clock_moves::run] moved same_row
 puts "route repair: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row"
 route_update
 route_report "after the clock buffers"
