@@ -265,6 +265,37 @@ proc clock_balance::balance {node shift step} {
   }
 }
 
+# Take out every delay buffer in the tree of clk and join its loads to its input net
+proc clock_balance::remove_delay_buffers {} {
+  variable prefix
+  variable input
+  set block [ord::get_db_block]
+  set removed 0
+  build_tree
+  foreach node [array names input] {
+    if {![string match *delaybuf_* $node]} continue
+    set inst [$block findInst $node]
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {$in eq "NULL" || $out eq "NULL"} continue
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {$iterm ne [$inst findITerm Y]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  puts "$prefix: $removed delay buffers taken out"
+  return $removed
+}
+
 proc clock_balance::run {} {
   variable prefix
   variable reg_pins
@@ -288,29 +319,7 @@ proc clock_balance::run {} {
 
   # Step 1: the builder's delay buffers out
   if {$remove} {
-    set removed 0
-    build_tree
-    foreach node [array names input] {
-      if {![string match *delaybuf_* $node]} continue
-      set inst [$block findInst $node]
-      set in [[$inst findITerm A] getNet]
-      set out [[$inst findITerm Y] getNet]
-      if {$in eq "NULL" || $out eq "NULL"} continue
-      set loads {}
-      foreach iterm [$out getITerms] {
-        if {$iterm ne [$inst findITerm Y]} {
-          lappend loads $iterm
-        }
-      }
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $in
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      incr removed
-    }
-    puts "$prefix: $removed delay buffers taken out"
+    remove_delay_buffers
     measure "delay buffers out"
   }
 

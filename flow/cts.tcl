@@ -120,17 +120,19 @@ repair_clock_nets
 detailed_placement
 check_placement
 
-# Move far clock buffers to the centre of their loads (flow/clock_moves.tcl) before the balance, so
-# that the balance sees the places that the route stages keep
+# Take the builder's delay buffers out of the tree of clk (flow/clock_balance.tcl), then move far
+# clock buffers to the centre of their loads (flow/clock_moves.tcl), so that the balance below sees
+# the tree and the places that the route stages keep
+source flow/clock_balance.tcl
+clock_balance::remove_delay_buffers
 source flow/clock_moves.tcl
-lassign [clock_moves::run] moved same_row
-puts "cts: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row"
+lassign [clock_moves::run] moved same_row passes
+puts "cts: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row, $passes passes"
 detailed_placement
 check_placement
 
-# Balance the register tree of clk (flow/clock_balance.tcl): the builder's delay buffers out, then
-# whole delay cells at the inputs of early subtrees, to a goal of 35 ps between the earliest and
-# latest register. On run 22's tree, with clock wires estimated on M5, this took the spread from
+# Balance the register tree of clk (flow/clock_balance.tcl): whole delay cells at the inputs of
+# early subtrees, to a goal of 35 ps between the earliest and latest register. On run 22's tree, with clock wires estimated on M5, this took the spread from
 # 87.6 ps to 36.1 ps and the global-route setup WNS from -25.9 to -16.1 ps (run 23, trial e).
 #
 # The balance estimates clock wires at 25 ohm/um and 0.21 fF/um instead of M5's 19.3 and 0.172,
@@ -143,7 +145,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -resistance 0.025 -capacitance 0.21
 estimate_parasitics -placement
-source flow/clock_balance.tcl
+set clock_balance::remove 0
 clock_balance::run
 
 # Report the tree with its clock estimate

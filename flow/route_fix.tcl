@@ -21,8 +21,8 @@ route_report before
 set block [ord::get_db_block]
 source flow/clock_moves.tcl
 global_route -start_incremental
-lassign [clock_moves::run] moved same_row
-puts "route repair: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row"
+lassign [clock_moves::run] moved same_row passes
+puts "route repair: moved $moved clock buffers to the centre of their loads, $same_row of them across an SRAM in their own row, $passes passes"
 route_update
 route_report "after the clock buffers"
 
