@@ -320,7 +320,12 @@ below has a run that tested it.
        rebuild reads the same. Run 23's trials balance the tree after the
        builder (its delay buffers out, whole buffers at early subtrees): 35.4
        to 36.1 ps with the placement estimate against 87.6, not extracted and
-       not in the flow (``runs/run23_clock_balance.rst``)
+       not in the flow (``runs/run23_clock_balance.rst``). Run 24 put the
+       balance in the tree stage (commit 378263b): 43.3 ps at global route,
+       but route repair's clock buffer moves undid it, and extracted after the
+       detailed route the tree read 273.0 to 365.2 ps (92.3 ps); stopped
+       without sign-off. Commit 488b1ba makes those moves in the tree stage
+       before the balance (run 25, ``runs/run24_clock_balance_flow.rst``)
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high

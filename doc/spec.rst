@@ -814,6 +814,33 @@ stage had left the buffers of many gated branches beside an SRAM column, 25 to
 35 um from their flops in the channel between the columns, and their nets then
 detoured around the SRAMs and broke the 60 ps clock slew limit.
 
+Release 1.1 (commit caca401) ends the tree stage there. Since commit 488b1ba
+the tree stage goes on to balance the tree of ``clk``:
+
+1. The delay buffers that the builder leaves in the tree of ``clk`` despite
+   ``-delay_buffer_derate 0`` (21 on the frozen placement) are taken out,
+   their loads joined to their input nets.
+2. Each buffer that drives a register, a clock gate or an SRAM and stands
+   more than 12 um from the centre of its loads is moved onto that centre,
+   in passes until none moves, and the buffers are legalized. The same rule
+   runs after global routing, which then finds little to move; the buffers
+   of the upper levels stay where the builder put them. Made only after
+   global routing, these moves undid run 24's balanced tree (43.3 ps of
+   spread before them, 81.2 ps after).
+3. Top-down from the root, whole ``BUFx4f_ASAP7_75t_L`` cells are added at
+   the clock input of each node (buffer or gate) whose earliest register
+   arrives more than 35 ps before the tree's latest, as many as its own
+   latest register allows; registers hung directly beside child nodes get a
+   chain of their own. Three passes, then legalization.
+
+The balance reads clock wires at 0.025 kohm/um and 0.21 fF/um, fitted to run
+22's routed tree, on which M5's values read the long branches' registers
+about 15 ps earlier, relative to the short ones, than extraction does (run
+24 in the run records). On the frozen placement the balanced tree reads
+329.2 to 362.9 ps with that estimate, which the fit puts at about 312 to
+347 ps once routed; whether it meets 350 ps and 58 ps extracted is run 25's
+question.
+
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.
 ``scripts/clock_report.tcl`` reports insertion delay and spread at the port

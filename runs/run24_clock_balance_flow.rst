@@ -1,0 +1,133 @@
+Run 24: the balanced clock tree in the flow
+===========================================
+
+Run 24 is ``make signoff`` in a clean checkout of commit 378263b, which puts
+run 23's trial e into the tree stage: ``flow/cts.tcl`` sources
+``flow/clock_balance.tcl`` after the SRAM clock buffers, takes the builder's
+21 delay buffers out of the tree of ``clk`` and adds whole ``BUFx4f`` cells
+at the inputs of early subtrees to a 35 ps goal. The balance estimates clock
+wires at 0.025 kohm/um and 0.21 fF/um instead of M5's values, from a fit to
+run 22's routed tree (below). The checkout is run 22's folder
+(``/work/run15``) moved to commit 378263b, with a new build folder
+(``/var/cache/mpf-run24``) that holds copies of run 22's results up to
+``scan_stitch``: the stage runner hashes the command line, which names the
+checkout's path, so only a checkout at the same path could take them. Those
+stages' inputs are unchanged since caca401, and the runner reported each of
+them up to date; every stage from ``cts`` on ran. THREADS is 8. Started at
+12:18 UTC on 2026-12-26.
+
+The estimate fit
+----------------
+
+``scripts/clock_estimate_fit.tcl`` on run 22's ``5_2_detail_route.odb``
+writes the clock arrival of each of the 7,777 registers of ``clk`` at SS
+from that database's SPEF (written by ``scripts/clock_report.tcl``) and from
+the placement estimate over a grid of clock wire resistance and capacitance;
+``scripts/clock_estimate_fit.py`` compares them
+(``excerpts/run24_clock_estimate_fit.txt``). The difference between
+extracted and estimated arrival belongs to the leaf net: within a leaf net
+its standard deviation is 0.6 ps, between the 551 leaf nets' means 8.2 ps
+with M5's values (0.0193 kohm/um, 0.1716 fF/um). With M5's values the
+200 registers that the estimate puts latest are extracted 25.5 ps later
+than estimated and the 200 earliest 10.8 ps later, so a tree balanced on
+that estimate spreads by about 15 ps more once routed. With 0.025 kohm/um
+and 0.21 fF/um the deviation between leaf nets is 4.5 ps and the two ends
+are off by 17.6 and 15.6 ps, 2 ps apart; the balance uses these values.
+``set_wire_rc -clock -layer M5``, which the other stages use, reads that
+database's registers at 261.6 to 347.3 ps, a few ps later than the explicit
+M5 values of the grid (257.7 to 342.9 ps).
+
+Tree stage and global route
+---------------------------
+
+The tree stage's log (``clock balance:`` lines, arrivals with the fitted
+estimate, SS):
+
+=========================  ===========  ======  =========  =========
+Step                       Registers    Spread  Setup WNS  Hold WNS
+=========================  ===========  ======  =========  =========
+As built                   270.1-375.2  105.1   -34.9      -143.7
+21 delay buffers out       232.1-364.6  132.5   -71.3      -104.0
+3 passes, 130 cells added  318.5-357.6  39.1    -43.8      -118.7
+Legalized                  318.9-358.2  39.3    -44.1      -118.7
+=========================  ===========  ======  =========  =========
+
+With the M5 estimate of the other stages the tree stage ends at -49.0 ps of
+setup (run 22: -43.1 ps before repair). At global route (8 threads, no
+overflow) setup reads -22.9 ps with -497.6 ps TNS and hold -4.1 ps (run 22:
+-25.9, -391.8 and -14.8), and the clock report on the globally routed
+database, which takes the M5 placement estimate, 286.1 to 329.5 ps:
+43.3 ps of skew. Route repair ended at +4.5 ps of setup at SS with the
+global-route estimate (run 22: +3.9 ps).
+
+The route stages undid the balance
+----------------------------------
+
+The detailed route (6,696 s, run 22: 4,177 s) ended with 13 violations
+after 15 iterations (run 22: 2). Extracted, the clock report on
+``5_2_detail_route.odb`` reads 273.0 to 365.2 ps: 92.3 ps of skew and
+365.2 ps of insertion against 58 and 350. This is better than run 22's
+tree at the same stage (252.7 to 370.6 ps, 117.9 ps) but far from the
+estimate's 43 ps.
+
+The M5 estimate of each database after global routing finds the stage that
+did it:
+
+=====================  ===========  ======
+Database               Registers    Spread
+=====================  ===========  ======
+``5_1_global_route``   286.1-329.5  43.3
+``5_1_1_fix``          266.4-347.6  81.2
+``5_1_3_repair``       266.4-347.6  81.2
+``5_2_detail_route``   266.4-347.6  81.2
+extracted (DR)         273.0-365.2  92.3
+=====================  ===========  ======
+
+``route_fix`` moves every tree buffer (``clkbuf_*``) that stands more than
+12 um from the centre of its loads onto that centre, a fix made for run 4's
+clock slew misses. It moved 133 buffers, among them the upper levels of the
+tree and the buffers of the gated context-slot branches: the registers of
+``g_context[4].g_slot[1]`` went from 294.2 to 345.4 ps, those of
+``g_context[12].g_slot[1]`` from 292.7 to 268.8 ps. The balance had been
+built on the buffers' old places.
+
+Run 24 was stopped at 15:25 UTC in the route ECO's reroute
+(``route_eco_route``), after ``route_eco_clock`` to ``route_eco_repair``
+had run: its tree could not meet the targets any more, and the build was
+wanted for the corrected tree stage. It has no sign-off.
+
+Correcting the tree stage
+-------------------------
+
+Three trials of the tree stage ran on run 24's ``4_1_scan.odb`` in folders
+of their own, on 4 threads (``flow/cts.tcl``, then
+``scripts/backend_trial.sh``), beside run 24:
+
+* Commit 23d1c06: the moves of ``route_fix`` (now in
+  ``flow/clock_moves.tcl``) made once in the tree stage before the balance.
+  The tree stage ended at 320.9 to 361.8 ps (40.9 ps) with the balance's
+  estimate; at global route setup read -7.7 ps with -16.9 ps TNS and no
+  hold miss, and the clock report's M5 estimate 281.0 to 333.9 ps
+  (52.9 ps). ``route_fix`` still moved 16 buffers, the root
+  ``clkbuf_0_clk`` by 47 um among them, and the spread went to 97.1 ps
+  (243.2 to 340.4 ps): the moves had been made before the delay buffers
+  came out, which changed the loads of the upper levels, and in one pass,
+  while a moved buffer changes the centre of its parent's loads. Stopped
+  after ``route_fix``.
+* The delay buffers out first, then the moves repeated until none is over
+  1 um (3 passes, 133 buffers): the latest register moved from 364.6 to
+  395.7 ps with the balance's estimate before the balance, and the balanced
+  tree read 352.7 to 388.3 ps, about 20 ps over the insertion target once
+  the fit's offset is taken off. The upper levels had left the places that
+  the builder gave them. Stopped in the tree stage.
+* The delay buffers out first, then the moves to convergence at leaf
+  buffers only (buffers that drive a register, a clock gate or an SRAM;
+  run 4's slew misses were all there): 114 buffers in 2 passes, and the
+  balanced tree 329.2 to 362.9 ps (33.7 ps) with the balance's estimate,
+  setup -39.0 ps before repair. This is commit 488b1ba. Stopped in the tree
+  stage, since run 25 builds the same commit through ``make signoff`` on 8
+  threads.
+
+Run 25 is that ``make signoff``, in the same checkout moved to commit
+488b1ba with a new build folder (``/var/cache/mpf-run25``) seeded as run
+24's, started at 15:29 UTC.

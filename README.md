@@ -13,6 +13,12 @@ the specification's clock-tree targets (369.9 ps of insertion and 113.7 ps of sk
 350 and 58), for which `make signoff` ends with exit status 2 on that one project check, and the
 other items under *Open items*.
 
+**After release 1.1 the tree stage changed (commits 378263b to 488b1ba): it balances the tree of
+`clk`.** Run 24 built the first version and was stopped after the detailed route (92.3 ps of skew
+and 365.2 ps of insertion extracted there, since route repair's clock buffer moves undid the
+balance); run 25 builds commit 488b1ba, which makes those moves before the balance
+(`runs/run24_clock_balance_flow.rst`). Neither is signed off: release 1.1 stays caca401's build.
+
 **Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
 `runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF OPEN` in run 15 (run
 13's own run also failed its record check, which then held run 6's figures): setup at SS
@@ -128,7 +134,8 @@ which is the project's sign-off and judges every check.
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
 | `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
 | `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
-| `CLOCK_DB=... [TRIAL_OUTPUT=...] openroad -exit -no_init scripts/clock_balance_trial.tcl` | clock tree balance trial on a tree-stage database: takes out the builder's delay buffers on `clk` (`TRIAL_REMOVE`), adds whole buffers at early subtrees up to a skew goal (`TRIAL_SKEW`, 35 ps), and prints register arrivals and slack before and after with the placement estimate (run 23) |
+| `CLOCK_DB=... [TRIAL_OUTPUT=...] openroad -exit -no_init scripts/clock_balance_trial.tcl` | clock tree balance trial on a tree-stage database: takes out the builder's delay buffers on `clk` (`TRIAL_REMOVE`), adds whole buffers at early subtrees up to a skew goal (`TRIAL_SKEW`, 35 ps), and prints register arrivals and slack before and after with the placement estimate (run 23); it runs the balance of `flow/clock_balance.tcl`, which the tree stage runs since commit 378263b |
+| `CLOCK_DB=... FIT_OUTPUT=... [FIT_SPEF=...] openroad -exit -no_init scripts/clock_estimate_fit.tcl`, then `scripts/clock_estimate_fit.py FOLDER` | register clock arrivals of `clk` at SS on a routed database, from its SPEF or from the placement estimate over a grid of clock wire R and C, and their comparison by leaf net (run 24's fit of the balance's estimate) |
 | `scripts/backend_trial.sh FOLDER [THREADS] [LAST_STAGE]` | runs the back-end stages from `cts_hold` to `global_route` or `detail_route` on a trial's `4_2_cts.odb` outside make, with the clock report after each route |
 | `make power-sources` | copies the bump feed points of the power-grid stage into `signoff/mpf.toml` |
 | `make kit` | writes the updated kit of the kit-update ECO into `build/kit` and fails unless it differs from the installed kit only by the banned cells and the M1 to M4 capacitance |
@@ -171,10 +178,13 @@ result is rebuilt from the committed files.
   registers the builder does not balance. Taking the delay buffers out and adding whole buffers at
   the early subtrees gives 35.4 to 36.1 ps of skew with the placement estimate (87.6 ps for the
   flow's tree) and better setup at global routing (no failing endpoint with the delay buffers
-  kept, against -25.9 ps). No trial was extracted (the one detailed route was ended by the
-  out-of-memory killer), the estimate understates the flow's tree by about 30 ps of skew, and the
-  balance is not in the flow, whose every stage from `cts` on it would change. Sign-off's own bound
-  on the port registers is met.
+  kept, against -25.9 ps). Run 24 put the balance into the tree stage (commit 378263b), with clock
+  wires estimated from a fit to run 22's routed tree (`scripts/clock_estimate_fit.tcl`): 43.3 ps
+  of skew at global route, but route repair then moved 133 clock buffers to the centres of their
+  loads, the spread went to 81.2 ps with the estimate, and extracted after the detailed route the
+  tree read 273.0 to 365.2 ps (92.3 ps). Commit 488b1ba makes those moves in the tree stage, at
+  leaf buffers only and to convergence, before the balance; run 25 builds it
+  (`runs/run24_clock_balance_flow.rst`). Sign-off's own bound on the port registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
