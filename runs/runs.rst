@@ -58,6 +58,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 22   caca401     global route  28           -25.9   -392      -14.8       0         --    --
 22   caca401     detail route  28           --      --        --          --        2     --
 22   caca401     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
+24   378263b     global route  28           -22.9   -498      -4.1        0         --    --
+24   378263b     detail route  28           --      --        --          --        13    stopped
 22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
@@ -168,6 +170,13 @@ run 22's own tree through the same stages on 4 threads gave its 8-thread
 figures to the digit. Its rows are the global-route stage's figures
 (``run23_clock_balance.rst``).
 
+Run 24 is ``make signoff`` at commit 378263b, whose tree stage balances the
+tree of ``clk``, in run 22's checkout with a build folder seeded with run
+22's stages up to ``scan_stitch``. It was stopped in the route ECO's reroute
+after the detailed route had shown that route repair's clock buffer moves
+undid the balance (``run24_clock_balance_flow.rst``). Its rows are the
+global-route stage's figures and the router's count.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
@@ -175,7 +184,7 @@ Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
 ``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
 ``run21_port_stages.rst``, ``run22_clean_rebuild.rst``,
-``run23_clock_balance.rst``.
+``run23_clock_balance.rst``, ``run24_clock_balance_flow.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.
