@@ -131,3 +131,16 @@ of their own, on 4 threads (``flow/cts.tcl``, then
 Run 25 is that ``make signoff``, in the same checkout moved to commit
 488b1ba with a new build folder (``/var/cache/mpf-run25``) seeded as run
 24's, started at 15:29 UTC.
+
+Run 25 so far
+-------------
+
+The tree stage gave the trial's figures (114 buffers moved in 2 passes,
+329.2 to 362.9 ps with the balance's estimate, setup -36.9 ps with the M5
+estimate). At global route (no overflow) setup reads -11.1 ps with -71.0 ps
+TNS and hold -2.5 ps, against run 22's -25.9 ps, -391.8 ps and -14.8 ps.
+``route_fix`` moved no clock buffer, and the M5 estimate of the registers
+stayed at 290.4 to 332.3 ps (41.9 ps) across it; route repair ended at
++0.4 ps of setup at SS with the global-route estimate. The detailed route
+started at 16:05 UTC and had 34 violations after its ninth iteration at
+17:48 UTC (run 22: 3).
