@@ -325,7 +325,9 @@ below has a run that tested it.
        but route repair's clock buffer moves undid it, and extracted after the
        detailed route the tree read 273.0 to 365.2 ps (92.3 ps); stopped
        without sign-off. Commit 488b1ba makes those moves in the tree stage
-       before the balance (run 25, ``runs/run24_clock_balance_flow.rst``)
+       before the balance; run 25 reads 328.4 ps and 47.6 ps extracted after
+       its detailed route, final database not yet built
+       (``runs/run24_clock_balance_flow.rst``)
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high

@@ -838,8 +838,9 @@ The balance reads clock wires at 0.025 kohm/um and 0.21 fF/um, fitted to run
 about 15 ps earlier, relative to the short ones, than extraction does (run
 24 in the run records). On the frozen placement the balanced tree reads
 329.2 to 362.9 ps with that estimate, which the fit puts at about 312 to
-347 ps once routed; whether it meets 350 ps and 58 ps extracted is run 25's
-question.
+347 ps once routed. Run 25 read 280.8 to 328.4 ps extracted after the
+detailed route (47.6 ps of skew); the targets are judged on the final
+database, which run 25 had not yet built.
 
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.

@@ -142,5 +142,23 @@ TNS and hold -2.5 ps, against run 22's -25.9 ps, -391.8 ps and -14.8 ps.
 ``route_fix`` moved no clock buffer, and the M5 estimate of the registers
 stayed at 290.4 to 332.3 ps (41.9 ps) across it; route repair ended at
 +0.4 ps of setup at SS with the global-route estimate. The detailed route
-started at 16:05 UTC and had 34 violations after its ninth iteration at
-17:48 UTC (run 22: 3).
+ran from 16:05 to 18:25 UTC (8,412 s) and ended with 1 violation in the
+router's count after 15 iterations (run 22: 2).
+
+Extracted, the clock report on run 25's ``5_2_detail_route.odb``
+(``excerpts/run25_clock_detail_route.txt``) reads the 7,777 registers of
+``clk`` at 280.8 to 328.4 ps at SS: **328.4 ps of insertion and 47.6 ps of
+skew, within the specification's 350 ps and 58 ps**, against 252.7 to
+370.6 ps (117.9 ps) for run 22's tree and 273.0 to 365.2 ps (92.3 ps) for
+run 24's at the same stage. The port registers span 299.6 to 318.4 ps, the
+SRAM clock pins 293.3 to 352.7 ps. The fit's offsets had put the balanced
+tree at about 312 to 347 ps; it came out 31 ps earlier at the early end and
+19 ps earlier at the late end, so its spread is 13.9 ps over the balance's
+33.7 ps, where the fit expected about 2 ps. The M5 estimate of the globally
+routed database (290.4 to 332.3 ps, 41.9 ps) was nearer on this tree.
+
+This is the detailed route, not the final database: the route ECO and the
+last round (slew splits of clock nets, hold and setup repair, Vt swaps on
+port paths) still change the tree, and the clock report is judged on the
+final database. The run went on into the route ECO when this record was
+written.

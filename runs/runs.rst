@@ -60,6 +60,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 22   caca401     sign-off      28           +7.9    0         +3.9 (FF)   --        0     --
 24   378263b     global route  28           -22.9   -498      -4.1        0         --    --
 24   378263b     detail route  28           --      --        --          --        13    stopped
+25   488b1ba     global route  28           -11.1   -71       -2.5        0         --    --
+25   488b1ba     route repair  28           +0.4    0         +35.5       --        --    --
+25   488b1ba     detail route  28           --      --        --          --        1     --
 22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
@@ -176,6 +179,12 @@ tree of ``clk``, in run 22's checkout with a build folder seeded with run
 after the detailed route had shown that route repair's clock buffer moves
 undid the balance (``run24_clock_balance_flow.rst``). Its rows are the
 global-route stage's figures and the router's count.
+
+Run 25 is the same at commit 488b1ba, whose tree stage moves leaf clock
+buffers before the balance. Its rows are the global-route and route-repair
+stages' figures and the router's count; extracted after the detailed route,
+its tree reads 328.4 ps of insertion and 47.6 ps of skew
+(``run24_clock_balance_flow.rst``).
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,

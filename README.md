@@ -16,8 +16,11 @@ other items under *Open items*.
 **After release 1.1 the tree stage changed (commits 378263b to 488b1ba): it balances the tree of
 `clk`.** Run 24 built the first version and was stopped after the detailed route (92.3 ps of skew
 and 365.2 ps of insertion extracted there, since route repair's clock buffer moves undid the
-balance); run 25 builds commit 488b1ba, which makes those moves before the balance
-(`runs/run24_clock_balance_flow.rst`). Neither is signed off: release 1.1 stays caca401's build.
+balance); run 25 builds commit 488b1ba, which makes those moves before the balance, and after its
+detailed route the tree reads **328.4 ps of insertion and 47.6 ps of skew extracted, within the
+targets of 350 and 58** (`runs/run24_clock_balance_flow.rst`). Run 25 had not reached its final
+database when this session ended, so neither run is signed off and the target is judged on the
+final database still: release 1.1 stays caca401's build.
 
 **Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
 `runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF OPEN` in run 15 (run
@@ -183,8 +186,11 @@ result is rebuilt from the committed files.
   of skew at global route, but route repair then moved 133 clock buffers to the centres of their
   loads, the spread went to 81.2 ps with the estimate, and extracted after the detailed route the
   tree read 273.0 to 365.2 ps (92.3 ps). Commit 488b1ba makes those moves in the tree stage, at
-  leaf buffers only and to convergence, before the balance; run 25 builds it
-  (`runs/run24_clock_balance_flow.rst`). Sign-off's own bound on the port registers is met.
+  leaf buffers only and to convergence, before the balance; run 25 builds it, and extracted after
+  its detailed route the tree reads 280.8 to 328.4 ps (47.6 ps), within both targets
+  (`runs/run24_clock_balance_flow.rst`, `runs/excerpts/run25_clock_detail_route.txt`). The route
+  ECO, the last round and sign-off of run 25 are still to come. Sign-off's own bound on the port
+  registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
