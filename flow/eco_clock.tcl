@@ -1,14 +1,22 @@
 # Clock slew repair of a routed database, at the typical corner where sign-off judges clock slew
 
-# A clock net whose sinks see a slower edge than ECO_CLOCK_SLEW (ps) at TT, with routed nets
-# extracted, gets a second driver: a copy of its buffer, fed from the same parent net, takes the
-# sinks on one side of the cut along the sinks' longer extent that gives the two smallest boxes,
-# and each of the two buffers stands at the centre of its group. Both groups stay at the depth of
-# the tree that they had, so the registers' arrivals move by the change in load only. A slow net
-# that an x1 clock gate drives gets the x2 gate; nets driven by a port or by another cell, nets
-# whose buffer is fed by anything but a buffer, and the nets of the root delay chain and of repair
-# buffers are listed and left alone. Only the buffers and gates are legalized. The nets whose pins
-# change lose their wires, and the incremental global route gives them guides for the reroute.
+# A clock net on which a register, clock gate or SRAM clock pin sees a slower edge than
+# ECO_CLOCK_SLEW (ps) at TT, with routed nets extracted, gets a second driver: a copy of its buffer,
+# fed from the same parent net, takes the sinks on one side of the cut along the sinks' longer
+# extent that gives the two smallest boxes, and each of the two buffers stands at the centre of its
+# group. Both groups stay at the depth of the tree that they had, so the registers' arrivals move by
+# the change in load only. A slow net that an x1 clock gate drives gets the x2 gate; nets driven by
+# a port or by another cell, nets whose buffer is fed by anything but a buffer, and the nets of the
+# root delay chain and of repair buffers are listed and left alone. Only the buffers and gates are
+# legalized. The nets whose pins change lose their wires, and the incremental global route gives
+# them guides for the reroute.
+#
+# Nets whose slow sinks are all buffer or inverter inputs are reported and left alone. Sign-off
+# judges clock slew at the clock pins of registers, and a buffer's input slew is already in the
+# delay that timing gives it. In run 25 every one of the 13 nets that this stage split had only
+# buffers as sinks (the two halves of the tree under the root among them), and the splits moved the
+# registers' arrivals by -27.5 to +32.4 ps: the tree that read 47.6 ps of skew extracted after the
+# detailed route read 67.6 ps after the route ECO.
 
 source flow/eco_kit.tcl
 source flow/eco_common.tcl
@@ -25,6 +33,16 @@ eco_extract $build/0_clock.spef
 proc sink_slew {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   get_property [get_pins $name] slew_max
+}
+
+# A sink that is the input of a buffer or an inverter (the tree builder's dummy loads are CKINVDC
+# inverters), where sign-off does not judge clock slew
+proc buffer_input {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  regexp {^(BUF|INV|CKINV|HB)} [$master getName]
 }
 
 proc iterm_point {iterm} {
@@ -49,6 +67,7 @@ foreach net [$block getNets] {
   set sinks {}
   set worst 0.0
   set over 0
+  set over_judged 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -58,6 +77,9 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, $slew)}]
     if {$slew > $limit} {
       incr over
+      if {![buffer_input $iterm]} {
+        incr over_judged
+      }
     }
     lappend sinks $iterm
   }
@@ -66,8 +88,13 @@ foreach net [$block getNets] {
   if {$driver ne "NULL"} {
     set driver_name "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
   }
-  puts $report [format "%-60s sinks %3d over %3d worst %6.1f ps driver %s" [$net getName] \
-    [llength $sinks] $over $worst $driver_name]
+  puts $report [format "%-60s sinks %3d over %3d (registers, gates, SRAMs %3d) worst %6.1f ps\
+    driver %s" [$net getName] [llength $sinks] $over $over_judged $worst $driver_name]
+  if {$over_judged == 0} {
+    puts [format "eco clock: %s is over the limit (worst %.1f ps) at buffer inputs only; left alone" \
+      [$net getName] $worst]
+    continue
+  }
   if {$driver ne "NULL" && [string match ICGx1_* [[[$driver getInst] getMaster] getName]]} {
     lappend gates [list $net $driver $worst]
     continue
@@ -103,7 +130,8 @@ foreach net [$block getNets] {
   lappend candidates [list $net $driver $sinks $worst]
 }
 close $report
-puts "eco clock: [llength $candidates] clock nets with a sink over $limit ps at TT"
+puts "eco clock: [llength $candidates] clock nets with a register, gate or SRAM clock pin over\
+  $limit ps at TT"
 
 global_route -start_incremental
 set before [eco_snapshot]
