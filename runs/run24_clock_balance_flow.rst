@@ -160,5 +160,54 @@ routed database (290.4 to 332.3 ps, 41.9 ps) was nearer on this tree.
 This is the detailed route, not the final database: the route ECO and the
 last round (slew splits of clock nets, hold and setup repair, Vt swaps on
 port paths) still change the tree, and the clock report is judged on the
-final database. The run went on into the route ECO when this record was
-written.
+final database.
+
+The route ECO split the tree's upper nets
+-----------------------------------------
+
+The session that ran the detailed route ended during the route ECO's
+reroute; ``make signoff`` was started again in the same checkout and build
+folder at 19:52 UTC, every stage up to ``route_eco_repair`` was up to date
+by content, and the reroute ran again from its start (6,392 s, run 22:
+4,285 s). It ended with 8 violations in the router's count after 15
+iterations (run 22: 0); the last round's incremental route took the 12
+nets that the router's report named and ended at 0 violations.
+
+``route_eco_clock`` split 13 clock nets (run 22: 21) whose sinks were over
+its 50 ps goal at TT: ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``, the
+two nets under the root's first buffers, nine nets of the register tree's
+fourth level and one net under the update unit's write gate. Every sink of
+every one of them is a buffer or one of the tree builder's CKINVDC dummy
+loads; none is a register, clock gate or SRAM clock pin, where sign-off
+judges clock slew (60 ps at TT). Each split moves the buffer to the centre
+of the sinks that it keeps and puts the copy at the centre of the others.
+``clkbuf_1_1_0_clk`` left the place where the balance had timed it, its
+input went from 121.5 to 158.9 ps and its output from 145.7 to 193.4 ps,
+and the half of the tree below it came 30.5 to 34.9 ps later. Extracted,
+the clock report on ``5_3_eco.odb`` reads 275.6 to 343.2 ps: 343.2 ps of
+insertion, within 350, and **67.6 ps of skew, over 58**; the registers'
+arrivals moved by -27.5 to +32.4 ps from the detailed route
+(``excerpts/run25_clock_route_eco.txt``, from per-pin arrivals of both
+extracted databases). The final database reads the same 275.6 to 343.2 ps
+at SS (``make signoff``'s ``check-clock-tree``, FAIL on skew;
+``excerpts/run25_clock_final.txt``).
+
+Commit 20072a8 changes ``flow/eco_clock.tcl`` to split only nets with a
+register, clock gate or SRAM clock pin over the goal. On run 25's
+``5_2_detail_route.odb``, in a scratch folder, it lists the same 25 slow
+nets (the clock port's net among them) and splits none. Run 26 builds it
+(below).
+
+Run 25's route ECO and last round
+---------------------------------
+
+With the splits, the route ECO's repairs had more to do than run 26's
+(below): repair_design left -31.6 ps at SS with the changed nets
+estimated, hold repair at FF added 496 cells, setup repair ended at
++0.4 ps. After the reroute, extracted, setup at SS read -14.8 ps with
+-101.3 ps TNS on 21 endpoints and hold at SS +5.9 ps; the last round's
+threshold-voltage step swapped 2 cells to SLVT (setup +3.6 ps at SS, hold
++0.9 ps at FF), its hold step changed 34 cells (hold +5.2 ps at FF), and the
+last incremental route ended at 0 violations; the port
+stages found no port path under 15 ps and swapped nothing (the largest
+clock offset of a port register 27.75 ps from the mean of 305.57 ps).
