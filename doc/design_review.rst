@@ -326,8 +326,11 @@ below has a run that tested it.
        detailed route the tree read 273.0 to 365.2 ps (92.3 ps); stopped
        without sign-off. Commit 488b1ba makes those moves in the tree stage
        before the balance; run 25 reads 328.4 ps and 47.6 ps extracted after
-       its detailed route, final database not yet built
-       (``runs/run24_clock_balance_flow.rst``)
+       its detailed route, and 343.2 ps and 67.6 ps on its final database
+       (insertion met, skew 9.6 ps over), since the route ECO split 13 clock
+       nets of buffers only and moved their buffers
+       (``runs/run24_clock_balance_flow.rst``). Commit 20072a8 splits only
+       nets with a slow register, gate or SRAM; run 26 builds it
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high

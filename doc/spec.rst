@@ -839,8 +839,16 @@ about 15 ps earlier, relative to the short ones, than extraction does (run
 24 in the run records). On the frozen placement the balanced tree reads
 329.2 to 362.9 ps with that estimate, which the fit puts at about 312 to
 347 ps once routed. Run 25 read 280.8 to 328.4 ps extracted after the
-detailed route (47.6 ps of skew); the targets are judged on the final
-database, which run 25 had not yet built.
+detailed route (47.6 ps of skew).
+
+On the routed database the route ECO gives a second buffer to each clock net
+on which a register, a clock gate or an SRAM clock pin sees a slower edge
+than 50 ps at TT (sign-off's limit there is 60 ps at the registers), and
+leaves alone nets whose slow sinks are all buffers, since commit 20072a8.
+Before it, run 25's route ECO split 13 nets of buffers only, the two under
+the root's first buffers among them; the split buffers left the places that
+the balance had timed, and the final database read 275.6 to 343.2 ps:
+insertion within the target, 67.6 ps of skew over it.
 
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.

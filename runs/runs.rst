@@ -63,6 +63,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 25   488b1ba     global route  28           -11.1   -71       -2.5        0         --    --
 25   488b1ba     route repair  28           +0.4    0         +35.5       --        --    --
 25   488b1ba     detail route  28           --      --        --          --        1     --
+25   488b1ba     route ECO     28           -14.8   -101      +0.9 (FF)   --        8     --
+25   488b1ba     last round    28           +3.6    0         +5.2 (FF)   --        0     --
+25   488b1ba     sign-off      28           +3.6    0         +5.2 (FF)   --        0     32,990, 61.5%
 22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
@@ -181,10 +184,15 @@ undid the balance (``run24_clock_balance_flow.rst``). Its rows are the
 global-route stage's figures and the router's count.
 
 Run 25 is the same at commit 488b1ba, whose tree stage moves leaf clock
-buffers before the balance. Its rows are the global-route and route-repair
-stages' figures and the router's count; extracted after the detailed route,
-its tree reads 328.4 ps of insertion and 47.6 ps of skew
-(``run24_clock_balance_flow.rst``).
+buffers before the balance; it was started again in its checkout and build
+folder after a session stop during the route ECO's reroute, and every
+finished stage was up to date by content. Its rows up to the last round
+are the stages' own figures (the route ECO's and the last round's extracted,
+setup at SS, hold at FF) and the router's count, its sign-off row the
+command's figures (``SIGNOFF PASS mpf``, 29 passed). Extracted, its tree
+reads 328.4 ps of insertion and 47.6 ps of skew after the detailed route and
+343.2 ps and 67.6 ps on the final database, after the route ECO's clock
+splits (``run24_clock_balance_flow.rst``).
 
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
