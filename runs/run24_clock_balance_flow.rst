@@ -211,3 +211,26 @@ threshold-voltage step swapped 2 cells to SLVT (setup +3.6 ps at SS, hold
 last incremental route ended at 0 violations; the port
 stages found no port path under 15 ps and swapped nothing (the largest
 clock offset of a port register 27.75 ps from the mean of 305.57 ps).
+
+Sign-off of both levels
+-----------------------
+
+``make signoff`` ended at 00:39 UTC on 2026-12-27 with exit status 2, on
+``check-clock-tree`` alone (the skew above); the power-source, scan-shift,
+reset, SLVT share (16.1% of 78,886 cells) and floorplan checks passed.
+
+* ``SIGNOFF PASS mpf``, 29 passed (``excerpts/run25_signoff.txt``): setup
+  at SS +3.6 ps, hold at FF +5.2 ps, sign-off's clock skew 67.6 ps and mean
+  arrival 305.6 ps at SS, port registers within 27.8 ps of the mean (limit
+  58.8), clock slew 47.4 ps at TT, signal slew 0.274 ns at SS at most, no
+  router, DRC or LVS violation, IR drop 2.13%, 111.2 mW. The record check
+  passed against run 22's figures.
+* The kit-update ECO of run 25's frozen final database: on the updated kit
+  the frozen database reads -28.6 ps at SS on 49 endpoints; 6,474 banned
+  cells swapped (50 on clock nets), the reroute (3,710 s) ended at 0
+  violations with -12.7 ps on 10 endpoints, 4 cells swapped to SLVT took
+  setup to +4.1 ps, and no banned instance remains.
+  ``SIGNOFF PASS mpf-eco``, 30 passed (``excerpts/run25_eco_signoff.txt``):
+  setup at SS +4.1 ps, hold at FF +6.6 ps, clock skew 68.8 ps, clock slew
+  48.2 ps at TT, IR drop 2.02%, 111.5 mW, and the ``frozen`` items found no
+  change.

@@ -66,6 +66,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 25   488b1ba     route ECO     28           -14.8   -101      +0.9 (FF)   --        8     --
 25   488b1ba     last round    28           +3.6    0         +5.2 (FF)   --        0     --
 25   488b1ba     sign-off      28           +3.6    0         +5.2 (FF)   --        0     32,990, 61.5%
+25   488b1ba     kit ECO       28           -12.7   -47       +17.7 (SS)  --        0     --
+25   488b1ba     ECO sign-off  28           +4.1    0         +6.6 (FF)   --        0     33,090, 61.7%
 22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
@@ -189,7 +191,11 @@ folder after a session stop during the route ECO's reroute, and every
 finished stage was up to date by content. Its rows up to the last round
 are the stages' own figures (the route ECO's and the last round's extracted,
 setup at SS, hold at FF) and the router's count, its sign-off row the
-command's figures (``SIGNOFF PASS mpf``, 29 passed). Extracted, its tree
+command's figures (``SIGNOFF PASS mpf``, 29 passed). Its kit-ECO row is the
+flow's extraction on the updated kit after the reroute and the router's
+count, its ECO sign-off row the figures of ``signoff run
+signoff/mpf_eco.toml`` inside the same ``make signoff`` (``SIGNOFF PASS
+mpf-eco``, 30 passed). Extracted, its tree
 reads 328.4 ps of insertion and 47.6 ps of skew after the detailed route and
 343.2 ps and 67.6 ps on the final database, after the route ECO's clock
 splits (``run24_clock_balance_flow.rst``).
