@@ -1,0 +1,45 @@
+Run 26: the route ECO without splits of buffer-only clock nets
+==============================================================
+
+Run 26 is ``make signoff`` at commit 20072a8, whose route ECO clock stage
+(``flow/eco_clock.tcl``) splits only clock nets on which a register, clock
+gate or SRAM clock pin sees more than 50 ps at TT. Every other input is
+run 25's (commit 488b1ba), so it differs from run 25 from
+``route_eco_clock`` on. The checkout is a clone of 20072a8 at
+``/work/run26``, mounted over run 22's checkout path (``/work/run15``) in a
+private mount namespace, so that the stage runner, which hashes each stage's
+command line with the checkout's path in it, could take run 25's stages;
+its build folder (``/var/cache/mpf-run26``) holds copies of run 25's
+results up to ``detail_route``, which the runner reported up to date.
+THREADS is 8, the route ECO's router 12 threads, at nice 19 beside run 25's
+sign-off and kit-update ECO.
+
+The first attempt, started at 22:15 UTC on 2026-12-26, was killed by the
+kernel's out-of-memory handler 23 minutes into the route ECO's reroute
+(status 137), while run 25's sign-off and its kit-update ECO's reroute ran
+beside it; its processes had been given the highest out-of-memory score so
+that run 25's would be spared. The second attempt, started at 23:15 UTC,
+found the stages before the reroute up to date and ran on from there.
+
+Route ECO
+---------
+
+``route_eco_clock`` split no net: the stage's report lists the same 25
+nets over 50 ps at TT as in run 25, every one with buffer or inverter
+inputs alone over the goal. The repairs had less to do than run 25's:
+
+=======================  ===========================  ===========================
+Stage                    Run 25 (13 splits)           Run 26 (no split)
+=======================  ===========================  ===========================
+repair_design, SS        -31.6 ps, 302 cells          -8.2 ps, 296 cells
+hold repair, FF          496 cells, +10.0 ps          2 cells, +10.3 ps
+setup repair, SS         30 cells, +0.4 ps            7 cells, +6.7 ps
+reroute                  6,392 s, 8 violations        5,328 s, 1 violation (M6 short)
+after reroute, SS        -14.8 ps, 21 endpoints       -1.6 ps, 2 endpoints
+after reroute, FF hold   +0.9 ps                      +9.8 ps
+=======================  ===========================  ===========================
+
+The figures are the stages' own: repairs with the changed nets estimated,
+the reroute's extracted. Run 25's reroute ran alone; run 26's ran at
+nice 19 beside run 25's kit-update ECO and sign-offs, so the times are not
+comparable.
