@@ -43,3 +43,17 @@ The figures are the stages' own: repairs with the changed nets estimated,
 the reroute's extracted. Run 25's reroute ran alone; run 26's ran at
 nice 19 beside run 25's kit-update ECO and sign-offs, so the times are not
 comparable.
+
+The tree after the route ECO
+----------------------------
+
+Extracted, the clock report on run 26's ``5_3_eco.odb``
+(``excerpts/run26_clock_route_eco.txt``) reads the 7,777 registers of
+``clk`` at 281.7 to 330.0 ps at SS: **330.0 ps of insertion and 48.3 ps of
+skew, within the specification's 350 and 58**, against 275.6 to 343.2 ps
+(67.6 ps) for run 25's at the same stage and 280.8 to 328.4 ps (47.6 ps)
+for the detailed route that both share. The port registers span 299.5 to
+318.4 ps, the SRAM clock pins 292.9 to 352.3 ps. This is the database
+before the last round (threshold-voltage swaps, hold repair and an
+incremental route of the changed nets); the clock report is judged on the
+final database.
