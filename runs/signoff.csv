@@ -3,33 +3,33 @@ mpf,bench_latency_first_cycles,9
 mpf,bench_latency_last_cycles,22
 mpf,bench_lookups_per_trigger,7
 mpf,bench_trigger_interval_cycles,1.801
-mpf,cell_area_um2,10579.7
+mpf,cell_area_um2,10518.4
 mpf,core_area_um2,54023.6
 mpf,die_area_um2,56106.5
 mpf,excepted_endpoints,332
 mpf,exceptions,6
-mpf,hold_slack_ns,0.003909
+mpf,hold_slack_ns,0.005205
 mpf,max_delays_ns,1.176
 mpf,period_ns,1.176
-mpf,power_mw,111.177
-mpf,setup_slack_ns,0.0079
+mpf,power_mw,111.181
+mpf,setup_slack_ns,0.003617
 mpf,synth_cells,61166
 mpf,timed_endpoints,36602
-mpf,wire_length_um,1.02741e+06
+mpf,wire_length_um,1.02473e+06
 mpf-eco,bench_latency_first_cycles,9
 mpf-eco,bench_latency_last_cycles,22
 mpf-eco,bench_lookups_per_trigger,7
 mpf-eco,bench_trigger_interval_cycles,1.801
-mpf-eco,cell_area_um2,10685.7
+mpf-eco,cell_area_um2,10617.9
 mpf-eco,core_area_um2,54023.6
 mpf-eco,die_area_um2,56106.5
 mpf-eco,excepted_endpoints,332
 mpf-eco,exceptions,6
-mpf-eco,hold_slack_ns,0.005053
+mpf-eco,hold_slack_ns,0.006632
 mpf-eco,max_delays_ns,1.176
 mpf-eco,period_ns,1.176
-mpf-eco,power_mw,111.526
-mpf-eco,setup_slack_ns,0.003436
+mpf-eco,power_mw,111.512
+mpf-eco,setup_slack_ns,0.004061
 mpf-eco,synth_cells,61166
 mpf-eco,timed_endpoints,36602
-mpf-eco,wire_length_um,1.02813e+06
+mpf-eco,wire_length_um,1.02495e+06

@@ -6,21 +6,32 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
-**Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
-`runs/run22_clean_rebuild.rst`). Signed off at both levels: `SIGNOFF PASS mpf` (29 passed) and
-`SIGNOFF PASS mpf-eco` (30 passed); `signoff run --release` passes both (29 and 30 passed).** Open:
-the specification's clock-tree targets (369.9 ps of insertion and 113.7 ps of skew at SS against
-350 and 58), for which `make signoff` ends with exit status 2 on that one project check, and the
-other items under *Open items*.
+**Run 25 (commit 488b1ba) signs off both levels in one `make signoff`: `SIGNOFF PASS mpf` (29
+passed) and `SIGNOFF PASS mpf-eco` (30 passed) (`runs/run24_clock_balance_flow.rst`).** Its tree
+stage balances the tree of `clk` (*Clock trees* in the specification). Open: the specification's
+clock skew target, 67.6 ps at SS against 58 (insertion 343.2 ps, within 350), for which `make
+signoff` ends with exit status 2 on that one project check, and the other items under *Open items*.
+`signoff run --release` on both levels of run 25 was running when this was written; until it
+passes, release 1.1 below is the last release. Run 25 is `make signoff` in run 22's checkout path
+with a build folder that held run 22's stages up to `scan_stitch`, whose inputs are unchanged since
+release 1.1: the stage runner, which hashes each stage's inputs by content and its command line
+(the checkout's path among them), found them up to date. It was started again after a session stop
+during the route ECO's reroute and resumed from the last finished stage. `runs/signoff.csv` holds
+run 25's figures (`signoff run --record` on each level).
 
-**After release 1.1 the tree stage changed (commits 378263b to 488b1ba): it balances the tree of
-`clk`.** Run 24 built the first version and was stopped after the detailed route (92.3 ps of skew
-and 365.2 ps of insertion extracted there, since route repair's clock buffer moves undid the
-balance); run 25 builds commit 488b1ba, which makes those moves before the balance, and after its
-detailed route the tree reads **328.4 ps of insertion and 47.6 ps of skew extracted, within the
-targets of 350 and 58** (`runs/run24_clock_balance_flow.rst`). Run 25 had not reached its final
-database when this session ended, so neither run is signed off and the target is judged on the
-final database still: release 1.1 stays caca401's build.
+**After run 25, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6 ps of
+skew extracted after the detailed route; the route ECO split 13 clock nets whose slow sinks were all
+buffers, the two under the root's first buffers among them, and moved their buffers, which shifted
+the registers by -27.5 to +32.4 ps (`runs/excerpts/run25_clock_route_eco.txt`). The split now serves
+only nets with a slow register, clock gate or SRAM clock pin, where sign-off judges clock slew; on
+run 25's detailed route there is none. Run 26 builds it: after its route ECO the tree reads 281.7 to
+330.0 ps extracted, **330.0 ps of insertion and 48.3 ps of skew, within both targets**
+(`runs/run26_route_eco_clock.rst`); its last round, final database and sign-off are still to come.
+
+**Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
+`runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
+`SIGNOFF PASS mpf-eco`, 30 passed; `signoff run --release` passes both), with the clock tree at
+369.9 ps of insertion and 113.7 ps of skew at SS.
 
 **Release 1.0: commit 9822657, built by run 13 (`make signoff` from a clean checkout,
 `runs/run13_release.rst`). Not signed off.** The frozen block ends `SIGNOFF OPEN` in run 15 (run
@@ -75,10 +86,10 @@ and on run 20 `SIGNOFF PASS mpf-eco`, 30 passed (`runs/excerpts/run20_eco_releas
 release-bar verdicts on staged builds; run 22 above is the first `make signoff` from a clean
 checkout since release 1.0 to build both levels at one commit.
 
-![Routed design, runs 21 and 22](runs/mpf_layout.png)
+![Routed design, run 25](runs/mpf_layout.png)
 
-The picture is the routed layout of runs 21 and 22 (run 22's final database draws the same file,
-byte for byte), drawn by `scripts/layout_image.tcl` (`make layout-picture`):
+The picture is the routed layout of run 25 (runs 21 and 22 drew a picture of the same
+kind), drawn by `scripts/layout_image.tcl` (`make layout-picture`):
 the SRAM outlines in the outer columns, and the top signal layers, M6 in blue and M7 in pink. The
 bank buses cross the SRAM columns on M6 to reach the spine in the middle, whose logic now stays
 between the 12 um channels of the two inner bank groups. Supply straps, fill and the lower layers
@@ -86,30 +97,31 @@ are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 21's sign-off (`SIGNOFF PASS mpf`), which
-run 22's clean rebuild gave again to the digit, and
-from run 13's (release 1.0, which run 15 repeated to the digit) where nothing later measured them. The ECO column is from run 22's sign-off (`SIGNOFF PASS mpf-eco`, the
-kit-update ECO of run 22's frozen final database) where it names run 22, and otherwise from run
-20's (the ECO of run 19's final database, `doc/eco.rst`), whose figures run 22 did not print.
+Figures name their run. Frozen block figures are from run 25's sign-off (`SIGNOFF PASS mpf`)
+where they name run 25, from run 21's (which run 22's clean rebuild, release 1.1, gave
+again to the digit) where they name runs 21 or 22, and from run 13's (release 1.0, which run 15
+repeated to the digit) where nothing later measured them. The ECO column is from run 25's sign-off
+(`SIGNOFF PASS mpf-eco`, the kit-update ECO of run 25's frozen final database) where it names run
+25, and otherwise from runs 22 and 20 as named.
 
 | Target | Specification | Frozen `mpf` | ECO `mpf-eco` |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +7.9 ps at SS (run 21); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | met: +3.4 ps at SS (run 22); run 20: +4.1 ps; the frozen database reads -21.9 ps on the updated kit (flow extraction, runs 20 and 22); run 18: -56.8 ps |
-| Hold, also at FF | no violation | met: +3.9 ps at FF, +10.0 ps at TT, +12.9 ps at SS (run 21); run 17: -9.4 ps at FF on 3 scan inputs | met: +5.1 ps at FF (run 22); run 20: +4.7 ps at FF, +10.0 ps at TT, +13.0 ps at SS |
-| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, clock pins 47.4 ps at TT at most (runs 19 and 21); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.287 ns at SS at most, clock pins 51.4 ps at TT (run 22); run 20: 0.289 ns, 49.2 ps |
-| Ring clock and scan shift | 100 MHz | met in both modes (run 21) | met in both modes (runs 20 and 22) |
-| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 50.1 ps of the mean clock, limit 58.8, `rst_n` to `trig_ready` met and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 51.3 ps of the mean clock, `rst_n` to `trig_ready` met (runs 20 and 22); output setup +34.8 ps (run 20) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.176 ns | met: +3.6 ps at SS (run 25); +7.9 ps (runs 21 and 22); run 19: -11.4 ps on 1 of 18,234 endpoints, the port path `rst_n` to `trig_ready`; run 17: -6.8 ps on 10; run 13: -25.1 ps on 10; run 6: -210.6 ps on 1,405 | met: +4.1 ps at SS (run 25); +3.4 ps (run 22); run 20: +4.1 ps; the frozen database reads -21.9 ps on the updated kit (flow extraction, runs 20 and 22); run 18: -56.8 ps |
+| Hold, also at FF | no violation | met: +5.2 ps at FF, +9.7 ps at TT, +16.8 ps at SS (run 25); +3.9 ps at FF (runs 21 and 22); run 17: -9.4 ps at FF on 3 scan inputs | met: +6.6 ps at FF, +10.7 ps at TT, +17.6 ps at SS (run 25); +5.1 ps at FF (run 22); run 20: +4.7 ps at FF, +10.0 ps at TT, +13.0 ps at SS |
+| Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, signal pins 0.274 ns at SS and clock pins 47.4 ps at TT at most (run 25; runs 19 and 21: clock pins 47.4 ps); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.28 ns at SS at most, clock pins 48.2 ps at TT (run 25); run 22: 0.287 ns, 51.4 ps; run 20: 0.289 ns, 49.2 ps |
+| Ring clock and scan shift | 100 MHz | met in both modes (runs 21 and 25) | met in both modes (runs 20, 22 and 25) |
+| Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 27.8 ps of the mean clock, limit 58.8, no port path under 15 ps at SS (run 25); 50.1 ps and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 28.4 ps of the mean clock (run 25); 51.3 ps, `rst_n` to `trig_ready` met (runs 20 and 22); output setup +34.8 ps (run 20) |
 | Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
 | Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
 | Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
-| SLVT share | 28% of cells at most | 15.9% of 79,724 cells (runs 19 and 21); 16.0% of 79,341 (run 13) | 15.9% of 79,854 cells (run 20) |
+| SLVT share | 28% of cells at most | 16.1% of 78,886 cells (run 25); 15.9% of 79,724 (runs 19 and 21) | 15.9% of 79,854 cells (run 20) |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | missed: 369.9 ps insertion, 113.7 ps skew at SS on run 21's final database, extracted; the slot registers behind the tree contexts' gates arrive last. Runs 13 to 19 read 219.2 to 220.9 ps and 60.3 to 69.5 ps with a global-route estimate that had lost many routes | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 310.6 ps and 117.1 ps from earliest to latest register at SS (run 20) |
-| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13 and 21) | 111.5 mW on the workload at TT (runs 20 and 22), 94.8 mW of it in the SRAMs (run 20) |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13 and 21) | 2.03% (14.2 mV) (runs 20 and 22) |
-| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (runs 20 and 22) |
-| Banned cells after the kit-update ECO | none | 6,475 `INVx1` in run 19's frozen database, from which run 20 started; `scripts/banned_cells.py` fails on it | 0 of 79,854 cells in the final database and netlist (runs 20 and 22) |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | insertion met, skew missed: 343.2 ps and 67.6 ps at SS on run 25's final database, extracted, after the route ECO split 13 buffer-only clock nets (47.6 ps after its detailed route); runs 21 and 22: 369.9 ps and 113.7 ps. Run 26 (commit 20072a8, no such splits): 330.0 ps and 48.3 ps after its route ECO, final database not yet judged | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 307.8 ps and 68.8 ps from earliest to latest register at SS (run 25); run 20: 310.6 ps and 117.1 ps |
+| Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13, 21 and 25) | 111.5 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 20, 22 and 25) |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13, 21 and 25) | 2.02% (14.2 mV) (run 25); 2.03% (runs 20 and 22) |
+| DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass, router 0 violations (run 25); pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (runs 20, 22 and 25) |
+| Banned cells after the kit-update ECO | none | 6,475 `INVx1` in run 19's frozen database, from which run 20 started; `scripts/banned_cells.py` fails on it | 0 of 78,944 cells in the final database and netlist (run 25); 0 of 79,854 (runs 20 and 22) |
 
 The X and R path slacks and every SRAM timing figure rest on the typical-only SRAM view and are
 estimates. The run records in `runs/` give the reports behind each figure.
@@ -171,34 +183,26 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The clock tree misses both targets of the specification at SS on the extracted final database
-  of runs 21 and 22: 369.9 ps of insertion against 350, 113.7 ps of skew against 58, registers from
-  256.2 to 369.9 ps. The 2,656 slot registers behind the tree contexts' gates arrive last (1,664 of
-  them at 330 ps or later), the free and merger registers mostly between 260 and 310 ps
-  (`runs/excerpts/run21_clock_arrivals.txt`). Run 23's trials (`runs/run23_clock_balance.rst`,
-  `scripts/clock_balance_trial.tcl`) found two causes at the tree stage: 21 delay buffers that the
-  builder leaves on `clk` despite `-delay_buffer_derate 0`, and subtrees whose earliest and latest
-  registers the builder does not balance. Taking the delay buffers out and adding whole buffers at
-  the early subtrees gives 35.4 to 36.1 ps of skew with the placement estimate (87.6 ps for the
-  flow's tree) and better setup at global routing (no failing endpoint with the delay buffers
-  kept, against -25.9 ps). Run 24 put the balance into the tree stage (commit 378263b), with clock
-  wires estimated from a fit to run 22's routed tree (`scripts/clock_estimate_fit.tcl`): 43.3 ps
-  of skew at global route, but route repair then moved 133 clock buffers to the centres of their
-  loads, the spread went to 81.2 ps with the estimate, and extracted after the detailed route the
-  tree read 273.0 to 365.2 ps (92.3 ps). Commit 488b1ba makes those moves in the tree stage, at
-  leaf buffers only and to convergence, before the balance; run 25 builds it, and extracted after
-  its detailed route the tree reads 280.8 to 328.4 ps (47.6 ps), within both targets
-  (`runs/run24_clock_balance_flow.rst`, `runs/excerpts/run25_clock_detail_route.txt`). The route
-  ECO, the last round and sign-off of run 25 are still to come. Sign-off's own bound on the port
-  registers is met.
+- The clock tree of run 25 meets the insertion target and misses the skew target at
+  SS on the extracted final database: 343.2 ps against 350, 67.6 ps against 58, registers from
+  275.6 to 343.2 ps (`runs/excerpts/run25_clock_final.txt`). Its tree stage balances the tree
+  (commits 378263b to 488b1ba: the builder's delay buffers out, leaf buffers moved onto their loads,
+  whole buffers added at early subtrees, with clock wires estimated from a fit to run 22's routed
+  tree), and after its detailed route the tree read 280.8 to 328.4 ps (47.6 ps); the route ECO then
+  split 13 clock nets whose slow sinks were all buffers, among them the two under the root's first
+  buffers, and moved their buffers, which shifted the registers by -27.5 to +32.4 ps
+  (`runs/run24_clock_balance_flow.rst`). Commit 20072a8 splits only nets with a slow register,
+  clock gate or SRAM clock pin; run 26 builds it, and after its route ECO the tree reads 281.7 to
+  330.0 ps (48.3 ps), within both targets (`runs/run26_route_eco_clock.rst`). Its final database,
+  project checks and sign-off are still to come. Runs 21 and 22 (release 1.1) read 369.9 ps and
+  113.7 ps. Sign-off's own bound on the port registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
-  DRC and LVS checks found none). Padding the new cells by a site each side made a hand-run trial
-  worse (11 violations) and was taken out again; placing the round's buffers away from the first
-  round's hold buffers is untried.
-- `make signoff` at commit caca401 (run 22) ends with exit status 2 because the clock report fails
-  (above); both sign-off verdicts pass, and so does `signoff run --release` on both
-  (`runs/excerpts/run22_release.txt`, `runs/excerpts/run22_eco_release.txt`).
+  DRC and LVS checks found none). Runs 22 and 25 ended their last rounds at 0 violations; placing
+  the round's buffers away from the first round's hold buffers is untried.
+- `make signoff` at commit 488b1ba (run 25) ends with exit status 2 because the clock
+  report fails on skew (above); both sign-off verdicts pass; `signoff run --release` on
+  both (running when this was written).
 - The interface notes differ from the frozen RTL in two corner cases, and `make
   check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
   the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
