@@ -234,3 +234,17 @@ reset, SLVT share (16.1% of 78,886 cells) and floorplan checks passed.
   setup at SS +4.1 ps, hold at FF +6.6 ps, clock skew 68.8 ps, clock slew
   48.2 ps at TT, IR drop 2.02%, 111.5 mW, and the ``frozen`` items found no
   change.
+
+Record and release
+------------------
+
+``signoff run --record`` ran once for each level on run 25's build, the
+frozen block in run 25's checkout and the kit-update ECO in a second clone
+of 488b1ba with the same build folder, so that neither run wrote the
+other's rows; ``runs/signoff.csv`` joins the two (``SIGNOFF PASS mpf``, 28
+passed, and ``SIGNOFF PASS mpf-eco``, 29 passed, the record check not
+applicable in a recording run; ``excerpts/run25_record.txt``). With that
+file in both checkouts, ``signoff run --release`` passed both levels: 29
+and 30 passed (``excerpts/run25_release.txt``,
+``excerpts/run25_eco_release.txt``). Commit 488b1ba with run 25's build is
+release 1.2 (see the README).

@@ -6,20 +6,21 @@ follow each line, and sends prefetches for a tree of up to ten likely successors
 is one flat ASAP7 block of about 50,000 logic cells, clocked at 850 MHz, with a register ring on
 its own 100 MHz clock for configuration and event counters.
 
-**Run 25 (commit 488b1ba) signs off both levels in one `make signoff`: `SIGNOFF PASS mpf` (29
-passed) and `SIGNOFF PASS mpf-eco` (30 passed) (`runs/run24_clock_balance_flow.rst`).** Its tree
-stage balances the tree of `clk` (*Clock trees* in the specification). Open: the specification's
-clock skew target, 67.6 ps at SS against 58 (insertion 343.2 ps, within 350), for which `make
-signoff` ends with exit status 2 on that one project check, and the other items under *Open items*.
-`signoff run --release` on both levels of run 25 was running when this was written; until it
-passes, release 1.1 below is the last release. Run 25 is `make signoff` in run 22's checkout path
-with a build folder that held run 22's stages up to `scan_stitch`, whose inputs are unchanged since
-release 1.1: the stage runner, which hashes each stage's inputs by content and its command line
-(the checkout's path among them), found them up to date. It was started again after a session stop
-during the route ECO's reroute and resumed from the last finished stage. `runs/signoff.csv` holds
-run 25's figures (`signoff run --record` on each level).
+**Release 1.2: commit 488b1ba, built by run 25 (`make signoff`,
+`runs/run24_clock_balance_flow.rst`). Signed off at both levels: `SIGNOFF PASS mpf` (29 passed) and
+`SIGNOFF PASS mpf-eco` (30 passed); `signoff run --release` passes both (29 and 30 passed,
+`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).** Its tree stage balances
+the tree of `clk` (*Clock trees* in the specification). Open: the specification's clock skew target,
+67.6 ps at SS against 58 (insertion 343.2 ps, within 350), for which `make signoff` ends with exit
+status 2 on that one project check, and the other items under *Open items*. Run 25 is `make signoff`
+in run 22's checkout path with a build folder that held run 22's stages up to `scan_stitch`, whose
+inputs are unchanged since release 1.1: the stage runner, which hashes each stage's inputs by
+content and its command line (the checkout's path among them), found them up to date. It was started
+again after a session stop during the route ECO's reroute and resumed from the last finished stage.
+`runs/signoff.csv` holds run 25's figures (`signoff run --record` on each level,
+`runs/excerpts/run25_record.txt`); the release runs read that file, committed after 488b1ba.
 
-**After run 25, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6 ps of
+**After release 1.2, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6 ps of
 skew extracted after the detailed route; the route ECO split 13 clock nets whose slow sinks were all
 buffers, the two under the root's first buffers among them, and moved their buffers, which shifted
 the registers by -27.5 to +32.4 ps (`runs/excerpts/run25_clock_route_eco.txt`). The split now serves
@@ -97,8 +98,8 @@ are hidden.
 
 ## Targets and results
 
-Figures name their run. Frozen block figures are from run 25's sign-off (`SIGNOFF PASS mpf`)
-where they name run 25, from run 21's (which run 22's clean rebuild, release 1.1, gave
+Figures name their run. Frozen block figures are from run 25's sign-off (`SIGNOFF PASS mpf`,
+release 1.2) where they name run 25, from run 21's (which run 22's clean rebuild, release 1.1, gave
 again to the digit) where they name runs 21 or 22, and from run 13's (release 1.0, which run 15
 repeated to the digit) where nothing later measured them. The ECO column is from run 25's sign-off
 (`SIGNOFF PASS mpf-eco`, the kit-update ECO of run 25's frozen final database) where it names run
@@ -183,7 +184,7 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The clock tree of run 25 meets the insertion target and misses the skew target at
+- The clock tree of release 1.2 (run 25) meets the insertion target and misses the skew target at
   SS on the extracted final database: 343.2 ps against 350, 67.6 ps against 58, registers from
   275.6 to 343.2 ps (`runs/excerpts/run25_clock_final.txt`). Its tree stage balances the tree
   (commits 378263b to 488b1ba: the builder's delay buffers out, leaf buffers moved onto their loads,
@@ -200,9 +201,9 @@ result is rebuilt from the committed files.
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Runs 22 and 25 ended their last rounds at 0 violations; placing
   the round's buffers away from the first round's hold buffers is untried.
-- `make signoff` at commit 488b1ba (run 25) ends with exit status 2 because the clock
-  report fails on skew (above); both sign-off verdicts pass; `signoff run --release` on
-  both (running when this was written).
+- `make signoff` at commit 488b1ba (run 25, release 1.2) ends with exit status 2 because the clock
+  report fails on skew (above); both sign-off verdicts pass, and so does `signoff run --release` on
+  both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
 - The interface notes differ from the frozen RTL in two corner cases, and `make
   check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
   the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
