@@ -848,7 +848,9 @@ leaves alone nets whose slow sinks are all buffers, since commit 20072a8.
 Before it, run 25's route ECO split 13 nets of buffers only, the two under
 the root's first buffers among them; the split buffers left the places that
 the balance had timed, and the final database read 275.6 to 343.2 ps:
-insertion within the target, 67.6 ps of skew over it.
+insertion within the target, 67.6 ps of skew over it. Run 26, with the
+change, reads 281.7 to 330.0 ps on its final database: 330.0 ps of
+insertion and 48.3 ps of skew.
 
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.

@@ -57,3 +57,21 @@ for the detailed route that both share. The port registers span 299.5 to
 before the last round (threshold-voltage swaps, hold repair and an
 incremental route of the changed nets); the clock report is judged on the
 final database.
+
+Last round and the final database
+---------------------------------
+
+The third attempt, started at 02:16 UTC on 2026-12-27 once run 25's
+release runs had passed their heavy checks, found every stage up to
+``route_eco_last_hold`` up to date; the second had been killed by the
+out-of-memory handler in the last round's route beside run 25's two
+``--record`` runs. The last round swapped 1 cell to SLVT (setup +3.4 ps at
+SS, hold +9.8 ps at FF), its hold step changed nothing, its incremental
+route ended at 0 violations, and the port stages found no port path under
+15 ps and swapped nothing (port registers within 55 ps of the mean of
+306.4 ps). Extracted, the clock report on run 26's ``final.odb``
+(``excerpts/run26_clock_final.txt``) reads 281.7 to 330.0 ps at SS:
+**330.0 ps of insertion and 48.3 ps of skew, within 350 and 58**, the
+first final database of the project to meet both targets. Its sign-off
+and kit-update ECO were running in the same ``make signoff`` when this
+record was written.

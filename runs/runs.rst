@@ -70,6 +70,8 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 25   488b1ba     ECO sign-off  28           +4.1    0         +6.6 (FF)   --        0     33,090, 61.7%
 22   caca401     kit ECO       28           -3.1    --        met (FF)    --        0     --
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
+26   20072a8     route ECO     28           -1.6    -2        +9.8 (FF)   --        1     --
+26   20072a8     last round    28           +3.4    0         +9.8 (FF)   --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -200,6 +202,13 @@ reads 328.4 ps of insertion and 47.6 ps of skew after the detailed route and
 343.2 ps and 67.6 ps on the final database, after the route ECO's clock
 splits (``run24_clock_balance_flow.rst``).
 
+Run 26 is ``make signoff`` at commit 20072a8, whose route ECO splits only
+clock nets with a slow register, clock gate or SRAM clock pin, in a clone
+mounted over run 22's checkout path with a build folder seeded with run
+25's stages up to the detailed route. Its rows are the stages' own
+extracted figures and the router's count; its final database reads 330.0 ps
+of insertion and 48.3 ps of skew (``run26_route_eco_clock.rst``).
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
@@ -207,7 +216,8 @@ Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``run12_floorplan.rst``, ``run13_release.rst``, ``run15_rerun.rst``,
 ``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
 ``run21_port_stages.rst``, ``run22_clean_rebuild.rst``,
-``run23_clock_balance.rst``, ``run24_clock_balance_flow.rst``.
+``run23_clock_balance.rst``, ``run24_clock_balance_flow.rst``,
+``run26_route_eco_clock.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

@@ -20,14 +20,16 @@ again after a session stop during the route ECO's reroute and resumed from the l
 `runs/signoff.csv` holds run 25's figures (`signoff run --record` on each level,
 `runs/excerpts/run25_record.txt`); the release runs read that file, committed after 488b1ba.
 
-**After release 1.2, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6 ps of
-skew extracted after the detailed route; the route ECO split 13 clock nets whose slow sinks were all
-buffers, the two under the root's first buffers among them, and moved their buffers, which shifted
-the registers by -27.5 to +32.4 ps (`runs/excerpts/run25_clock_route_eco.txt`). The split now serves
-only nets with a slow register, clock gate or SRAM clock pin, where sign-off judges clock slew; on
-run 25's detailed route there is none. Run 26 builds it: after its route ECO the tree reads 281.7 to
-330.0 ps extracted, **330.0 ps of insertion and 48.3 ps of skew, within both targets**
-(`runs/run26_route_eco_clock.rst`); its last round, final database and sign-off are still to come.
+**After release 1.2, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6
+ps of skew extracted after the detailed route; the route ECO split 13 clock nets whose slow sinks
+were all buffers, the two under the root's first buffers among them, and moved their buffers, which
+shifted the registers by -27.5 to +32.4 ps (`runs/excerpts/run25_clock_route_eco.txt`). The split
+now serves only nets with a slow register, clock gate or SRAM clock pin, where sign-off judges clock
+slew; on run 25's detailed route there is none. Run 26 builds it, and its final database reads 281.7
+to 330.0 ps extracted: **330.0 ps of insertion and 48.3 ps of skew, within both targets**, the first
+final database to meet them (`runs/run26_route_eco_clock.rst`,
+`runs/excerpts/run26_clock_final.txt`). Its sign-off and kit-update ECO were running when this was
+written, so it is not signed off and release 1.2 stays the last release.
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
@@ -118,7 +120,7 @@ repeated to the digit) where nothing later measured them. The ECO column is from
 | SLVT share | 28% of cells at most | 16.1% of 78,886 cells (run 25); 15.9% of 79,724 (runs 19 and 21) | 15.9% of 79,854 cells (run 20) |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | insertion met, skew missed: 343.2 ps and 67.6 ps at SS on run 25's final database, extracted, after the route ECO split 13 buffer-only clock nets (47.6 ps after its detailed route); runs 21 and 22: 369.9 ps and 113.7 ps. Run 26 (commit 20072a8, no such splits): 330.0 ps and 48.3 ps after its route ECO, final database not yet judged | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 307.8 ps and 68.8 ps from earliest to latest register at SS (run 25); run 20: 310.6 ps and 117.1 ps |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | insertion met, skew missed: 343.2 ps and 67.6 ps at SS on run 25's final database, extracted, after the route ECO split 13 buffer-only clock nets (47.6 ps after its detailed route); runs 21 and 22: 369.9 ps and 113.7 ps. Run 26 (commit 20072a8, no such splits): 330.0 ps and 48.3 ps on its final database, not yet signed off | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 307.8 ps and 68.8 ps from earliest to latest register at SS (run 25); run 20: 310.6 ps and 117.1 ps |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13, 21 and 25) | 111.5 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 20, 22 and 25) |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13, 21 and 25) | 2.02% (14.2 mV) (run 25); 2.03% (runs 20 and 22) |
 | DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass, router 0 violations (run 25); pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (runs 20, 22 and 25) |
@@ -193,9 +195,9 @@ result is rebuilt from the committed files.
   split 13 clock nets whose slow sinks were all buffers, among them the two under the root's first
   buffers, and moved their buffers, which shifted the registers by -27.5 to +32.4 ps
   (`runs/run24_clock_balance_flow.rst`). Commit 20072a8 splits only nets with a slow register,
-  clock gate or SRAM clock pin; run 26 builds it, and after its route ECO the tree reads 281.7 to
-  330.0 ps (48.3 ps), within both targets (`runs/run26_route_eco_clock.rst`). Its final database,
-  project checks and sign-off are still to come. Runs 21 and 22 (release 1.1) read 369.9 ps and
+  clock gate or SRAM clock pin; run 26 builds it, and its final database reads 281.7 to 330.0 ps
+  (48.3 ps), within both targets (`runs/run26_route_eco_clock.rst`); its sign-off, the kit-update
+  ECO and their release runs are still to come. Runs 21 and 22 (release 1.1) read 369.9 ps and
   113.7 ps. Sign-off's own bound on the port registers is met.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
