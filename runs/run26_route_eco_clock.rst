@@ -72,6 +72,13 @@ route ended at 0 violations, and the port stages found no port path under
 306.4 ps). Extracted, the clock report on run 26's ``final.odb``
 (``excerpts/run26_clock_final.txt``) reads 281.7 to 330.0 ps at SS:
 **330.0 ps of insertion and 48.3 ps of skew, within 350 and 58**, the
-first final database of the project to meet both targets. Its sign-off
-and kit-update ECO were running in the same ``make signoff`` when this
-record was written.
+first final database of the project to meet both targets.
+
+``SIGNOFF PASS mpf``, 29 passed, in the same ``make signoff`` at 03:30 UTC
+(``excerpts/run26_signoff.txt``): setup at SS +3.4 ps, hold at FF +9.8 ps,
+sign-off's clock skew 48.3 ps and mean arrival 306.4 ps at SS, port
+registers within 24.8 ps of the mean, clock slew 47.9 ps at TT, router 0,
+IR drop 2.13%, 111.2 mW; the record check passed against release 1.1's
+figures, which the checkout of 20072a8 holds. The kit-update ECO was in
+its reroute, and the project checks had not run, when this record was
+written; neither run 26 level has a release run.

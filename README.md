@@ -28,8 +28,9 @@ now serves only nets with a slow register, clock gate or SRAM clock pin, where s
 slew; on run 25's detailed route there is none. Run 26 builds it, and its final database reads 281.7
 to 330.0 ps extracted: **330.0 ps of insertion and 48.3 ps of skew, within both targets**, the first
 final database to meet them (`runs/run26_route_eco_clock.rst`,
-`runs/excerpts/run26_clock_final.txt`). Its sign-off and kit-update ECO were running when this was
-written, so it is not signed off and release 1.2 stays the last release.
+`runs/excerpts/run26_clock_final.txt`). `SIGNOFF PASS mpf` (29 passed, `runs/excerpts/run26_signoff.txt`)
+on it; its kit-update ECO and project checks were still running when this was written, so release
+1.2 stays the last release.
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
