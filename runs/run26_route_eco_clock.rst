@@ -79,6 +79,8 @@ first final database of the project to meet both targets.
 sign-off's clock skew 48.3 ps and mean arrival 306.4 ps at SS, port
 registers within 24.8 ps of the mean, clock slew 47.9 ps at TT, router 0,
 IR drop 2.13%, 111.2 mW; the record check passed against release 1.1's
-figures, which the checkout of 20072a8 holds. The kit-update ECO was in
-its reroute, and the project checks had not run, when this record was
+figures, which the checkout of 20072a8 holds. The project checks of the
+same ``make signoff`` then passed, ``check-clock-tree`` among them (330.0 ps
+and 48.3 ps, PASS), with power sources, scan shift, reset, SLVT share and
+floorplan. The kit-update ECO was in its reroute when this record was
 written; neither run 26 level has a release run.

@@ -29,8 +29,8 @@ slew; on run 25's detailed route there is none. Run 26 builds it, and its final 
 to 330.0 ps extracted: **330.0 ps of insertion and 48.3 ps of skew, within both targets**, the first
 final database to meet them (`runs/run26_route_eco_clock.rst`,
 `runs/excerpts/run26_clock_final.txt`). `SIGNOFF PASS mpf` (29 passed, `runs/excerpts/run26_signoff.txt`)
-on it; its kit-update ECO and project checks were still running when this was written, so release
-1.2 stays the last release.
+on it; every project check of its `make signoff` passed, `check-clock-tree` among them; its kit-update
+ECO was still running when this was written, so release 1.2 stays the last release.
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
