@@ -157,10 +157,14 @@ Inside the block each pin gates the handshakes of its domain directly
 another clock or from a source that can glitch would change those outputs next
 to a neighbour's sampling edge.
 
-At power-up the resets may assert while the clocks are stopped. Before you
-release a reset, hold it low for at least four cycles of its own clock with
-that clock running, which is 4.7 ns for ``rst_n`` and 40 ns for
-``ring_rst_n``. The two resets can be asserted and released in any order.
+At power-up the resets may assert while the clocks are stopped. Release
+neither reset until both have been held low for four cycles of their own clock
+with that clock running, since a domain whose clock has not run keeps its
+power-up state. Any later reset must be held low for at least four cycles of
+its own clock with that clock running, which is 4.7 ns for ``rst_n`` and 40 ns
+for ``ring_rst_n``, and ``ring_rst_n`` also for at least three ``ring_clk``
+cycles plus five ``clk`` cycles, which is longer when ``clk`` runs below 500
+MHz. The two resets can be asserted and released in any order.
 
 After ``rst_n`` is released the block clears its table and takes its
 configuration from the ring, so ``trig_ready`` stays low for up to 260 ``clk``

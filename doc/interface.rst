@@ -181,8 +181,9 @@ sample the handshake.
   low, even at power-up.
 
 Each trigger gives at most ten prefetches, at depths 1 to 3. Prefetches of one
-trigger leave in the order they were inserted into the merger (lower depth
-first), but prefetches of different triggers can interleave, and you must not
+trigger leave in the order they were inserted into the merger, so each leaves
+after its parent, but the branches of one tree can interleave when one waits
+for a bank. Prefetches of different triggers can interleave too, and you must not
 rely on any order within one depth. Without contention the first prefetch of a
 trigger is sampled 9 edges after the trigger handshake (limit 10) and the last
 depth-3 prefetch 22 edges after it (limit 22). The specification's latency
@@ -332,7 +333,8 @@ Resets at the ports
    * - ``rst_n`` low
      - ``trig_ready`` and ``pf_valid`` low in the same cycle. The ring answers
        commands and counter reads with status 2 once STATUS bit 0 reads 0,
-       which is at most four ring cycles after the pin falls.
+       which is at most four ``clk`` cycles and four ``ring_clk`` cycles
+       after the pin falls.
    * - ``rst_n`` released
      - Counting the first edge that samples ``rst_n`` high as edge 1,
        ``trig_ready`` is high by cycle 261, so the first trigger handshake can
@@ -349,7 +351,9 @@ Resets at the ports
        cycles and four core cycles after release.
 
 Each reset must be held for at least four cycles of its own clock with that
-clock running.
+clock running. ``ring_rst_n`` must also be held for at least three
+``ring_clk`` cycles plus five ``clk`` cycles, so that a transfer or snapshot
+that it cuts has ended before the ring pushes its reset values.
 
 Where requests meet
 ===================
@@ -384,8 +388,9 @@ accept each of them.
        its slot first. After 512 cycles the same line can be sent again.
    * - A command write or counter read while the core is in reset
      - Status 2 and no effect, read data 0. "In reset" means STATUS bit 0 is 0,
-       which holds from at most four ring cycles after ``rst_n`` falls until
-       the core has taken its first transfer after release.
+       which holds from at most four ``clk`` cycles and four ``ring_clk``
+       cycles after ``rst_n`` falls until the core has taken its first
+       transfer after release.
    * - A configuration write while the core is in reset
      - Accepted with status 1. The register takes the value, and the core
        receives it in the transfer after release.
@@ -400,8 +405,8 @@ accept each of them.
        on the old table, their prefetches leave as usual, and their pending
        training write lands. The held entry and the previous training trigger
        are then discarded, and the 256 rows are cleared before ``trig_ready``
-       rises again. The first training trigger after the clear trains
-       nothing.
+       rises again. The merger's queue and history are kept. The first
+       training trigger after the clear trains nothing.
    * - Clear commands that meet a running transfer or clear
      - They merge into one clear that starts after the last of them.
    * - A ring reset during a transfer

@@ -572,7 +572,8 @@ toggle would need a reset value in the unreset transfer register, and two
 clears written during one transfer would cancel. The core then stops admitting
 triggers, lets the trees in flight finish and the pending training write land,
 discards the held entry and the previous trigger and writes the 256 rows.
-``trig_ready`` rises again when the clear is done. A clear received while
+The merger's queue and history are kept. ``trig_ready`` rises again when the
+clear is done. A clear received while
 another runs is merged into it, since the table is already being cleared and no
 trigger has been admitted in between. The first transfer after a core reset
 ignores the flag, because the reset clears the table anyway. A clear still
@@ -634,7 +635,10 @@ Minimum length
 
 Each reset must be held low for at least four cycles of its own clock with that
 clock running, which is 4.7 ns for ``rst_n`` and 40 ns for ``ring_rst_n``.
-Number the edges from the first that samples the pin low as edge 1. The three
+``ring_rst_n`` must also be held low for at least three ``ring_clk`` cycles plus
+five ``clk`` cycles, which matters only when ``clk`` is slow. A handshake that
+the ring reset cuts then ends before the ring starts its push (see `Ring reset
+alone`_). Number the edges from the first that samples the pin low as edge 1. The three
 pipeline stages pass the reset on at edges 1 to 3, and every other flop takes
 its reset at edge 4.
 
@@ -694,9 +698,12 @@ Number the edges from the first that samples ``ring_rst_n`` high as edge 1.
 Flits sampled at edges 1 to 3 are dropped with the rest of their frame, and the
 first frame whose header is sampled at edge 4 or later is handled normally. The
 push starts at ring edge 4, and the core runs on the reset values at most four
-ring cycles and four core cycles (about 45 ns) after release. Any transfer cut
-by the reset has ended by then, because the request fell at edge 4 of the
-reset and the core's acknowledge follows it within four core cycles.
+ring cycles and four core cycles (about 45 ns) after release. Any transfer or
+snapshot cut by the reset has ended before the push starts. Its request fell at
+edge 4 of the reset, the core sees the fall within three ``clk`` edges and drops
+its acknowledge at the fourth, and the acknowledge takes up to three more ring
+edges to reach the ring. The minimum length of ``ring_rst_n`` covers that
+chain, so the ring never takes an old acknowledge for the push's.
 
 Both resets
 -----------
