@@ -15,24 +15,24 @@ The machine was slower than run 13's: the detailed route took 6,684 s against
 3,643 s, with the same violations at each iteration (36,446, 9,986, 8,652,
 760, 147, 70, 50, 50, 3, 3, 3, 2, 2, 2, 2).
 
-==================  =========  =========
-Stage               Run 15 (s) Run 13 (s)
-==================  =========  =========
-synth               214        149
-floorplan to pdn    184        135
-global_place        935        728
-resize, placement   110        77
-scan_stitch, cts    164        121
-cts_hold            439        245
-cts_repair          86         36
-global_route        779        429
-route_fix           186        94
-route_hold          667        257
-route_repair        177        106
-detail_route        6,684      3,643
-finish              71         43
-views               617        330
-==================  =========  =========
+==================  ==========  ==========
+Stage               Run 15 (s)  Run 13 (s)
+==================  ==========  ==========
+synth               214         149
+floorplan to pdn    184         135
+global_place        935         728
+resize, placement   110         77
+scan_stitch, cts    164         121
+cts_hold            439         245
+cts_repair          86          36
+global_route        779         429
+route_fix           186         94
+route_hold          667         257
+route_repair        177         106
+detail_route        6,684       3,643
+finish              71          43
+views               617         330
+==================  ==========  ==========
 
 Sign-off of the frozen block
 ----------------------------
