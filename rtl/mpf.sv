@@ -79,6 +79,7 @@ module mpf #(
   logic            snapshot_acknowledge;
   logic            ring_in_valid_gated;
   logic            node_out_valid;
+  logic            node_out_first;
   logic            access_valid;
   logic            access_write;
   logic [7:0]      access_address;
@@ -115,6 +116,7 @@ module mpf #(
   assign merge_pf_ready      = pf_ready & rst_n;
   assign ring_in_valid_gated = ring_in_valid & ring_rst_n;
   assign ring_out_valid      = node_out_valid & ring_rst_n;
+  assign ring_out_first      = node_out_first & ring_rst_n;
 
   // Table, trees and lookups
   mpf_engine u_engine (
@@ -258,7 +260,7 @@ module mpf #(
     .in_first       (ring_in_first),
     .in_data        (ring_in_data),
     .out_valid      (node_out_valid),
-    .out_first      (ring_out_first),
+    .out_first      (node_out_first),
     .out_data       (ring_out_data),
     .access_valid   (access_valid),
     .access_write   (access_write),

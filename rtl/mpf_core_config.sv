@@ -113,12 +113,13 @@ module mpf_core_config (
   end
 
   // Answer the snapshot request
-  // The bank is copied on a rising request only. The seen flag resets to 1,
-  // so a request already high across a core reset is acknowledged without a
-  // copy and the bank never changes while the ring may be reading it.
+  // The bank is copied on a rising request only. The seen flag resets to 0,
+  // so a request still high after a core reset copies the counters as they
+  // are after the release; the ring cleared its valid flag when it raised the
+  // request.
   always_ff @(posedge clk) begin
     if (reset) begin
-      snapshot_seen <= 1'b1;
+      snapshot_seen <= 1'b0;
     end else begin
       snapshot_seen <= snapshot_request_sync;
     end

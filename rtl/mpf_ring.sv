@@ -139,18 +139,19 @@ module mpf_ring (
     end
   end
 
-  // Drive the output register
+  // Drive the output registers; the first bit marks a forwarded header only
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
+      out_first <= 1'b0;
     end else begin
       out_valid <= header | body;
+      out_first <= header;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_first <= flit_first;
-    out_data  <= forward_data;
+    out_data <= forward_data;
   end
 
 endmodule

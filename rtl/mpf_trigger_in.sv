@@ -164,6 +164,9 @@ module mpf_trigger_in
     end
   end
 
-  assign idle = ~input_valid & (queue_count == '0);
+  // Idle: no trigger held or queued, and none can be taken at the next edge.
+  // trig_ready is a register, so it is still high in the cycle after a clear
+  // request; a trigger taken at that edge is admitted before the clear starts.
+  assign idle = ~input_valid & (queue_count == '0) & ~ready_q;
 
 endmodule

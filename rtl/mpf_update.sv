@@ -294,7 +294,9 @@ module mpf_update
       write_select <= '1;
       write_row <= '0;
     end else begin
-      if (clear_request) begin
+      // A request that meets a running clear, or the edge at which one
+      // starts, is merged into it: no trigger has been admitted in between.
+      if (clear_request & ~clear_active & ~clear_start) begin
         clear_pending <= 1'b1;
       end else if (clear_start) begin
         clear_pending <= 1'b0;
