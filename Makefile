@@ -148,7 +148,7 @@ ci-function:
 # Test command of the continuous integration
 ci: ci-function ci-flow
 
-# Cases of the interface document that the sign-off bench does not run
+# Two cases of the interface notes in a bench of their own
 .PHONY: check-interface-notes
 check-interface-notes:
 	scripts/check_interface_notes.sh

@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=clear_race,clear_merge,snapshot_reset,ring_first"
     ]
   },
   "spec": "doc/spec.rst",

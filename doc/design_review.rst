@@ -401,17 +401,15 @@ below has a run that tested it.
      - Row removed.
      - None
 
-Interface notes against the RTL
-===============================
+Faults of the frozen RTL
+========================
 
-Two corner cases that the interface notes state were found by reading the RTL
-to differ from it. ``tb/mpf_iface_tb.sv`` tests each as a directed case, and
-``make check-interface-notes`` (``scripts/check_interface_notes.sh``) runs
-them outside the sign-off bench, so that the frozen block's bench stays as it
-was signed off. Both cases fail on the frozen RTL. On a scratch copy of the RTL
-with the fixes below (not committed, not laid out) both pass, so each case can
-tell the two apart. The frozen block keeps both faults; they are listed as
-misses in the README.
+Four faults of the RTL frozen for release 1.0 were shown with failing cases
+after layout. I1 and I2 came from reading the RTL against the interface notes,
+and I3 and I4 from cases of a table clear against traffic. Each has a case in
+the sign-off bench that fails on the frozen RTL and passes on the repaired RTL
+of commit 73a5bb2. ``make check-interface-notes`` runs the first two cases
+again in a bench of their own (``tb/mpf_iface_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -420,36 +418,54 @@ misses in the README.
    * - Id
      - Failing case
      - Severity
-     - Fix for the next RTL revision
+     - Fix made
      - Covered by
    * - I1
-     - ``ring_out_first`` is a copy of ``ring_in_first`` from the node's
-       output register, which has no reset and no qualifier, and the pin is
-       not gated by ``ring_rst_n`` as ``ring_out_valid`` is. It is high with
-       ``ring_out_valid`` low in a ring reset that falls inside a frame
-       (3 ring edges in the test), on headers dropped in the three edges
-       after a ring reset (9 edges) and when ``ring_in_first`` is high with
-       ``ring_in_valid`` low (12 edges). The ports table of the interface
-       notes says the pin is low whenever ``ring_out_valid`` is low. A next
-       node that obeys the framing rules reads ``first`` only with
-       ``valid``, so the ring's framing is not shifted; a monitor that
-       reads ``first`` alone is misled.
+     - ``ring_out_first`` was a copy of ``ring_in_first`` from the node's
+       output register, which had no reset and no qualifier, and the pin was
+       not gated by ``ring_rst_n`` as ``ring_out_valid`` is. It was high with
+       ``ring_out_valid`` low in a ring reset that falls inside a frame, on
+       headers dropped in the three edges after a ring reset and when
+       ``ring_in_first`` is high with ``ring_in_valid`` low. The ports table
+       of the interface notes says the pin is low whenever ``ring_out_valid``
+       is low.
      - low
-     - Reset the register, load it with ``first`` and the flit's forward
-       condition, and gate the pin with ``ring_rst_n`` like
-       ``ring_out_valid``.
-     - ``make check-interface-notes``, case ``iface_first``: fails
+     - The register is reset and loaded with the forwarded header condition,
+       and the pin is gated by ``ring_rst_n`` like ``ring_out_valid``.
+     - ``+test=ring_first``, and a check at every ring edge of every run
    * - I2
-     - A counter snapshot requested while the core is in reset is
+     - A counter snapshot requested while the core is in reset was
        acknowledged after release without copying the counters, because the
-       core's seen flag resets to 1 (a deliberate choice, so that the bank
-       never changes while the ring may read it). The status then reports a
-       valid snapshot that holds the counters of the snapshot before the
-       reset (three rounds in the test, for example 9 7 9 0 0 0 1 9 where
-       the cleared counters read 0). The interface notes say a snapshot in
-       progress completes after release with the counters as they are then.
+       core's seen flag reset to 1. The status then reported a valid snapshot
+       that held the counters of the snapshot before the reset. The interface
+       notes say a snapshot in progress completes after release with the
+       counters as they are then.
      - medium
-     - Reset the seen flag to 0, so that a request high at release copies
-       the cleared counters; the ring side has already cleared its valid
-       flag when it raised the request, so the copy cannot overlap a read.
-     - ``make check-interface-notes``, case ``iface_snapshot_reset``: fails
+     - The seen flag resets to 0, so that a request high at release copies
+       the cleared counters. The ring cleared its valid flag when it raised
+       the request.
+     - ``+test=snapshot_reset``
+   * - I3
+     - A table clear could start at the edge that completed a trigger
+       handshake, because ``trig_ready`` is a register loaded from the clear's
+       busy flag one cycle late and the clear waited only for an empty input
+       register and queue. The trigger's level-1 read then set the previous
+       trigger again after the clear had discarded it, and its lookups reached
+       the banks while the clear wrote them. The bank's request select ORed
+       the lookup's row into the clear's row, so a wrong row was cleared,
+       entries survived the clear and the lookup read another row's word.
+     - high
+     - The trigger unit counts as idle only while ``trig_ready`` is low, so a
+       trigger taken at that edge is admitted before the clear, which waits
+       for its tree and its training write.
+     - ``+test=clear_race``, with the offer at each edge from 4 before to 4
+       after the stop of admission and every entry looked up after the clear
+   * - I4
+     - A clear command that reached the core during a running clear set the
+       pending flag again, so a second 256-row clear followed and
+       ``trig_ready`` stayed low for 514 cycles instead of about 257. The
+       specification merges such a clear into the running one.
+     - low
+     - The pending flag is set only by a request outside a running clear and
+       outside the edge at which one starts.
+     - ``+test=clear_merge``

@@ -153,9 +153,9 @@ Drive ``rst_n`` from a flop on ``clk`` and ``ring_rst_n`` from a flop on
 ``ring_clk``. Both are active low and are timed as inputs of their own clock.
 Inside the block each pin gates the handshakes of its domain directly
 (``trig_ready``, ``pf_valid``, ``trig_valid`` and ``pf_ready`` for ``rst_n``,
-``ring_in_valid`` and ``ring_out_valid`` for ``ring_rst_n``), so a reset from
-another clock or from a source that can glitch would change those outputs next
-to a neighbour's sampling edge.
+``ring_in_valid``, ``ring_out_valid`` and ``ring_out_first`` for
+``ring_rst_n``), so a reset from another clock or from a source that can
+glitch would change those outputs next to a neighbour's sampling edge.
 
 At power-up the resets may assert while the clocks are stopped. Release
 neither reset until both have been held low for four cycles of their own clock

@@ -127,8 +127,7 @@ Ports
      - west
      - ``ring_clk``
      - The flit is the header of a frame, low whenever ``ring_out_valid`` is
-       low. The frozen RTL misses this (design review, I1): read it only
-       with ``ring_out_valid``
+       low
    * - ``ring_out_data``
      - out
      - 16
@@ -318,8 +317,8 @@ input is driven by a ``BUFx2_ASAP7_75t_L``, each clock pin by a
 
 The ``rst_n`` and ``ring_rst_n`` budgets are requirements on the integrating
 logic. They leave the block 211 ps from ``rst_n`` to ``trig_ready`` and
-``pf_valid``, and 965 ps from ``ring_rst_n`` to ``ring_out_valid``, before
-derate.
+``pf_valid``, and 965 ps from ``ring_rst_n`` to ``ring_out_valid`` and
+``ring_out_first``, before derate.
 
 Resets at the ports
 ===================
@@ -341,7 +340,8 @@ Resets at the ports
        be sampled at edge 261, provided the ring is out of reset. A trigger
        offered from the first cycle after release waits for it. No prefetch leaves before the first trigger.
    * - ``ring_rst_n`` low
-     - ``ring_out_valid`` low in the same cycle and incoming flits dropped. The
+     - ``ring_out_valid`` and ``ring_out_first`` low in the same cycle and
+       incoming flits dropped. The
        trigger and prefetch ports are not affected.
    * - ``ring_rst_n`` released
      - Counting the first edge that samples the pin high as edge 1, flits
@@ -401,24 +401,24 @@ accept each of them.
        values. Order free. The write is in force in the core once STATUS bit 1
        reads 0 in a read that follows the write's returned status.
    * - A table clear against traffic
-     - Admission stops, so ``trig_ready`` falls. Trees already admitted finish
-       on the old table, their prefetches leave as usual, and their pending
-       training write lands. The held entry and the previous training trigger
+     - Admission stops, so ``trig_ready`` falls. A trigger whose handshake
+       completes at the edge at which it falls is admitted before the clear.
+       Trees already admitted finish on the old table, their prefetches leave
+       as usual, and their pending training write lands. The held entry and the previous training trigger
        are then discarded, and the 256 rows are cleared before ``trig_ready``
        rises again. The merger's queue and history are kept. The first
        training trigger after the clear trains nothing.
    * - Clear commands that meet a running transfer or clear
-     - They merge into one clear that starts after the last of them.
+     - Commands that meet a running transfer merge into one clear that
+       follows them, and a clear that reaches the core while another runs is
+       merged into it.
    * - A ring reset during a transfer
      - The core keeps either its previous configuration or the whole one being
        transferred, never a mix, until the ring pushes its reset values after
        release. It then runs on the reset values.
    * - A core reset during a transfer or a snapshot
      - The core takes a full transfer after release. A snapshot in progress
-       completes after release with the counters as they are then. The
-       frozen RTL misses the second part (design review, I2): the snapshot
-       completes with the previous snapshot's counters; request a new
-       snapshot after a core reset
+       completes after release with the counters as they are then.
    * - Back-pressure on ``pf_ready``
      - The queue holds its entries and ``pf_valid`` stays high with its fields
        stable. Trees keep running, and survivors that find no entry free (every

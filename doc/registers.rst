@@ -218,8 +218,8 @@ arrives, and the command takes effect with flit 2.
 A clear travels to the core as a flag in a configuration transfer, so it also
 sets STATUS bit 1. The core stops trigger admission, lets the trees in flight
 finish and then clears all 4,096 entries in 256 core cycles. Clear commands
-that meet a running transfer or a running clear merge into one clear after the
-last of them.
+that meet a running transfer merge into one clear that follows them, and a
+clear that reaches the core while another runs is merged into it.
 
 A snapshot command while STATUS bit 2 is 1 is not lost. The ring keeps one
 snapshot pending and starts it once the running one has ended, and further
@@ -335,13 +335,11 @@ cycles after they happen, so a snapshot can miss the last few cycles of
 traffic. Take it while the block is idle when you need exact totals, and take
 differences modulo 2^32 between two snapshots for a rate.
 
-A snapshot that meets a core reset is acknowledged after the release without a
-copy, because the core copies only on a request that rises while it runs.
-STATUS bit 3 can then end as 0 or as 1, depending on whether the ring sees the
-acknowledge before or after the core's new configuration. If it ends as 1, the
-COUNTER registers hold the copy taken before the reset, which is undefined
-when no snapshot had completed since power-up. After a core reset, wait for
-STATUS bit 0 to read 1 and take a new snapshot before you use the counters.
+A snapshot that meets a core reset completes after the release with the
+counters as they are then. The core copies them at its first edge out of
+reset, when the reset has just cleared them, so every COUNTER register reads
+0. STATUS bit 2 falls, and bit 3 ends as 1, or as 0 when the ring sees the
+core unconfigured at or after the acknowledge.
 
 Status codes
 ============

@@ -621,9 +621,9 @@ Each pin enters its domain through a three-stage reset pipeline
 reset of every other flop of the domain, because no ASAP7 scan flop has an
 asynchronous reset. The block has no asynchronous reset anywhere.
 
-To stop traffic at once, three outputs are also gated by the pin itself.
+To stop traffic at once, four outputs are also gated by the pin itself.
 ``trig_ready`` and ``pf_valid`` are ANDed with ``rst_n``, and
-``ring_out_valid`` with ``ring_rst_n``. No handshake can then complete while a
+``ring_out_valid`` and ``ring_out_first`` with ``ring_rst_n``. No handshake can then complete while a
 pin is low, including at power-up with random flop contents. These gates are
 ordinary timed paths from an input pin to an output pin, with no exception.
 Because the pins come from flops on their own clock, the gated outputs change

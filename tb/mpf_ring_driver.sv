@@ -34,6 +34,8 @@ module mpf_ring_driver (
   bit          input_dropping;
   int          output_position;
   longint      returned_frames;
+  longint      idle_edges_checked;
+  longint      first_without_valid;
 
   // Start quiet
   initial begin
@@ -45,6 +47,8 @@ module mpf_ring_driver (
     input_dropping = 1;
     output_position = 0;
     returned_frames = 0;
+    idle_edges_checked = 0;
+    first_without_valid = 0;
     ring_in_valid = 0;
     ring_in_first = 0;
     ring_in_data = 0;
@@ -113,6 +117,21 @@ module mpf_ring_driver (
     end
     if (reset_low && ring_out_valid) begin
       fail("ring_out_valid high while ring_rst_n is low");
+    end
+
+    // Check that ring_out_first stays low without a flit
+    // Armed only after the first ring reset, since the output registers power
+    // up undefined. Every miss counts, and the first few are printed.
+    if (armed && ring_out_valid !== 1'b1) begin
+      idle_edges_checked++;
+      if (ring_out_first !== 1'b0) begin
+        first_without_valid++;
+        errors++;
+        if (first_without_valid <= 8) begin
+          $display("%0t ERROR ring: ring_out_first %b with ring_out_valid %b at edge %0d (ring_rst_n %b)",
+                   $time, ring_out_first, ring_out_valid, edge_count, ring_rst_n);
+        end
+      end
     end
 
     // Check that no data flit leaves without its header

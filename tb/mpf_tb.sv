@@ -96,6 +96,9 @@ module mpf_tb;
   // Bench state
   bit          started = 0;
   string       test_name;
+  string       run_list [$];
+  string       current_run;
+  bit          run_done;
   string       case_directory;
   real         period_ns;
   int          seed;
@@ -106,6 +109,7 @@ module mpf_tb;
   int          core_reset_edges;
   bit          trigger_accepted;
   bit          prefetch_taken;
+  bit          ready_seen;
   longint      last_trigger_edge;
   longint      first_trigger_edge;
   longint      quiet_cycles;
@@ -160,6 +164,7 @@ module mpf_tb;
   always @(posedge clk) begin
     trigger_accepted = trig_valid && trig_ready;
     prefetch_taken = pf_valid && pf_ready;
+    ready_seen = trig_ready;
 
     if (!rst_n) begin
       if (core_reset_edges == 0) begin
@@ -215,6 +220,39 @@ module mpf_tb;
     quiet_cycles = pf_valid ? 0 : quiet_cycles + 1;
     cycle = cycle + 1;
     -> core_edge;
+  end
+
+  // Follow table clears at the trigger port
+  // No handshake completes while trig_ready is low, so the model can clear
+  // its table at any edge of a long low run. Only a clear holds trig_ready
+  // low for 64 edges in the runs that set follow_clears, since their traffic
+  // never takes every tree context.
+  localparam int CLEAR_RUN_EDGES = 64;
+
+  bit          follow_clears;
+  longint      low_start;
+  longint      low_length;
+  longint      clear_starts [$];
+  longint      clear_lengths [$];
+
+  always @(core_edge) begin
+    if (!rst_n || !follow_clears) begin
+      low_length = 0;
+    end else if (!ready_seen) begin
+      if (low_length == 0) begin
+        low_start = cycle - 1;
+      end
+      low_length++;
+      if (low_length == CLEAR_RUN_EDGES) begin
+        model.clear_table();
+      end
+    end else begin
+      if (low_length >= CLEAR_RUN_EDGES) begin
+        clear_starts.push_back(low_start);
+        clear_lengths.push_back(low_length);
+      end
+      low_length = 0;
+    end
   end
 
   // Drive pf_ready
@@ -2672,6 +2710,671 @@ module mpf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Table clear against traffic
+
+  localparam int CLEAR_ROWS = 256;
+  localparam int OFFSET_SPAN = 4;
+
+  // Wait for a clear to come and go
+  task automatic wait_clear_done(input string where);
+    int waited;
+    waited = 0;
+    while (clear_starts.size() == 0) begin
+      @(core_edge);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: trig_ready never stayed low for a table clear", where));
+        end_run();
+      end
+    end
+  endtask
+
+  // Clear delay by clock phase
+  // A clear command crosses into clk once, so the edges from the ring edge
+  // that drives its flit 2 to the fall of trig_ready take one of two values,
+  // chosen by where that ring edge falls in the core period. Offers are
+  // timed from the delay seen at the nearest phase on an idle block.
+  real         phase_seen [$];
+  int          delay_seen [$];
+
+  // Time the ring edge that drives flit 2
+  // Gives the bench cycle of the next core edge and the time to it, and
+  // returns after that core edge.
+  task automatic time_command(output longint driven, output real phase);
+    realtime ring_time;
+    @(ring.data_high_driven);
+    ring_time = $realtime;
+    driven = cycle;
+    @(core_edge);
+    phase = $realtime - ring_time;
+  endtask
+
+  // Take the delay seen at the nearest phase
+  function automatic int predicted_delay(input real phase);
+    real distance;
+    real best_distance;
+    int  best;
+    best = 0;
+    best_distance = period_ns;
+    foreach (phase_seen[i]) begin
+      distance = phase > phase_seen[i] ? phase - phase_seen[i] : phase_seen[i] - phase;
+      distance = distance > period_ns / 2.0 ? period_ns - distance : distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = delay_seen[i];
+      end
+    end
+    return best;
+  endfunction
+
+  // Record the clear delay on an idle block
+  task automatic calibrate_clear_delay(input int samples);
+    longint driven;
+    real    phase;
+    int     shortest;
+    int     longest;
+
+    // Let the clear after the core reset finish
+    wait_clears_over(20);
+
+    // Time one idle clear at a time
+    for (int k = 0; k < samples; k++) begin
+      clear_starts.delete();
+      clear_lengths.delete();
+      fork
+        reg_write(REG_COMMAND, 32'h1);
+        time_command(driven, phase);
+      join
+      wait_clear_done("idle clear");
+      phase_seen.push_back(phase);
+      delay_seen.push_back(int'(clear_starts[0] - driven));
+      judge_clears($sformatf("idle clear %0d", k), 1, 1);
+
+      // Shift the phase of the next command
+      wait_clears_over(8 + 5 * k);
+    end
+    shortest = delay_seen[0];
+    longest = delay_seen[0];
+    foreach (delay_seen[i]) begin
+      shortest = delay_seen[i] < shortest ? delay_seen[i] : shortest;
+      longest = delay_seen[i] > longest ? delay_seen[i] : longest;
+    end
+    $display("%0t %0d idle clears: trig_ready falls %0d to %0d edges after the second data flit", $time, samples,
+             shortest, longest);
+    if (longest - shortest > 1) begin
+      fail($sformatf("clear delay spread over %0d to %0d edges, one crossing gives two values", shortest, longest));
+    end
+  endtask
+
+  // Send a clear command and offer one trigger
+  // Offset 0 is the last edge that samples trig_ready high before the
+  // clear. Both edges are given as bench cycles.
+  task automatic clear_with_offer(input logic [33:0] line, input logic [7:0] source, input int target,
+                                  output longint offer_edge, output longint accept_edge);
+    clear_starts.delete();
+    clear_lengths.delete();
+    fork
+      reg_write(REG_COMMAND, 32'h1);
+      begin
+        longint driven;
+        real    phase;
+        int     waited;
+        // Offer at the predicted edge
+        time_command(driven, phase);
+        while (cycle < driven + predicted_delay(phase) - 1 + target) begin
+          @(core_edge);
+        end
+        trig_addr <= line;
+        trig_src <= source;
+        trig_valid <= 1;
+        offer_edge = cycle;
+
+        // Hold it until the handshake
+        waited = 0;
+        do begin
+          @(core_edge);
+          waited++;
+          if (waited > 4000) begin
+            fail($sformatf("trigger 0x%09h offered against a clear was never taken", line));
+            end_run();
+          end
+        end while (!(trigger_accepted && rst_n));
+        accept_edge = cycle - 1;
+        trig_valid <= 0;
+      end
+    join
+  endtask
+
+  // Judge the offer against the clear it met
+  // A trigger offered after the fall of trig_ready must wait out the 256
+  // rows of the clear.
+  function automatic int judge_offer(input string where, input longint offer_edge, input longint accept_edge);
+    longint fall;
+    int offset;
+    if (clear_starts.size() != 1) begin
+      fail($sformatf("%s: %0d long low runs of trig_ready, expected one clear", where, clear_starts.size()));
+      return 2 * OFFSET_SPAN;
+    end
+    fall = clear_starts[0];
+    offset = int'(offer_edge - (fall - 1));
+    if (clear_lengths[0] < CLEAR_ROWS) begin
+      fail($sformatf("%s: trig_ready low for only %0d edges, a clear takes %0d", where, clear_lengths[0], CLEAR_ROWS));
+    end
+    if (offset <= 0 && accept_edge != offer_edge) begin
+      fail($sformatf("%s: trigger offered at offset %0d taken %0d edges late", where, offset, accept_edge - offer_edge));
+    end
+    if (offset > 0 && accept_edge < fall + CLEAR_ROWS) begin
+      fail($sformatf("%s: trigger offered at offset %0d taken %0d edges after trig_ready fell for the clear",
+                     where, offset, accept_edge - fall));
+    end
+    $display("%0t %s: offer at offset %0d, taken %0d edges from the fall of trig_ready, low for %0d edges",
+             $time, where, offset, accept_edge - fall, clear_lengths[0]);
+    return offset;
+  endfunction
+
+  // Place line x of the chain
+  // Lines 16 apart from base take each bank and row of the table once.
+  function automatic logic [33:0] chain_line(input logic [33:0] base, input int x);
+    return base + 34'(x) * 34'd16;
+  endfunction
+
+  // Train every entry along the chain
+  task automatic train_whole_table(input logic [33:0] base);
+    configure(32'h1, 32'h111, 32'h3, 32'h0, 32'h0);
+    for (int x = 0; x < 4096; x++) begin
+      while (trigger_queue.size() >= 4) begin
+        @(core_edge);
+      end
+      post_trigger(chain_line(base, x), 8'h00, 0);
+    end
+    post_trigger(breaker(base), 8'h00, 0);
+    wait_triggers();
+  endtask
+
+  // Look up every line of the chain
+  task automatic probe_whole_table(input logic [33:0] base, input string where);
+    for (int x = 0; x < 4096; x++) begin
+      while (trigger_queue.size() >= 4) begin
+        @(core_edge);
+      end
+      post_trigger(chain_line(base, x), 8'h00, 0);
+    end
+    wait_triggers();
+    settle(where);
+  endtask
+
+  // Check the counters of one attempt
+  // After a miss the model takes the counters read as its totals, so that
+  // one miscount is not reported again by every later attempt.
+  task automatic check_attempt_counters(input string where);
+    int errors_before;
+    errors_before = errors;
+    check_counters(where, 1);
+    if (errors != errors_before) begin
+      model.count_triggers = counters[0];
+      model.count_train_writes = counters[1];
+      model.count_lookups = counters[2];
+      model.count_prefetches = counters[3];
+      model.count_candidates = longint'(counters[3]) + counters[4] + counters[5];
+      model.count_rejected = counters[6];
+      model.count_tag_misses = counters[7];
+      model.misses_more = 0;
+      model.misses_fewer = 0;
+    end
+  endtask
+
+  // Clear against a depth-3 lookup on a full table
+  task automatic race_full_table(input int attempt, input int target, output longint offer_edge,
+                                 output longint accept_edge);
+    logic [33:0] base;
+    logic [33:0] t;
+    string where;
+    where = $sformatf("full table, attempt %0d", attempt);
+    base = 34'h0_4000_0000;
+
+    // Train the table, then look up only
+    train_whole_table(base);
+    configure(32'h2, 32'h111, 32'h3, 32'h0, 32'h0);
+    wait_quiet(40);
+
+    // Clear against one trained line
+    t = chain_line(base, 300 + 517 * attempt);
+    clear_with_offer(t, 8'h00, target, offer_edge, accept_edge);
+    wait_clear_done(where);
+    settle(where);
+
+    // Look up every line after the clear
+    $display("%0t clear_race: %s, looking up all 4096 lines", $time, where);
+    probe_whole_table(base, {where, ", after the clear"});
+    check_attempt_counters(where);
+  endtask
+
+  // Clear against a training trigger with depth-1 lookups
+  // T has learned V and lies too far from the stream to record a delta. U
+  // follows the clear near T and must train nothing, because the clear
+  // discards T as the previous trigger.
+  task automatic race_training(input int attempt, input int target, output longint offer_edge,
+                               output longint accept_edge);
+    logic [33:0] t;
+    logic [33:0] v;
+    logic [33:0] u;
+    logic [33:0] stream [4];
+    string where;
+    where = $sformatf("training, attempt %0d", attempt);
+    configure(32'h3, 32'h111, 32'h1, 32'h0, 32'h0);
+    t = fresh_line(34'h1_3000_0000, 18);
+    v = fresh_line(34'h1_3000_0000, 18);
+    u = fresh_line(34'h1_3000_0000, 18);
+    foreach (stream[k]) begin
+      stream[k] = fresh_line(34'h1_2000_0000, 18);
+    end
+
+    // Train T to V, then a short stream far from T
+    train_pair(t, v, 0);
+    foreach (stream[k]) begin
+      post_trigger(stream[k], 8'h00, 0);
+    end
+    wait_triggers();
+    wait_quiet(30);
+
+    // Clear against T, then train from U
+    clear_with_offer(t, 8'h00, target, offer_edge, accept_edge);
+    wait_clear_done(where);
+    send_trigger(u, 8'h00, 0);
+    send_trigger(breaker(u), 8'h00, 0);
+    settle(where);
+
+    // Read back every line without training
+    configure(32'h2, 32'h111, 32'h1, 32'h0, 32'h0);
+    post_trigger(t, 8'h00, 2);
+    post_trigger(v, 8'h00, 2);
+    post_trigger(u, 8'h00, 2);
+    foreach (stream[k]) begin
+      post_trigger(stream[k], 8'h00, 2);
+    end
+    wait_triggers();
+    settle({where, ", after the clear"});
+    check_attempt_counters(where);
+  endtask
+
+  // Sweep the offer over the edges around the stop of admission
+  // Near the phase at which the delay changes, an offer can land one edge
+  // off its target; it then counts for the offset it reached.
+  task automatic clear_race_sweep(input bit training);
+    bit     covered [2 * OFFSET_SPAN + 1];
+    int     target;
+    int     offset;
+    int     missing;
+    longint offer_edge;
+    longint accept_edge;
+    string  where;
+
+    foreach (covered[i]) begin
+      covered[i] = 0;
+    end
+    for (int attempt = 0; attempt < 4 * OFFSET_SPAN; attempt++) begin
+
+      // Aim at the lowest offset not reached
+      target = OFFSET_SPAN + 1;
+      for (int i = 2 * OFFSET_SPAN; i >= 0; i--) begin
+        if (!covered[i]) begin
+          target = i - OFFSET_SPAN;
+        end
+      end
+      if (target > OFFSET_SPAN) begin
+        break;
+      end
+
+      // Run one attempt and mark its offset
+      where = $sformatf("%s, attempt %0d", training ? "training" : "full table", attempt);
+      if (training) begin
+        race_training(attempt, target, offer_edge, accept_edge);
+      end else begin
+        race_full_table(attempt, target, offer_edge, accept_edge);
+      end
+      offset = judge_offer(where, offer_edge, accept_edge);
+      if (offset >= -OFFSET_SPAN && offset <= OFFSET_SPAN) begin
+        covered[offset + OFFSET_SPAN] = 1;
+      end
+    end
+
+    // Insist on the whole window
+    missing = 0;
+    foreach (covered[i]) begin
+      if (!covered[i]) begin
+        missing++;
+        fail($sformatf("clear_race: no offer landed at offset %0d of the clear", i - OFFSET_SPAN));
+      end
+    end
+    $display("%0t clear_race: %0d of %0d offsets covered", $time, 2 * OFFSET_SPAN + 1 - missing, 2 * OFFSET_SPAN + 1);
+  endtask
+
+  task automatic run_clear_race();
+    start_up(0);
+    used_index.delete();
+    model.mode = MODE_EXACT;
+    follow_clears = 1;
+
+    // Calibrate on an idle block
+    calibrate_clear_delay(12);
+
+    // Full table, lookups to depth 3, training off
+    $display("%0t clear_race: full table, depth-3 lookups, offers at offsets %0d to %0d", $time, -OFFSET_SPAN, OFFSET_SPAN);
+    clear_race_sweep(0);
+
+    // Training and depth-1 lookups on
+    $display("%0t clear_race: training and depth-1 lookups, offers at offsets %0d to %0d", $time, -OFFSET_SPAN, OFFSET_SPAN);
+    clear_race_sweep(1);
+    follow_clears = 0;
+    configure(32'h3, 32'h111, 32'h3, 32'h0, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clear commands that meet a running clear
+
+  localparam int CLEAR_SLACK = 8;
+  localparam int LANDING_SLACK = 2;
+
+  // Wait for trig_ready to stay high
+  task automatic wait_clears_over(input int edges);
+    int high;
+    int waited;
+    high = 0;
+    waited = 0;
+    while (high < edges) begin
+      @(core_edge);
+      high = ready_seen ? high + 1 : 0;
+      waited++;
+      if (waited > 10000) begin
+        fail("trig_ready never rose again after the clear commands");
+        end_run();
+      end
+    end
+  endtask
+
+  // Judge the clears that a set of commands gave
+  // One clear is its 256 rows and a few cycles of the crossing.
+  function automatic void judge_clears(input string where, input int least, input int most);
+    string lengths;
+    lengths = "";
+    foreach (clear_lengths[i]) begin
+      lengths = {lengths, $sformatf(" %0d", clear_lengths[i])};
+      if (clear_lengths[i] > CLEAR_ROWS + CLEAR_SLACK) begin
+        fail($sformatf("%s: trig_ready low for %0d edges, one clear takes at most %0d", where, clear_lengths[i],
+                       CLEAR_ROWS + CLEAR_SLACK));
+      end
+    end
+    if (clear_lengths.size() < least || clear_lengths.size() > most) begin
+      fail($sformatf("%s: %0d clears (low for%s edges), expected %0d to %0d", where, clear_lengths.size(), lengths,
+                     least, most));
+    end
+    $display("%0t %s: %0d clear(s), trig_ready low for%s edges", $time, where, clear_lengths.size(), lengths);
+  endfunction
+
+  // Send a second clear command into a running clear
+  // Where the second command alone would make trig_ready fall decides the
+  // outcome: inside the first clear it merges, and past its end it gives a
+  // clear of its own.
+  task automatic clear_after_clear(input string where, input int into);
+    longint second_driven;
+    real    phase;
+    longint landing;
+    clear_starts.delete();
+    clear_lengths.delete();
+    fork
+      reg_write(REG_COMMAND, 32'h1);
+      begin
+        // Count the edges from the fall of trig_ready
+        @(ring.data_high_driven);
+        while (low_length == 0) begin
+          @(core_edge);
+        end
+        repeat (into) @(core_edge);
+        fork
+          reg_write(REG_COMMAND, 32'h1);
+          time_command(second_driven, phase);
+        join
+      end
+    join
+    wait_clears_over(400);
+    if (clear_starts.size() == 0) begin
+      fail($sformatf("%s: no clear seen", where));
+      return;
+    end
+
+    // Place the second command against the first clear
+    landing = second_driven + predicted_delay(phase) - clear_starts[0];
+    where = $sformatf("%s (alone it would fall at edge %0d of the first clear)", where, landing);
+    if (landing < clear_lengths[0] - LANDING_SLACK) begin
+      judge_clears(where, 1, 1);
+    end else if (landing > clear_lengths[0] + LANDING_SLACK) begin
+      judge_clears(where, 2, 2);
+    end else begin
+      judge_clears(where, 1, 2);
+    end
+  endtask
+
+  task automatic run_clear_merge();
+    start_up(0);
+    model.mode = MODE_EXACT;
+    follow_clears = 1;
+
+    // Calibrate on an idle block
+    calibrate_clear_delay(8);
+
+    // Three commands back to back
+    $display("%0t clear_merge: three clear commands back to back", $time);
+    clear_starts.delete();
+    clear_lengths.delete();
+    ring.wait_idle();
+    for (int k = 0; k < 3; k++) begin
+      ring.push_flit(1, 1, {2'd1, 6'd1, REG_COMMAND}, 0);
+      ring.push_flit(1, 0, 16'h0001, 1);
+      ring.push_flit(1, 0, 16'h0000, 2);
+      ring.push_flit(1, 0, 16'h0000, 3);
+    end
+    ring.wait_idle();
+    wait_clears_over(400);
+    judge_clears("three commands back to back", 1, 1);
+
+    // A second command 30 edges into the clear
+    $display("%0t clear_merge: second command 30 edges into a running clear", $time);
+    clear_after_clear("second command 30 edges in", 30);
+
+    // Sweep the second command over the whole clear, finely around its end
+    $display("%0t clear_merge: second command swept over the running clear", $time);
+    for (int into = 0; into <= CLEAR_ROWS + 40; into += (into >= 180 && into < 220 ? 1 : 9)) begin
+      clear_after_clear($sformatf("second command %0d edges in", into), into);
+    end
+    follow_clears = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter snapshot across a core reset
+
+  // Reset the core just after a snapshot command
+  // rst_n falls at the first core edge after the ring edge that samples flit
+  // 2, plus offset ring cycles. No trigger follows the release, so every
+  // counter must read 0. STATUS bit 3 may end as 0 (Register map, *Reading
+  // the counters*), and copied tells whether it ended as 1.
+  task automatic snapshot_across_reset(input int offset, input int length, input int load, output bit copied);
+    logic [31:0] earlier [8];
+    logic [31:0] status;
+    logic [1:0]  code;
+    bit          complete;
+    bit          done;
+    bit          wrong;
+    string       where;
+    string       values;
+
+    where = $sformatf("snapshot with rst_n low %0d ring cycles after flit 2 for %0d cycles", offset, length);
+
+    // Count a known load and take a snapshot of it
+    for (int k = 0; k < load; k++) begin
+      send_trigger(34'h0_0050_0000 + 34'(offset << 16) + 34'(k * 5), 8'h00, 2);
+    end
+    wait_quiet(40);
+    check_counters(where, 1);
+    earlier = counters;
+
+    // Reset the core behind the command
+    fork
+      begin
+        ring.write(REG_COMMAND, 32'h2, code, complete);
+        if (!complete || code != CODE_OK) begin
+          fail($sformatf("%s: COMMAND write gave status %0d (complete %0d)", where, code, complete));
+        end
+      end
+      begin
+        @(ring.data_high_driven);
+        repeat (offset + 1) @(ring.ring_edge);
+        core_reset_pulse(length);
+      end
+    join
+
+    // Wait for the core and the snapshot
+    done = 0;
+    copied = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      reg_read(REG_STATUS, status);
+      done = status[0] && !status[1] && !status[2];
+    end
+    if (!done) begin
+      fail($sformatf("%s: snapshot or transfer never ended (STATUS 0x%08h)", where, status));
+      return;
+    end
+
+    // Read every counter
+    copied = status[3];
+    wrong = 0;
+    values = "";
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_COUNTER + 8'(i), counters[i]);
+      values = {values, $sformatf(" %0d", counters[i])};
+      wrong = wrong || counters[i] != 0;
+    end
+    if (wrong) begin
+      fail($sformatf("%s: STATUS 0x%08h and counters%s, expected every counter 0 (the snapshot before read %0d %0d %0d %0d)",
+                     where, status, values, earlier[0], earlier[1], earlier[2], earlier[3]));
+    end else begin
+      $display("%0t %s: STATUS 0x%08h, counters%s", $time, where, status, values);
+    end
+  endtask
+
+  // Sweep the reset offset and length
+  // Some snapshot must end valid, so that a copy taken after a release is
+  // read and not only the zeros of an invalid bank. At the latest offset
+  // the core copies before the reset acts, and the reset leaves the bank
+  // invalid.
+  task automatic run_snapshot_reset();
+    int lengths [5];
+    int copies;
+    int total;
+    bit copied;
+    start_up(0);
+    model.mode = MODE_EXACT;
+    lengths = '{4, 9, 40, 300, 2000};
+    total = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      copies = 0;
+      foreach (lengths[i]) begin
+        $display("%0t snapshot_reset: rst_n low %0d ring cycles after flit 2, for %0d cycles", $time, offset, lengths[i]);
+        snapshot_across_reset(offset, lengths[i], 3 + i + offset, copied);
+        copies += copied;
+      end
+      $display("%0t snapshot_reset: offset %0d, %0d of %0d snapshots ended with STATUS bit 3 set", $time, offset,
+               copies, $size(lengths));
+      total += copies;
+    end
+    if (total == 0) begin
+      fail("snapshot_reset: no snapshot ended valid, so no copy taken after a release was read");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring_out_first without a flit
+  // The ring driver checks the pin at every ring edge of every run; this run
+  // adds the traffic outside well-formed frames.
+
+  task automatic run_ring_first();
+    logic [31:0] value;
+    longint      checked;
+    longint      missed;
+
+    start_up(0);
+    checked = ring.idle_edges_checked;
+    missed = ring.first_without_valid;
+
+    // Reset the ring at each flit of back-to-back frames
+    $display("%0t ring_first: ring reset with frames in flight", $time);
+    for (int position = 0; position < 9; position++) begin
+      ring.wait_idle();
+      for (int k = 0; k < 3; k++) begin
+        ring.push_flit(1, 1, {2'd0, 6'(k == 1 ? 3 : 1), REG_ID}, 0);
+        ring.push_flit(1, 0, 16'h0, 1);
+        ring.push_flit(1, 0, 16'h0, 2);
+        ring.push_flit(1, 0, 16'h0, 3);
+      end
+      repeat (position) @(ring.ring_edge);
+      ring_reset_pulse(4);
+      ring.wait_idle();
+      repeat (6) @(ring.ring_edge);
+    end
+
+    // Send headers in the three edges that drop flits after a release
+    // The flits are queued at the edge before the release, so the node
+    // samples them at edges 1 to 4 after it.
+    $display("%0t ring_first: headers at the edges after a ring reset", $time);
+    for (int round = 0; round < 3; round++) begin
+      ring.wait_idle();
+      @(ring.ring_edge);
+      ring_rst_n <= 0;
+      repeat (3) @(ring.ring_edge);
+      ring.push_flit(1, 1, {2'd0, 6'd1, REG_ID}, 0);
+      ring.push_flit(1, 1, {2'd0, 6'd2, REG_ID}, 0);
+      ring.push_flit(1, 1, {2'd1, 6'd1, REG_THRESHOLD}, 0);
+      ring.push_flit(1, 1, {2'd0, 6'd1, REG_ID}, 0);
+      ring.push_flit(1, 0, 16'h0, 1);
+      ring.push_flit(1, 0, 16'h0, 2);
+      ring.push_flit(1, 0, 16'h0, 3);
+      @(ring.ring_edge);
+      ring_rst_n <= 1;
+      ring.wait_idle();
+      repeat (6) @(ring.ring_edge);
+    end
+
+    // Drive ring_in_first high with ring_in_valid low
+    $display("%0t ring_first: ring_in_first high between frames", $time);
+    ring.wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      ring.push_flit(0, 1, 16'hA5A5, 0);
+      ring.push_flit(0, 0, 16'h0, 0);
+      ring.push_flit(1, 1, {2'd0, 6'd2, REG_ID}, 0);
+      ring.push_flit(1, 0, 16'h0, 1);
+      ring.push_flit(1, 0, 16'h0, 2);
+      ring.push_flit(1, 0, 16'h0, 3);
+      ring.push_flit(0, 1, 16'h0, 0);
+      ring.push_flit(0, 1, 16'h0, 0);
+    end
+    ring.wait_idle();
+    repeat (4) @(ring.ring_edge);
+
+    // Take the ring's push of its reset values and read back
+    shadow_defaults();
+    wait_transfer();
+    expect_register(REG_ID, 32'h4D50_4601);
+    expect_register(REG_THRESHOLD, 32'h111);
+
+    // Report the edges checked
+    checked = ring.idle_edges_checked - checked;
+    missed = ring.first_without_valid - missed;
+    if (checked == 0) begin
+      fail("ring_first: no ring edge with ring_out_valid low was checked");
+    end
+    $display("%0t ring_first: %0d edges with ring_out_valid low, ring_out_first high at %0d of them", $time, checked, missed);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2694,10 +3397,15 @@ module mpf_tb;
     enforce_limit = 0;
     record_prefetches = 0;
     traffic_run = 0;
+    ready_seen = 0;
+    follow_clears = 0;
+    low_start = 0;
+    low_length = 0;
     shadow_defaults();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    split_runs(test_name);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -2708,7 +3416,7 @@ module mpf_tb;
     $timeformat(-9, 1, " ns", 12);
 
     // Power up with both resets asserted, or from a random state
-    random_start = test_name.substr(0, 4) == "reset";
+    random_start = run_list[0].substr(0, 4) == "reset";
     rst_n = random_start;
     ring_rst_n = random_start;
     trig_valid = 0;
@@ -2723,18 +3431,53 @@ module mpf_tb;
     started = 1;
   end
 
-  // Start the selected run
-  // Each run sits in its own process, so that the simulator builds several
-  // moderate routines instead of one very large one.
+  // Start the selected runs
+  // +test names one run, or several separated by commas that follow one
+  // another in one simulation, each from its own start-up. Sign-off allows
+  // twelve runs, so the later tests share one. Each run sits in its own
+  // process, so that the simulator builds several moderate routines instead
+  // of one very large one. Keep each body under its if: the sign-off build
+  // splits a long process between its top-level statements, and a split
+  // between a fork and its join does not compile.
+
+  // Split the names at commas
+  function automatic void split_runs(input string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        run_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // Find a name in the list
+  function automatic bit chosen(input string name);
+    foreach (run_list[r]) begin
+      if (run_list[r] == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Wait for a run's turn
+  task automatic wait_turn(input string name);
+    wait (current_run == name);
+  endtask
+
+  // Close a run once its output is quiet
   task automatic conclude();
     wait_quiet(20);
-    void'(model.check_drained("end of run"));
-    end_run();
+    void'(model.check_drained($sformatf("end of run %s", current_run)));
+    run_done = 1;
   endtask
 
   initial begin
     wait (started);
-    if (test_name == "workload") begin
+    if (chosen("workload")) begin
+      wait_turn("workload");
       run_workload();
       conclude();
     end
@@ -2742,7 +3485,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "latency") begin
+    if (chosen("latency")) begin
+      wait_turn("latency");
       run_latency();
       conclude();
     end
@@ -2750,7 +3494,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "cases") begin
+    if (chosen("cases")) begin
+      wait_turn("cases");
       run_cases();
       conclude();
     end
@@ -2758,7 +3503,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "training") begin
+    if (chosen("training")) begin
+      wait_turn("training");
       run_training();
       conclude();
     end
@@ -2766,7 +3512,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "merger") begin
+    if (chosen("merger")) begin
+      wait_turn("merger");
       run_merger();
       conclude();
     end
@@ -2774,7 +3521,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "config") begin
+    if (chosen("config")) begin
+      wait_turn("config");
       run_config();
       conclude();
     end
@@ -2782,7 +3530,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "backpressure") begin
+    if (chosen("backpressure")) begin
+      wait_turn("backpressure");
       run_backpressure();
       conclude();
     end
@@ -2790,7 +3539,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "ring") begin
+    if (chosen("ring")) begin
+      wait_turn("ring");
       run_ring();
       conclude();
     end
@@ -2798,7 +3548,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_core") begin
+    if (chosen("reset_core")) begin
+      wait_turn("reset_core");
       run_reset_core();
       conclude();
     end
@@ -2806,7 +3557,8 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_ring") begin
+    if (chosen("reset_ring")) begin
+      wait_turn("reset_ring");
       run_reset_ring();
       conclude();
     end
@@ -2814,26 +3566,81 @@ module mpf_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_both") begin
+    if (chosen("reset_both")) begin
+      wait_turn("reset_both");
       run_reset_both();
       conclude();
     end
   end
 
   initial begin
-    string runs [11];
+    wait (started);
+    if (chosen("clear_race")) begin
+      wait_turn("clear_race");
+      run_clear_race();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (chosen("clear_merge")) begin
+      wait_turn("clear_merge");
+      run_clear_merge();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (chosen("snapshot_reset")) begin
+      wait_turn("snapshot_reset");
+      run_snapshot_reset();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (chosen("ring_first")) begin
+      wait_turn("ring_first");
+      run_ring_first();
+      conclude();
+    end
+  end
+
+  initial begin
+    string runs [15];
     bit known;
+    bit seen [string];
     wait (started);
     runs = '{"workload", "latency", "cases", "training", "merger", "config", "backpressure", "ring",
-             "reset_core", "reset_ring", "reset_both"};
-    known = 0;
-    foreach (runs[i]) begin
-      known = known || test_name == runs[i];
+             "reset_core", "reset_ring", "reset_both", "clear_race", "clear_merge", "snapshot_reset",
+             "ring_first"};
+
+    // Check every name
+    foreach (run_list[r]) begin
+      known = 0;
+      foreach (runs[i]) begin
+        known = known || run_list[r] == runs[i];
+      end
+      if (!known || seen.exists(run_list[r])) begin
+        fail($sformatf("unknown or repeated test '%s' in %s", run_list[r], test_name));
+        end_run();
+      end
+      seen[run_list[r]] = 1;
     end
-    if (!known) begin
-      fail($sformatf("unknown test %s", test_name));
-      end_run();
+
+    // Run each in turn
+    foreach (run_list[r]) begin
+      run_done = 0;
+      current_run = run_list[r];
+      if (run_list.size() > 1) begin
+        $display("%0t run %0d of %0d: %s", $time, r + 1, run_list.size(), current_run);
+      end
+      wait (run_done);
     end
+    end_run();
   end
 
   // Arm the ring monitor once a ring reset has acted

@@ -32,6 +32,15 @@ final database to meet them (`runs/run26_route_eco_clock.rst`,
 on it; every project check of its `make signoff` passed, `check-clock-tree` among them; its kit-update
 ECO was still running when this was written, so release 1.2 stays the last release.
 
+**Commit 73a5bb2 repairs four faults of the frozen RTL** (design review, *Faults of the frozen
+RTL*, I1 to I4): a table clear could start at the edge that completed a trigger handshake, which
+left entries uncleared and trained across the clear; a clear command during a running clear gave a
+second clear; `ring_out_first` could be high with `ring_out_valid` low; and a snapshot across a
+core reset completed with the previous copy. The sign-off bench has a case for each that fails on
+the frozen RTL and passes on the repaired one (`+test=clear_race,clear_merge,snapshot_reset,ring_first`).
+Run 28 lays the repaired RTL out from a clean checkout (`make signoff`); until it signs off, no
+release carries the repairs.
+
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
 `SIGNOFF PASS mpf-eco`, 30 passed; `signoff run --release` passes both), with the clock tree at
@@ -115,9 +124,9 @@ repeated to the digit) where nothing later measured them. The ECO column is from
 | Signal and clock slew | 320 ps; clocks 60 ps at TT | met at every corner, signal pins 0.274 ns at SS and clock pins 47.4 ps at TT at most (run 25; runs 19 and 21: clock pins 47.4 ps); run 17: clock pins 76.2 ps on 3; run 13: 53 signal pins over at SS and 6 at FF, clock pins 87.9 ps on 18 | met at every corner, signal pins 0.28 ns at SS at most, clock pins 48.2 ps at TT (run 25); run 22: 0.287 ns, 51.4 ps; run 20: 0.289 ns, 49.2 ps |
 | Ring clock and scan shift | 100 MHz | met in both modes (runs 21 and 25) | met in both modes (runs 20, 22 and 25) |
 | Port budgets (470 ps in, 530 ps out, ring 5 ns) | as specified | met: port registers within 27.8 ps of the mean clock, limit 58.8, no port path under 15 ps at SS (run 25); 50.1 ps and output setup +37.6 ps at SS (run 21); run 19: one register 61.9 ps from the mean and `rst_n` to `trig_ready` -11.4 ps | met: port registers within 28.4 ps of the mean clock (run 25); 51.3 ps, `rst_n` to `trig_ready` met (runs 20 and 22); output setup +34.8 ps (run 20) |
-| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59) | no RTL change |
-| Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59) | no RTL change |
-| Testbench quality | 90% lines and branches, mutants caught | 100% of 778 lines and 260 branches, every mutant caught (commit a805e59) | no RTL change |
+| Throughput | 2.0 cycles per trigger at most | 1.801 cycles per trigger, 7.0 lookups per trigger (bench `workload`, commit a805e59, and the same on the RTL of 73a5bb2) | no RTL change |
+| Latency without contention | first 10 cycles, last 22 | 9 and 22 with the two-stage merger (bench `latency`, commit a805e59, and the same on the RTL of 73a5bb2) | no RTL change |
+| Testbench quality | 90% lines and branches, mutants caught | 100% of 779 lines and 260 branches, every mutant caught (RTL of commit 73a5bb2 with its bench); 778 lines at commit a805e59 | no RTL change |
 | SLVT share | 28% of cells at most | 16.1% of 78,886 cells (run 25); 15.9% of 79,724 (runs 19 and 21) | 15.9% of 79,854 cells (run 20) |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
@@ -149,7 +158,7 @@ which is the project's sign-off and judges every check.
 | `make eco_views` | the same views of the ECO from the updated kit, in `build/flow/mpf-eco/views`, each corner's Liberty model in a session of its own; the ECO's GDS is `build/flow/mpf-eco/final.gds` |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/mpf.toml`, the project's own checks (bump list, scan shift, four-state reset, SLVT share, floorplan and scan targets, clock tree targets), each run even when another fails, and then the kit-update ECO with `signoff run signoff/mpf_eco.toml`; it ends nonzero if any of them fails |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist |
-| `make check-interface-notes` | directed cases of the interface notes that the sign-off bench does not run (`tb/mpf_iface_tb.sv`): `ring_out_first` low whenever `ring_out_valid` is low, and a snapshot under way across a core reset; both fail on the frozen RTL (open items) |
+| `make check-interface-notes` | two cases of the interface notes in a bench of their own (`tb/mpf_iface_tb.sv`): `ring_out_first` low whenever `ring_out_valid` is low, and a snapshot under way across a core reset; both pass since commit 73a5bb2, and the sign-off bench runs the same cases |
 | `CLOCK_DB=... openroad -exit -no_init scripts/clock_net_slew.tcl` | lists the clock nets of a globally routed database whose sinks see more than 55 ps of slew at TT, with each driver's place against its loads |
 | `CLOCK_DB=... openroad -exit -no_init scripts/setup_skew.tcl` | groups the failing setup endpoints of a globally routed database into families, with the clock skew that each family carries (launch late arrival less capture early arrival, SS) |
 | `CLOCK_DB=... GATE_PATTERN='u_merge/*' openroad -exit -no_init scripts/gate_arrivals.tcl` | lists each clock gate's registers with their mean clock arrival, the gate's own arrival, their worst capture and launch slack and the tree builder's delay buffers in front of the gate |
@@ -207,11 +216,5 @@ result is rebuilt from the committed files.
 - `make signoff` at commit 488b1ba (run 25, release 1.2) ends with exit status 2 because the clock
   report fails on skew (above); both sign-off verdicts pass, and so does `signoff run --release` on
   both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
-- The interface notes differ from the frozen RTL in two corner cases, and `make
-  check-interface-notes` fails on both (listed misses I1 and I2 in the design review's section on
-  the interface notes): `ring_out_first` can be high while `ring_out_valid` is low (in a ring
-  reset, on dropped headers, and when `ring_in_first` is high without `ring_in_valid`), and a counter
-  snapshot requested while the core is in reset completes after release with the previous
-  snapshot's counters, marked valid, instead of the cleared ones. The check passes on a scratch copy
-  of the RTL with the fixes that the review proposes, which the frozen block does not carry; the
-  check is not part of `make ci` or `make signoff`, whose bench is the signed-off one.
+- The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet laid out: release 1.2 carries the
+  frozen RTL with all four faults. Run 28 builds them.
