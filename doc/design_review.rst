@@ -211,9 +211,9 @@ Review of the two-stage merger
 ==============================
 
 The changed plan of the merger (its sections on latency, the merger, and scan
-and clock gating) was given with the requirements to a reviewer who had no
-part in the change, and who judged it without the RTL or the testbench. Six
-faults were shown, none of high severity.
+and clock gating) was checked against the requirements in a separate review
+that read neither the RTL nor the testbench. Six faults were shown, none of
+high severity.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ faults were shown, none of high severity.
      - The split point is given as about 445 ps into the data path.
      - None; the conclusion does not change
 
-The reviewer also noted, outside the changed sections, that with a trigger
+The review also noted, outside the changed sections, that with a trigger
 every two cycles the level-3 lookups of one tree and the level-1 lookup of a
 tree accepted ten cycles later fall in the same cycle, five lookups for four
 ports, so the sustained rate rests on the lookup arbitration. The
