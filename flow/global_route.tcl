@@ -18,6 +18,43 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.20
 
+# Take 40% of M5 and 30% of M6 at the corners where the spine meets the inner SRAM columns, from the
+# channel between their two rows to 44 um above it. Run 28's detailed route left 119 violations
+# (shorts and spacing on M5, V5 and M6), all within x 200 to 240 and y 100 to 140, where the buses of
+# the outer top-row banks descend from M6 beside the pins of the inner column's top SRAM, and the
+# global router had planned that corner with the whole of M6.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
+set left_edge -1e9
+set right_edge 1e9
+set channel_bottom -1e9
+set channel_top 1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($units)}]
+  set x2 [expr {[$box xMax] / double($units)}]
+  set y1 [expr {[$box yMin] / double($units)}]
+  set y2 [expr {[$box yMax] / double($units)}]
+  if {$x2 < $middle} {
+    set left_edge [expr {max($left_edge, $x2)}]
+  } else {
+    set right_edge [expr {min($right_edge, $x1)}]
+  }
+  if {$y2 < [expr {([$core yMin] + [$core yMax]) / 2.0 / $units}]} {
+    set channel_bottom [expr {max($channel_bottom, $y2)}]
+  } else {
+    set channel_top [expr {min($channel_top, $y1)}]
+  }
+}
+foreach {x1 x2} [list [expr {$left_edge - 35}] [expr {$left_edge + 10}] [expr {$right_edge - 10}] [expr {$right_edge + 35}]] {
+  set region [lmap value [list $x1 $channel_bottom $x2 [expr {$channel_top + 44}]] {format %.3f $value}]
+  puts "global route: M5 and M6 reduced over $region"
+  set_global_routing_region_adjustment $region -layer M5 -adjustment 0.40
+  set_global_routing_region_adjustment $region -layer M6 -adjustment 0.30
+}
+
 # Route, and stop here on any overflow, because detailed routing cannot repair it.
 #
 # The worst tenth of the nets by slack are routed first and layers are chosen by resistance. Routed
