@@ -72,6 +72,11 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 22   caca401     ECO sign-off  28           +3.4    0         +5.1 (FF)   --        0     --
 26   20072a8     route ECO     28           -1.6    -2        +9.8 (FF)   --        1     --
 26   20072a8     last round    28           +3.4    0         +9.8 (FF)   --        0     --
+28   a52aa8f     global route  28           -15.8   -302      -13.7       0         --    --
+28   a52aa8f     route repair  28           +0.4    0         +32.7       --        --    --
+28   a52aa8f     detail route  28           --      --        --          --        119   stopped
+29   df4e70c     global route  28           -2.9    -12       -12.7       0         --    --
+29   df4e70c     route repair  28           +3.9    0         +31.6       --        --    --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -209,6 +214,18 @@ mounted over run 22's checkout path with a build folder seeded with run
 extracted figures and the router's count; its final database reads 330.0 ps
 of insertion and 48.3 ps of skew (``run26_route_eco_clock.rst``).
 
+Run 27 was ``make signoff`` at commit ed30169 on a new machine, stopped in
+global placement when the RTL repairs were committed; it has no figures. Run
+28 is ``make signoff`` from a clean checkout with the repaired RTL (commit
+73a5bb2, fast-forwarded to a52aa8f before its detailed route). Its detailed
+route left 119 violations at the corner of bank 9 and the spine, and it was
+stopped in the route ECO's reroute at 147. Run 29 is the same at commit
+df4e70c, which reduces M5 and M6 there in global routing, in a clone mounted
+over run 28's checkout path with a build folder seeded with run 28's stages
+up to ``cts_repair`` (``run28_rtl_repairs.rst``). Their rows are the stages'
+own figures (setup at SS, hold the worst of SS and FF at global routing and at
+SS after route repair) and the router's count.
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
@@ -217,7 +234,7 @@ Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
 ``run21_port_stages.rst``, ``run22_clean_rebuild.rst``,
 ``run23_clock_balance.rst``, ``run24_clock_balance_flow.rst``,
-``run26_route_eco_clock.rst``.
+``run26_route_eco_clock.rst``, ``run28_rtl_repairs.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.

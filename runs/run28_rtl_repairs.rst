@@ -1,0 +1,65 @@
+Runs 27 to 29: the repaired RTL
+===============================
+
+Commit 73a5bb2 repairs four faults of the frozen RTL (design review, *Faults of
+the frozen RTL*, I1 to I4), and commit a52aa8f adds their cases to the
+sign-off bench. The machine of runs 22 to 26 had been replaced, so every run
+below started with an empty build folder, on 15 cores with ``THREADS`` 8.
+
+Run 27
+------
+
+Run 27 was ``make signoff`` at commit ed30169 (the frozen RTL of release 1.2
+with the route ECO clock split of 20072a8). It was stopped during global
+placement, five minutes in, once the RTL repairs were committed, and has no
+figures.
+
+Run 28
+------
+
+Run 28 is ``make signoff`` in a clean clone of 73a5bb2, fast-forwarded to
+a52aa8f (bench and documents only, no input of a layout stage changed) before
+its detailed route. Synthesis to global routing went as in run 25. The
+tree stage's balance gave 325.0 to 359.8 ps (34.8 ps) at SS with the placement
+estimate, global routing had no overflow and -15.8 ps of setup slack at SS,
+and route repair ended at +0.4 ps.
+
+The detailed route did not converge. After its 15 iterations 119 violations
+were left, and 118 of them lie in four 20 um bins at x 200 to 240 um and y 100
+to 140 um (``runs/excerpts/run28_detail_route_drc.txt``):
+
+.. code-block:: text
+
+   violations by iteration: 33343 9604 7913 825 369 253 225 204 210 191 185 181 179 122 119 119
+   by type:  Short 54, Lef58EolKeepOut 27, Lef58CutSpacingTable 17, Metal Spacing 14, Lef58SpacingEndOfLine 7
+   by layer: M3 1, M4 6, M5 24, M6 71, V5 15, V6 2
+
+That is the lower left corner of bank 9, the top SRAM of the inner column on
+the right of the spine, and the channel between banks 8 and 9 below it. The
+read buses of banks 11, 13 and 15 cross bank 9 on M6 and descend beside bank
+9's own pins on its left edge, and the scheduler's logic at the spine's edge
+joins them. The global router had planned that corner with the whole of M6
+(layer adjustment 0), and the most M5 and M6 guides of the block lie there
+(x 198 to 228 um, y 90 to 102 um, in 6 um bins). Run 25's detailed route had
+left 1 violation on the same floorplan, so the small change of placement that
+the repaired RTL brought was enough to tip it.
+
+Two repairs on run 28's routed database did not converge either. A trial
+rip-up and reroute of the violation nets and of every net within 2 um of a
+marker (on 4 threads, outside the flow) went from 119 to 102 violations in six
+iterations. The route ECO's reroute of every signal net along the guides that
+the detailed route had updated stood at 147 after its ninth iteration
+(33770 9148 7795 555 206 159 158 151 147). Run 28 was stopped there.
+
+Run 29
+------
+
+Commit df4e70c takes 40% of M5 and 30% of M6 out of the global routing
+capacity at the corners where the spine meets the inner SRAM columns, from
+the channel between the two SRAM rows to 44 um above it, on both sides of the
+spine; the regions are found from the SRAM instances (x 195.5 to 240.5 um on
+the right, 58.0 to 103.0 um on the left, y 86.2 to 145.8 um). Run 29 is
+``make signoff`` at df4e70c, in a clone mounted over run 28's checkout path
+in a private mount namespace, with a build folder seeded with run 28's stages
+up to ``cts_repair``, which were up to date by content. Global routing had no
+overflow and -2.9 ps of setup slack at SS, and route repair ended at +3.9 ps.

@@ -38,8 +38,11 @@ left entries uncleared and trained across the clear; a clear command during a ru
 second clear; `ring_out_first` could be high with `ring_out_valid` low; and a snapshot across a
 core reset completed with the previous copy. The sign-off bench has a case for each that fails on
 the frozen RTL and passes on the repaired one (`+test=clear_race,clear_merge,snapshot_reset,ring_first`).
-Run 28 lays the repaired RTL out from a clean checkout (`make signoff`); until it signs off, no
-release carries the repairs.
+Run 28 laid the repaired RTL out from a clean checkout and was stopped: its detailed route left 119
+violations, 118 of them at the corner where bank 9 meets the spine, and neither a local reroute nor
+the route ECO's reroute cleared them. Commit df4e70c gives that corner less M5 and M6 in global
+routing, and run 29 builds it (`runs/run28_rtl_repairs.rst`); until a run signs off, no release
+carries the repairs.
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
@@ -216,5 +219,5 @@ result is rebuilt from the committed files.
 - `make signoff` at commit 488b1ba (run 25, release 1.2) ends with exit status 2 because the clock
   report fails on skew (above); both sign-off verdicts pass, and so does `signoff run --release` on
   both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
-- The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet laid out: release 1.2 carries the
-  frozen RTL with all four faults. Run 28 builds them.
+- The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet signed off in a layout: release 1.2
+  carries the frozen RTL with all four faults. Run 29 builds them.
