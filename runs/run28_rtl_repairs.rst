@@ -63,3 +63,34 @@ the right, 58.0 to 103.0 um on the left, y 86.2 to 145.8 um). Run 29 is
 in a private mount namespace, with a build folder seeded with run 28's stages
 up to ``cts_repair``, which were up to date by content. Global routing had no
 overflow and -2.9 ps of setup slack at SS, and route repair ended at +3.9 ps.
+
+Run 29's detailed route reached 0 violations at its ninth iteration, in 34
+minutes (``runs/excerpts/run29_detail_route.txt``):
+
+.. code-block:: text
+
+   violations by iteration: 34858 9451 7781 411 14 6 3 2 2 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Detailed route
+     - Run 28 (a52aa8f)
+     - Run 29 (df4e70c)
+   * - Violations after iteration 3
+     - 825
+     - 411
+   * - Violations after iteration 4
+     - 369
+     - 14
+   * - Violations at the end
+     - 119 after 15 iterations
+     - 0 after 9 iterations
+   * - Setup at SS after route repair
+     - +0.4 ps
+     - +3.9 ps
+
+The clock report on its routed database (``scripts/clock_report.tcl`` by
+hand, extracted) reads 277.8 to 323.5 ps at SS for the 7,776 registers on
+``clk``: 323.5 ps of insertion and 45.6 ps of skew, within 350 and 58.

@@ -77,6 +77,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 28   a52aa8f     detail route  28           --      --        --          --        119   stopped
 29   df4e70c     global route  28           -2.9    -12       -12.7       0         --    --
 29   df4e70c     route repair  28           +3.9    0         +31.6       --        --    --
+29   df4e70c     detail route  28           --      --        --          --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
