@@ -9,6 +9,12 @@ export SDC_FILE = $(PROJECT)/constraints/mpf_func.sdc
 export VERILOG_TOP_PARAMS = MERGE_DEPTH $(MERGE_DEPTH)
 export SYNTH_HDL_FRONTEND = slang
 
+# Keep unpacked arrays as registers rather than memories. Yosys widened the inferred memories of
+# the trigger queue (4 x 44 bits into 2 x 88) and the age matrix, and named their flops by the
+# widened words, so that the sign-off RTL comparison paired 51 of them with the wrong RTL bits
+# (run 29). The SRAMs are instances and are not inferred.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # Table SRAM
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
