@@ -94,3 +94,45 @@ minutes (``runs/excerpts/run29_detail_route.txt``):
 The clock report on its routed database (``scripts/clock_report.tcl`` by
 hand, extracted) reads 277.8 to 323.5 ps at SS for the 7,776 registers on
 ``clk``: 323.5 ps of insertion and 45.6 ps of skew, within 350 and 58.
+
+Run 29's route ECO split no clock net and its reroute ended at 0 violations;
+the last round and the port stages changed nothing more. The stages from
+synthesis to the views took about two hours (22 minutes in run 28, 1 h 40 min
+in run 29). Its sign-off failed two checks
+(``runs/excerpts/run29_signoff.txt``), and every other check that had run
+passed, among them slack at every corner, DRC, LVS, IR drop and the bench on
+the final netlist:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 594 s
+           fail registers: 259 of 8006 registers' next states differ from the RTL: u_engine.u_sched.older_upper[1][0], ...
+           note: 51 registers of the final netlist have no partner: u_engine.u_sched.older_upper[0][15], ...
+   FAIL  electrical   11 of 13 items passed, 1300 s
+           fail slew/func/SS: 1 pins over; worst u_engine.u_xbar/_08428_/A 0.3455 ns (at most 0.32)
+
+The comparison with the RTL failed on two arrays that Yosys had inferred as
+memories and widened: the trigger queue (4 entries of 44 bits, whose flops
+were named ``queue[0][0..87]`` and ``queue[1][0..87]``) and the scheduler's
+age matrix. The comparison paired ``queue[1][0..43]`` and
+``older_upper[1][0..6]`` with RTL bits of other entries (51 differ, 51 flops of
+the netlist have no partner, 208 registers behind them are not proved).
+``signoff run --only rtl`` on run 29's own databases passes on the placed
+database (``3_3``) and fails from the scan stitch (``4_1_scan``) on, with the
+same 259 registers. With read_slang's ``--no-implicit-memories`` (commit
+d1f15ae) the arrays are plain registers named as flat vectors, and the same
+check passes on that synthesis's stitched database (68 s).
+
+The slew miss is a two-pin net of 32.5 um driven by an ``OR4x1`` in SLVT: the
+route ECO's slew repair took 32 pins over the limit to 1, the last round's
+SLVT swap found no twin for the driver, and its repeater pass works at FF,
+where the pin is within the limit. No stage changes it yet.
+
+Run 29 was stopped in the kit-update ECO's reroute once the comparison had
+failed, and has no kit-ECO figures.
+
+Run 30
+------
+
+Run 30 is ``make signoff`` at commit d1f15ae from a clean checkout with an
+empty build folder, started at 14:02.

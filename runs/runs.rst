@@ -78,6 +78,7 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 29   df4e70c     global route  28           -2.9    -12       -12.7       0         --    --
 29   df4e70c     route repair  28           +3.9    0         +31.6       --        --    --
 29   df4e70c     detail route  28           --      --        --          --        0     --
+29   df4e70c     sign-off      28           met     --        met (FF)    --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -223,7 +224,11 @@ route left 119 violations at the corner of bank 9 and the spine, and it was
 stopped in the route ECO's reroute at 147. Run 29 is the same at commit
 df4e70c, which reduces M5 and M6 there in global routing, in a clone mounted
 over run 28's checkout path with a build folder seeded with run 28's stages
-up to ``cts_repair`` (``run28_rtl_repairs.rst``). Their rows are the stages'
+up to ``cts_repair``; its sign-off failed the comparison with the RTL on
+two arrays that synthesis had inferred as memories, and one slew pin at SS
+(``run28_rtl_repairs.rst``). Run 30 is ``make signoff`` from a clean checkout
+at commit d1f15ae, whose synthesis keeps those arrays as registers. Run 29's sign-off row gives only the
+verdicts, since it was stopped before it printed its figures. Their rows are the stages'
 own figures (setup at SS, hold the worst of SS and FF at global routing and at
 SS after route repair) and the router's count.
 

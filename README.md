@@ -39,10 +39,12 @@ second clear; `ring_out_first` could be high with `ring_out_valid` low; and a sn
 core reset completed with the previous copy. The sign-off bench has a case for each that fails on
 the frozen RTL and passes on the repaired one (`+test=clear_race,clear_merge,snapshot_reset,ring_first`).
 Run 28 laid the repaired RTL out from a clean checkout and was stopped: its detailed route left 119
-violations, 118 of them at the corner where bank 9 meets the spine, and neither a local reroute nor
-the route ECO's reroute cleared them. Commit df4e70c gives that corner less M5 and M6 in global
-routing, and run 29 builds it (`runs/run28_rtl_repairs.rst`); until a run signs off, no release
-carries the repairs.
+violations, 118 of them at the corner where bank 9 meets the spine. Commit df4e70c gives that
+corner less M5 and M6 in global routing, and run 29's detailed route ended at 0. Run 29's sign-off
+failed two checks: the comparison of the final netlist with the RTL, on two small arrays that
+synthesis had inferred as memories and whose flops it named by widened words, and one pin over the
+slew limit at SS. Commit d1f15ae keeps those arrays as registers, and run 30 builds it from a clean
+checkout (`runs/run28_rtl_repairs.rst`). Until a run signs off, no release carries the repairs.
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
@@ -220,4 +222,7 @@ result is rebuilt from the committed files.
   report fails on skew (above); both sign-off verdicts pass, and so does `signoff run --release` on
   both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
 - The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet signed off in a layout: release 1.2
-  carries the frozen RTL with all four faults. Run 29 builds them.
+  carries the frozen RTL with all four faults. Run 30 builds them.
+- No stage repairs a pin over the slew limit at SS whose driver has no SLVT twin and whose slew at
+  FF is within the limit: run 29 ended with one (`u_engine.u_xbar/_08428_/A`, 0.3455 ns against
+  0.32, behind an `OR4x1` in SLVT on a 32.5 um net).
