@@ -61,7 +61,16 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 # threshold-voltage swap of the driver gained 1.3 ps of 5 (flow/eco_vt.tcl). repair_design is not
 # used here: on the rerouted database it stops with RSZ-0074, since the guides that the router saved
 # do not form a tree for every net.
-puts "eco: [slew_repeaters BUFx6f_ASAP7_75t_L] repeaters for loads over the slew limit"
+# Pins that the SLVT stage left over the limit at SS join them.
+set slow_file $reports/slew_left_slow.txt
+if {![file exists $slow_file]} {
+  error "eco: the SLVT stage's list of pins over the slew limit at SS, $slow_file, is missing"
+}
+set handle [open $slow_file]
+set slow_pins [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+close $handle
+puts "eco: [llength $slow_pins] pins over the slew limit at SS from the SLVT stage: $slow_pins"
+puts "eco: [slew_repeaters BUFx6f_ASAP7_75t_L $slow_pins] repeaters for loads over the slew limit"
 lassign [eco_changes $before] changed
 eco_place $changed
 eco_report "after the last hold and slew repair, changed nets estimated" $reports/2_hold_after.rpt

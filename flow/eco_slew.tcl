@@ -38,10 +38,11 @@ proc inst_center {name} {
 
 # Repeaters for loads over the slew limit: on each net, a buffer halfway between the driver and
 # the centre of the loads over the limit takes those loads, so that neither half of the wire is as
-# long as the whole. Returns the number of buffers added.
-proc slew_repeaters {buffer_cell} {
+# long as the whole. The loads are the session's violators and the pins given. Returns the number
+# of buffers added.
+proc slew_repeaters {buffer_cell {pins {}}} {
   set by_net [dict create]
-  foreach name [slew_violators ""] {
+  foreach name [lsort -unique [concat [slew_violators ""] $pins]] {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin direction] ne "input"} {
       puts "eco: $name is over the slew limit but is no cell input; left alone"

@@ -209,4 +209,12 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 puts "eco vt: [llength [lsort -unique $::vt_swaps]] cells swapped"
 vt_report "after the swap" $reports/vt_after.rpt
 puts "eco vt: [llength [slew_violators slow]] pins over the slew limit at SS, [llength [slew_violators fast]] at FF"
+
+# Hand the pins still over the limit at SS to the repeater pass of the hold session, which times
+# FF only (run 29: an OR4x1 in SLVT, with no faster twin, drove 32.5 um to 0.3455 ns at SS)
+set handle [open $reports/slew_left_slow.txt w]
+foreach name [slew_violators slow] {
+  puts $handle $name
+}
+close $handle
 write_db $output
