@@ -126,7 +126,11 @@ check passes on that synthesis's stitched database (68 s).
 The slew miss is a two-pin net of 32.5 um driven by an ``OR4x1`` in SLVT: the
 route ECO's slew repair took 32 pins over the limit to 1, the last round's
 SLVT swap found no twin for the driver, and its repeater pass works at FF,
-where the pin is within the limit. No stage changes it yet.
+where the pin is within the limit. Since commit 5bde0c4 the SLVT stage hands
+the pins still over the limit at SS to that repeater pass. A trial on run 29's
+databases (``runs/excerpts/run29_slew_trial.txt``) put a ``BUFx6f`` halfway
+along the net, and after the last round's route, extracted at SS, no pin was
+over the limit, no endpoint failed and the router left no violation.
 
 Run 29 was stopped in the kit-update ECO's reroute once the comparison had
 failed, and has no kit-ECO figures.

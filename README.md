@@ -223,6 +223,3 @@ result is rebuilt from the committed files.
   both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
 - The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet signed off in a layout: release 1.2
   carries the frozen RTL with all four faults. Run 30 builds them.
-- No stage repairs a pin over the slew limit at SS whose driver has no SLVT twin and whose slew at
-  FF is within the limit: run 29 ended with one (`u_engine.u_xbar/_08428_/A`, 0.3455 ns against
-  0.32, behind an `OR4x1` in SLVT on a 32.5 um net).
