@@ -443,7 +443,12 @@ again in a bench of their own (``tb/mpf_iface_tb.sv``).
      - medium
      - The seen flag resets to 0, so that a request high at release copies
        the cleared counters. The ring cleared its valid flag when it raised
-       the request.
+       the request. One window is left, found by reasoning and not tested: if
+       the core is reset just after it acknowledged, the ring can still see
+       that acknowledge, set its valid flag and drop the request, and a core
+       released within the two ``clk`` edges in which the drop crosses
+       copies the cleared counters while the flag is set. A counter read in
+       that window can mix old and cleared values.
      - ``+test=snapshot_reset``
    * - I3
      - A table clear could start at the edge that completed a trigger
