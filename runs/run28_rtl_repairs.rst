@@ -139,4 +139,17 @@ Run 30
 ------
 
 Run 30 is ``make signoff`` at commit d1f15ae from a clean checkout with an
-empty build folder, started at 14:02.
+empty build folder, started at 14:02. Its checkout was fast-forwarded to
+78c145e during the detailed route, which changes only the last ECO round's
+slew hand-over and documents, so no stage that had run saw a changed input.
+The tree stage's balance gave 289.5 to 324.5 ps (35.1 ps) with the placement
+estimate, global routing had no overflow and -7.1 ps of setup slack at SS,
+route repair ended at +6.9 ps, and the detailed route reached 0 violations at
+its eighth iteration (``runs/excerpts/run30_detail_route.txt``):
+
+.. code-block:: text
+
+   violations by iteration: 34009 9853 7989 454 33 9 6 6 0
+
+Extracted, its routed tree reads 251.2 to 293.9 ps at SS: 293.9 ps of
+insertion and 42.7 ps of skew.

@@ -79,6 +79,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 29   df4e70c     route repair  28           +3.9    0         +31.6       --        --    --
 29   df4e70c     detail route  28           --      --        --          --        0     --
 29   df4e70c     sign-off      28           met     --        met (FF)    --        0     --
+30   d1f15ae     global route  28           -7.1    -49       -2.8        0         --    --
+30   d1f15ae     route repair  28           +6.9    0         +36.3       --        --    --
+30   d1f15ae     detail route  28           --      --        --          --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
