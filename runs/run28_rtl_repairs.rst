@@ -153,3 +153,51 @@ its eighth iteration (``runs/excerpts/run30_detail_route.txt``):
 
 Extracted, its routed tree reads 251.2 to 293.9 ps at SS: 293.9 ps of
 insertion and 42.7 ps of skew.
+
+The route ECO split no clock net and its reroute ended at 0 violations with
+-3.9 ps on one endpoint at SS. In the last round the SLVT stage left no pin
+over the slew limit at SS, and its route ended at +6.2 ps at SS and +10.4 ps
+of hold at FF, with 0 violations. ``signoff run signoff/mpf.toml`` inside
+``make signoff`` gave **SIGNOFF PASS mpf, 29 passed**, the comparison with the
+RTL and the slew check among them (``runs/excerpts/run30_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 293 s
+   PASS  electrical   13 of 13 items passed, 1246 s
+   PASS  routing      6 of 6 items passed, 1961 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=60981 ... cell_area_um2=10333 wire_length_um=1.0433e+06 power_mw=110.93 period_ns=1.176 setup_slack_ns=0.006178 hold_slack_ns=0.010386 ...
+   SIGNOFF PASS mpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --record`` on the same build, from a second clone, passed as
+well (28 passed, the record written) and wrote run 30's figures for the frozen
+block into ``runs/signoff.csv`` (``runs/excerpts/run30_record.txt``); the
+kit-update ECO's rows there are still run 25's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Frozen block
+     - Run 25 (release 1.2)
+     - Run 30
+   * - Setup at SS
+     - +3.6 ps
+     - +6.2 ps
+   * - Hold at FF
+     - +5.2 ps
+     - +10.4 ps
+   * - Power at TT on the workload
+     - 111.2 mW
+     - 110.9 mW
+   * - Cells from synthesis
+     - 61,166
+     - 60,981
+   * - Tree after the detailed route, extracted
+     - 328.4 ps, 47.6 ps of skew
+     - 293.9 ps, 42.7 ps of skew
+
+Not done when this record was written: the project's own checks on run 30's
+final database (``make signoff`` was running them), its kit-update ECO (in its
+reroute) and the ECO's sign-off, and a release run of either level.

@@ -82,6 +82,9 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 30   d1f15ae     global route  28           -7.1    -49       -2.8        0         --    --
 30   d1f15ae     route repair  28           +6.9    0         +36.3       --        --    --
 30   d1f15ae     detail route  28           --      --        --          --        0     --
+30   78c145e     route ECO     28           -3.9    -4        +10.4 (FF)  --        0     --
+30   78c145e     last round    28           +6.2    0         +10.4 (FF)  --        0     --
+30   78c145e     sign-off      28           +6.2    0         +10.4 (FF)  --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -230,7 +233,8 @@ over run 28's checkout path with a build folder seeded with run 28's stages
 up to ``cts_repair``; its sign-off failed the comparison with the RTL on
 two arrays that synthesis had inferred as memories, and one slew pin at SS
 (``run28_rtl_repairs.rst``). Run 30 is ``make signoff`` from a clean checkout
-at commit d1f15ae, whose synthesis keeps those arrays as registers. Run 29's sign-off row gives only the
+at commit d1f15ae, whose synthesis keeps those arrays as registers; its sign-off row is the command's figures
+(``SIGNOFF PASS mpf``, 29 passed). Run 29's sign-off row gives only the
 verdicts, since it was stopped before it printed its figures. Their rows are the stages'
 own figures (setup at SS, hold the worst of SS and FF at global routing and at
 SS after route repair) and the router's count.

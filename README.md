@@ -17,8 +17,9 @@ in run 22's checkout path with a build folder that held run 22's stages up to `s
 inputs are unchanged since release 1.1: the stage runner, which hashes each stage's inputs by
 content and its command line (the checkout's path among them), found them up to date. It was started
 again after a session stop during the route ECO's reroute and resumed from the last finished stage.
-`runs/signoff.csv` holds run 25's figures (`signoff run --record` on each level,
-`runs/excerpts/run25_record.txt`); the release runs read that file, committed after 488b1ba.
+Release 1.2's release runs read `runs/signoff.csv` as committed after 488b1ba, with run 25's
+figures (`signoff run --record` on each level, `runs/excerpts/run25_record.txt`); the file now holds
+run 30's figures for the frozen block and still run 25's for the kit-update ECO.
 
 **After release 1.2, commit 20072a8 changes the route ECO's clock split.** Run 25's tree read 47.6
 ps of skew extracted after the detailed route; the route ECO split 13 clock nets whose slow sinks
@@ -43,8 +44,15 @@ violations, 118 of them at the corner where bank 9 meets the spine. Commit df4e7
 corner less M5 and M6 in global routing, and run 29's detailed route ended at 0. Run 29's sign-off
 failed two checks: the comparison of the final netlist with the RTL, on two small arrays that
 synthesis had inferred as memories and whose flops it named by widened words, and one pin over the
-slew limit at SS. Commit d1f15ae keeps those arrays as registers, and run 30 builds it from a clean
-checkout (`runs/run28_rtl_repairs.rst`). Until a run signs off, no release carries the repairs.
+slew limit at SS. Commit d1f15ae keeps those arrays as registers, and commit 5bde0c4 gives such pins a
+repeater in the last ECO round. **Run 30 builds them from a clean checkout (`make signoff` at
+d1f15ae, its checkout fast-forwarded to 78c145e before the route ECO) and its frozen block signs
+off: `SIGNOFF PASS mpf`, 29 passed** (setup +6.2 ps at SS, hold +10.4 ps at FF, 110.9 mW, router
+0; `runs/excerpts/run30_signoff.txt`), with its routed tree at 293.9 ps of insertion and 42.7 ps
+of skew extracted. `signoff run --record` wrote run 30's figures for the frozen block into
+`runs/signoff.csv`. Its kit-update ECO and the project's checks on its final database were still
+running when this was written, so no release carries the repairs yet and release 1.2 stays the
+last release (`runs/run28_rtl_repairs.rst`).
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
@@ -221,5 +229,6 @@ result is rebuilt from the committed files.
 - `make signoff` at commit 488b1ba (run 25, release 1.2) ends with exit status 2 because the clock
   report fails on skew (above); both sign-off verdicts pass, and so does `signoff run --release` on
   both (`runs/excerpts/run25_release.txt`, `runs/excerpts/run25_eco_release.txt`).
-- The RTL repairs of commit 73a5bb2 (I1 to I4) are not yet signed off in a layout: release 1.2
-  carries the frozen RTL with all four faults. Run 30 builds them.
+- The RTL repairs of commit 73a5bb2 (I1 to I4) are signed off at the frozen level only (run 30);
+  the kit-update ECO of run 30's frozen database, its sign-off and the release runs of both levels
+  are still to come, and release 1.2 carries the frozen RTL with all four faults.
