@@ -198,6 +198,11 @@ kit-update ECO's rows there are still run 25's.
      - 328.4 ps, 47.6 ps of skew
      - 293.9 ps, 42.7 ps of skew
 
-Not done when this record was written: the project's own checks on run 30's
-final database (``make signoff`` was running them), its kit-update ECO (in its
-reroute) and the ECO's sign-off, and a release run of either level.
+The project's own checks in the same ``make signoff`` passed on run 30's
+final database (``runs/excerpts/run30_project_checks.txt``): bump list, scan
+shift through every chain, four-state reset, SLVT share (16.5% of 76,573
+cells), floorplan and scan targets, and the clock tree at 252.0 to 295.2 ps
+at SS, 295.2 ps of insertion and 43.2 ps of skew extracted, so the pending row
+for the tree targets was removed. Not done when this record was written: the
+kit-update ECO (in its reroute), the ECO's sign-off, and a release run of
+either level.

@@ -50,9 +50,10 @@ d1f15ae, its checkout fast-forwarded to 78c145e before the route ECO) and its fr
 off: `SIGNOFF PASS mpf`, 29 passed** (setup +6.2 ps at SS, hold +10.4 ps at FF, 110.9 mW, router
 0; `runs/excerpts/run30_signoff.txt`), with its routed tree at 293.9 ps of insertion and 42.7 ps
 of skew extracted. `signoff run --record` wrote run 30's figures for the frozen block into
-`runs/signoff.csv`. Its kit-update ECO and the project's checks on its final database were still
-running when this was written, so no release carries the repairs yet and release 1.2 stays the
-last release (`runs/run28_rtl_repairs.rst`).
+`runs/signoff.csv`, and every project check on its final database passed, the tree at 295.2 ps
+and 43.2 ps (`runs/excerpts/run30_project_checks.txt`). Its kit-update ECO was still running when
+this was written, so no release carries the repairs yet and release 1.2 stays the last release
+(`runs/run28_rtl_repairs.rst`).
 
 **Release 1.1: commit caca401, built by run 22 (one `make signoff` from a clean checkout,
 `runs/run22_clean_rebuild.rst`).** Signed off at both levels (`SIGNOFF PASS mpf`, 29 passed, and
@@ -143,7 +144,7 @@ repeated to the digit) where nothing later measured them. The ECO column is from
 | SLVT share | 28% of cells at most | 16.1% of 78,886 cells (run 25); 15.9% of 79,724 (runs 19 and 21) | 15.9% of 79,854 cells (run 20) |
 | Outline | 1.6:1 from 56% utilization | core 294.246 x 183.600 um, die 298.566 x 187.920 um (56,107 um2); synthesis fills 56.85%; 12 um channels and a 112.5 um spine inside it (run 13) | same outline |
 | Size | about 50,000 logic cells | 61,166 cells from synthesis, 54,973 logic cells (run 13) | no logic change |
-| Clock tree | 350 ps insertion, 58 ps skew at SS | insertion met, skew missed: 343.2 ps and 67.6 ps at SS on run 25's final database, extracted, after the route ECO split 13 buffer-only clock nets (47.6 ps after its detailed route); runs 21 and 22: 369.9 ps and 113.7 ps. Run 26 (commit 20072a8, no such splits): 330.0 ps and 48.3 ps on its final database, not yet signed off | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 307.8 ps and 68.8 ps from earliest to latest register at SS (run 25); run 20: 310.6 ps and 117.1 ps |
+| Clock tree | 350 ps insertion, 58 ps skew at SS | met on run 30's signed-off final database (repaired RTL, not yet released): 295.2 ps and 43.2 ps at SS, extracted (`runs/excerpts/run30_project_checks.txt`). Release 1.2: insertion met, skew missed: 343.2 ps and 67.6 ps at SS on run 25's final database, extracted, after the route ECO split 13 buffer-only clock nets (47.6 ps after its detailed route); runs 21 and 22: 369.9 ps and 113.7 ps. Run 26 (commit 20072a8, no such splits): 330.0 ps and 48.3 ps on its final database, not yet signed off | not judged by the project's report (it reads the installed kit); sign-off's own figures: mean arrival 307.8 ps and 68.8 ps from earliest to latest register at SS (run 25); run 20: 310.6 ps and 117.1 ps |
 | Power | none stated | 111.2 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 13, 21 and 25) | 111.5 mW on the workload at TT, 94.8 mW of it in the SRAMs (runs 20, 22 and 25) |
 | Static IR drop | 3% per rail | 2.13% (14.9 mV), 4 x 4 bump checkerboard (runs 13, 21 and 25) | 2.02% (14.2 mV) (run 25); 2.03% (runs 20 and 22) |
 | DRC, LVS, equivalence | clean | DRC, LVS, routing and equivalence pass, router 0 violations (run 25); pass (runs 19 and 21; run 19's router counted 4 shorts in its own last check that sign-off did not find); run 17: 3 M6 spacing violations; run 13: 2, and LVS failed on the one short | DRC, LVS, routing and equivalence pass; router 0 violations (runs 20, 22 and 25) |
@@ -209,19 +210,12 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The clock tree of release 1.2 (run 25) meets the insertion target and misses the skew target at
-  SS on the extracted final database: 343.2 ps against 350, 67.6 ps against 58, registers from
-  275.6 to 343.2 ps (`runs/excerpts/run25_clock_final.txt`). Its tree stage balances the tree
-  (commits 378263b to 488b1ba: the builder's delay buffers out, leaf buffers moved onto their loads,
-  whole buffers added at early subtrees, with clock wires estimated from a fit to run 22's routed
-  tree), and after its detailed route the tree read 280.8 to 328.4 ps (47.6 ps); the route ECO then
-  split 13 clock nets whose slow sinks were all buffers, among them the two under the root's first
-  buffers, and moved their buffers, which shifted the registers by -27.5 to +32.4 ps
-  (`runs/run24_clock_balance_flow.rst`). Commit 20072a8 splits only nets with a slow register,
-  clock gate or SRAM clock pin; run 26 builds it, and its final database reads 281.7 to 330.0 ps
-  (48.3 ps), within both targets (`runs/run26_route_eco_clock.rst`); its sign-off, the kit-update
-  ECO and their release runs are still to come. Runs 21 and 22 (release 1.1) read 369.9 ps and
-  113.7 ps. Sign-off's own bound on the port registers is met.
+- The clock tree of release 1.2 (run 25) misses the skew target at SS on the extracted final
+  database (67.6 ps against 58, insertion 343.2 ps), after the route ECO split buffer-only clock
+  nets; commit 20072a8 splits only nets with a slow register, gate or SRAM clock pin. Run 30's
+  signed-off final database meets both targets (295.2 ps and 43.2 ps), and every project check of
+  its `make signoff` passed; the pending row for the tree targets is removed. Release 1.2 itself
+  keeps the miss until a release carries run 30's layout.
 - The last round's route: in run 19 the router's own check ended with 4 shorts on the input nets of
   three new hold buffers packed between earlier ones, through four attempts (sign-off's routing,
   DRC and LVS checks found none). Runs 22 and 25 ended their last rounds at 0 violations; placing
