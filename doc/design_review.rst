@@ -331,8 +331,9 @@ below has a run that tested it.
        nets of buffers only and moved their buffers
        (``runs/run24_clock_balance_flow.rst``). Commit 20072a8 splits only
        nets with a slow register, gate or SRAM; run 26 builds it, and its
-       final database reads 330.0 ps and 48.3 ps, within both targets, not
-       yet signed off (``runs/run26_route_eco_clock.rst``)
+       final database reads 330.0 ps and 48.3 ps, within both targets
+       (``runs/run26_route_eco_clock.rst``). Run 30's signed-off final
+       database reads 295.2 ps and 43.2 ps (``runs/run28_rtl_repairs.rst``)
    * - C3
      - The placement estimate was about 190 ps kinder than global routing.
      - high

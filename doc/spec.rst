@@ -857,7 +857,9 @@ the root's first buffers among them; the split buffers left the places that
 the balance had timed, and the final database read 275.6 to 343.2 ps:
 insertion within the target, 67.6 ps of skew over it. Run 26, with the
 change, reads 281.7 to 330.0 ps on its final database: 330.0 ps of
-insertion and 48.3 ps of skew.
+insertion and 48.3 ps of skew. Run 30, the repaired RTL of commit 73a5bb2,
+reads 252.0 to 295.2 ps on its signed-off final database: 295.2 ps of
+insertion and 43.2 ps of skew.
 
 The port budgets are referenced to the mean clock arrival at the registers
 once the tree is built, so the constraints are read again after it.
