@@ -161,7 +161,7 @@ which is the project's sign-off and judges every check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` took 16 min 8 s from a clean clone of commit 78c145e with an empty HOME, beside run 30's detailed route, on the machine of runs 27 to 30; 16 min 49 s at commit a52aa8f beside run 28's detailed route; 28 min 20 s at commit a6aa9c2 beside run 26's last round, sign-off and kit-update ECO; 29 min 22 s at commit 05ae470 beside run 25's route ECO, and 25 min 11 s at commit 16c2935 beside its detailed route; 20 min 47 s at commit 4673f69 beside two sign-off runs; about 33 minutes at commit 59ecf35 on the slower machine of runs 15 and 16): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | the test command (`.ci/run` took 15 min 25 s from a clean clone of commit ab2343b with an empty HOME, beside run 30's kit-update ECO, on the machine of runs 27 to 30; 16 min 8 s at commit 78c145e beside run 30's detailed route; 16 min 49 s at commit a52aa8f beside run 28's detailed route; 28 min 20 s at commit a6aa9c2 beside run 26's last round, sign-off and kit-update ECO; 29 min 22 s at commit 05ae470 beside run 25's route ECO, and 25 min 11 s at commit 16c2935 beside its detailed route; 20 min 47 s at commit 4673f69 beside two sign-off runs; about 33 minutes at commit 59ecf35 on the slower machine of runs 15 and 16): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco route_eco_port_hold finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO, its last round and the port stages, fill and GDS |
