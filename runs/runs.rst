@@ -85,6 +85,12 @@ Run  Commit      Stage         MERGE_DEPTH  WNS     TNS       Hold WNS    Overfl
 30   78c145e     route ECO     28           -3.9    -4        +10.4 (FF)  --        0     --
 30   78c145e     last round    28           +6.2    0         +10.4 (FF)  --        0     --
 30   78c145e     sign-off      28           +6.2    0         +10.4 (FF)  --        0     --
+31   0501068     global route  28           -7.1    -49       -2.8        0         --    --
+31   0501068     route repair  28           +6.9    0         +36.3       --        --    --
+31   0501068     detail route  28           --      --        --          --        0     --
+31   0501068     route ECO     28           -3.9    -4        +10.4 (FF)  --        0     --
+31   0501068     last round    28           +6.2    0         +10.4 (FF)  --        0     --
+31   0501068     sign-off      28           +6.2    0         +10.4 (FF)  --        0     --
 23   4069986     tree trial b  28           -19.4   -364      -14.0       0         --    --
 23   4069986     tree trial d  28           0.0     0         -13.9       0         --    --
 23   88b0a6b     tree trial e  28           -16.1   -419      -3.6        0         --    --
@@ -239,6 +245,12 @@ verdicts, since it was stopped before it printed its figures. Their rows are the
 own figures (setup at SS, hold the worst of SS and FF at global routing and at
 SS after route repair) and the router's count.
 
+Run 31 is ``make signoff`` from a clean checkout of commit 0501068, which
+builds what run 30 built, with an empty build folder on a machine that
+replaced the one of runs 27 to 30 (``run31_rebuild.rst``). Its rows equal run
+30's; its sign-off row is ``signoff run --release`` (``SIGNOFF PASS mpf``, 29
+passed).
+
 Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``backend_trials.rst``, ``run4_backend.rst``, ``run5_release.rst``,
 ``run6_signoff.rst``, ``run7_clock_tree.rst``, ``run8_signoff.rst``,
@@ -247,7 +259,8 @@ Records: ``run1_placement.rst``, ``run2_placement.rst``, ``run3_placement.rst``,
 ``run16_route_eco.rst``, ``run17_route_eco.rst``, ``run19_last_round.rst``,
 ``run21_port_stages.rst``, ``run22_clean_rebuild.rst``,
 ``run23_clock_balance.rst``, ``run24_clock_balance_flow.rst``,
-``run26_route_eco_clock.rst``, ``run28_rtl_repairs.rst``.
+``run26_route_eco_clock.rst``, ``run28_rtl_repairs.rst``,
+``run31_rebuild.rst``; the releases: ``releases.rst``.
 
 The pictures are drawn by ``scripts/layout_picture.py`` from an instance list
 that ``scripts/dump_instances.tcl`` writes from the run's placed database.
