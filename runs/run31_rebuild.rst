@@ -47,6 +47,10 @@ extracted (295.2 ps of insertion, 43.2 ps of skew). Each passed; the
 floorplan check failed once to run, because its scratch build folder lacked
 the floorplan record, and passed with a copy of it.
 
+``make signoff``'s own sign-off of the frozen block ended the same, ``SIGNOFF
+PASS mpf: 29 passed`` with the same figures, and its project checks after it
+passed, exit status 0 (``excerpts/run31_signoff.txt``).
+
 The layout picture in the README is drawn from run 31's final database.
 
 Kit-update ECO
@@ -57,7 +61,19 @@ Kit-update ECO
 reroute (``eco_route``) when this record was written. At run 25's ECO times
 scaled by this machine's detailed route, the ECO and its sign-off end about
 four hours after the final database, beyond this working session, so no ECO
-figure of run 31 is recorded here.
+sign-off figure of run 31 is recorded here. Its stages so far, from their
+logs in ``build/flow/mpf-eco/logs``:
+
+* the frozen final database on the updated kit, extracted: -22.73 ps of setup
+  at SS on 99 endpoints, hold met at FF (+11.15 ps) (564 s and 523 s);
+* the swap: 6,475 banned ``INVx1`` to ``INVx2`` (6,279 LVT, 196 SLVT, 53 on
+  clock nets), 1,702 of them moved by the legalizer (mean 0.216 um, at most
+  2.538 um), 12,672 nets left for rerouting (408 s);
+* hold repair at FF: 20 cells added, resized or moved (318 s);
+* repair at SS: 5 cells, setup +1.20 ps with the changed nets estimated, and
+  12,779 nets without wires for the router (263 s);
+* the reroute of every signal net along its guides, started at about 19:28
+  UTC.
 
 Release runs
 ------------

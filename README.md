@@ -16,9 +16,10 @@ frozen RTL*, I1 to I4); the sign-off bench has a case for each that fails on the
 on the new one. The repairs are laid out by a new run from the repaired RTL, not by an ECO, so no
 ECO patch or metal-change script was written for them. Run 31 is `make signoff` from a clean
 checkout of commit 0501068 with an empty build folder (`runs/run31_rebuild.rst`): its frozen block
-ends `SIGNOFF PASS mpf`, 29 passed, under `signoff run --release` (`runs/excerpts/run31_release.txt`),
-with run 30's figures to the digit, and every project check passes on its final database, the
-clock tree targets among them (`runs/excerpts/run31_project_checks.txt`). The same `make signoff`
+ends `SIGNOFF PASS mpf`, 29 passed, both in the sign-off that `make signoff` runs and under
+`signoff run --release` (`runs/excerpts/run31_signoff.txt`, `runs/excerpts/run31_release.txt`), with
+run 30's figures to the digit, and every project check of `make signoff` passes on its final
+database, the clock tree targets among them (`runs/excerpts/run31_project_checks.txt`). The same `make signoff`
 then runs the kit-update ECO on that final database. It was in the ECO's reroute when this was
 written, and on this machine, whose detailed route took 77 minutes where the last one's took 33,
 the ECO and its sign-off could not end within the working session. So the repaired RTL is not
