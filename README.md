@@ -71,7 +71,7 @@ which is the project's sign-off and judges every check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` took 29 min 4 s from a clean clone of commit 0501068 with an empty HOME, beside run 31's placement and tree stages, on the machine of run 31; 15 min 25 s at commit ab2343b on the faster machine of runs 27 to 30): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
+| `make ci` | the test command (`.ci/run` took 34 min 13 s from a clean clone of commit a58419c with an empty HOME, beside run 31's sign-off and kit-update ECO, on the machine of run 31; 29 min 4 s at commit 0501068 beside its placement and tree stages; 15 min 25 s at commit ab2343b on the faster machine of runs 27 to 30): model checks, sign-off function checks (lock, design, testbench, mutants, coverage), four-state reset check, then the flow through placement with its checks and the early sign-off run |
 | `make place` | synthesis through detailed placement into `build/flow/mpf` |
 | `make report` | placed timing, X and R paths, unit-to-unit slack and a congestion estimate |
 | `make scan_stitch cts cts_hold cts_repair global_route route_fix route_hold route_repair detail_route route_eco route_eco_port_hold finish` | the back-end stages: scan chains, clock trees, hold repair at FF and then at SS (one corner a session), global routing, repair with global-route parasitics (clock buffers back at their loads, a tie cell for each constant load and slew at SS, hold at FF, hold and a bounded setup repair at SS, then slew again), detailed routing in at most 15 iterations, the routed-database ECO, its last round and the port stages, fill and GDS |
