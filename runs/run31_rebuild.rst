@@ -58,7 +58,7 @@ Kit-update ECO
 
 ``make signoff`` started the kit-update ECO on the frozen final database at
 18:42 UTC, beside its own sign-off of the frozen block, and it was in its
-reroute (``eco_route``) when this record was written. At run 25's ECO times
+last round's route (``eco_last_route``) when this record was written. At run 25's ECO times
 scaled by this machine's detailed route, the ECO and its sign-off end about
 four hours after the final database, beyond this working session, so no ECO
 sign-off figure of run 31 is recorded here. Its stages so far, from their
@@ -72,8 +72,13 @@ logs in ``build/flow/mpf-eco/logs``:
 * hold repair at FF: 20 cells added, resized or moved (318 s);
 * repair at SS: 5 cells, setup +1.20 ps with the changed nets estimated, and
   12,779 nets without wires for the router (263 s);
-* the reroute of every signal net along its guides, started at about 19:28
-  UTC.
+* the reroute of every signal net along its guides: 34,451, 9,807, 8,196, 364,
+  11, 4, 4 and 0 violations in 59 minutes on 12 threads (peak 18.0 GB), and
+  -13.14 ps of setup at SS on 49 endpoints, extracted;
+* the last round: 15 cells swapped to SLVT, setup +4.42 ps at SS and hold
+  +4.02 ps at FF, then one hold buffer (+6.39 ps at FF with the changed nets
+  estimated); its route had restarted twice after DRT-1231, with the named
+  nets unrouted, when this was written (about 21:00 UTC).
 
 Release runs
 ------------
