@@ -57,11 +57,8 @@ Kit-update ECO
 --------------
 
 ``make signoff`` started the kit-update ECO on the frozen final database at
-18:42 UTC, beside its own sign-off of the frozen block, and it was in its
-last round's route (``eco_last_route``) when this record was written. At run 25's ECO times
-scaled by this machine's detailed route, the ECO and its sign-off end about
-four hours after the final database, beyond this working session, so no ECO
-sign-off figure of run 31 is recorded here. Its stages so far, from their
+18:42 UTC, beside its own sign-off of the frozen block, and its stages took 2 h 31 min. No ECO sign-off figure of run 31 is
+recorded here. Its stages so far, from their
 logs in ``build/flow/mpf-eco/logs``:
 
 * the frozen final database on the updated kit, extracted: -22.73 ps of setup
@@ -77,8 +74,18 @@ logs in ``build/flow/mpf-eco/logs``:
   -13.14 ps of setup at SS on 49 endpoints, extracted;
 * the last round: 15 cells swapped to SLVT, setup +4.42 ps at SS and hold
   +4.02 ps at FF, then one hold buffer (+6.39 ps at FF with the changed nets
-  estimated); its route had restarted twice after DRT-1231, with the named
-  nets unrouted, when this was written (about 21:00 UTC).
+  estimated); its route stopped twice on DRT-1231, unrouted the named net and
+  started again, and the third attempt ended at 0 violations (1,920 s);
+* the port stages: no swap, the port registers within 12.82 ps of the mean
+  clock, setup +4.42 ps at SS and hold +6.39 ps at FF in the flow's reading of
+  the extracted last round;
+* fill and GDS, and the banned-cell count: 0 of 76,593 standard cells in the
+  final database and in its netlist.
+
+The ECO's final database was written at about 21:13 UTC. ``make signoff``
+then built the ECO's views before its sign-off, and ``signoff run
+signoff/mpf_eco.toml --record`` started at once in the side clone; neither
+had ended when this was written.
 
 Release runs
 ------------

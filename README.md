@@ -20,9 +20,10 @@ ends `SIGNOFF PASS mpf`, 29 passed, both in the sign-off that `make signoff` run
 `signoff run --release` (`runs/excerpts/run31_signoff.txt`, `runs/excerpts/run31_release.txt`), with
 run 30's figures to the digit, and every project check of `make signoff` passes on its final
 database, the clock tree targets among them (`runs/excerpts/run31_project_checks.txt`). The same `make signoff`
-then runs the kit-update ECO on that final database. It had rerouted every signal net to 0
-violations and was in its last round when this was written, and on this machine, whose detailed route took 77 minutes where the last one's took 33,
-the ECO and its sign-off could not end within the working session. So the repaired RTL is not
+then runs the kit-update ECO on that final database. Its stages ended at 0 routing
+violations, 0 banned cells and, in the flow's own reading, +4.4 ps of setup at SS and +6.4 ps of
+hold at FF (`runs/run31_rebuild.rst`); its sign-off was still running when this was written, on
+a machine whose detailed route took 77 minutes where the last one's took 33. So the repaired RTL is not
 signed off at the ECO level and not released, and the ECO column below is still release 1.2's.
 
 ![Routed design, run 31](runs/mpf_layout.png)
