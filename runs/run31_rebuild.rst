@@ -84,8 +84,10 @@ logs in ``build/flow/mpf-eco/logs``:
 
 The ECO's final database was written at about 21:13 UTC. ``make signoff``
 then built the ECO's views before its sign-off, and ``signoff run
-signoff/mpf_eco.toml --record`` started at once in the side clone; neither
-had ended when this was written.
+signoff/mpf_eco.toml --record`` started at once in the side clone. The
+record run ended ``SIGNOFF PASS mpf-eco: 29 passed`` and wrote its figures into
+``runs/signoff.csv`` (``excerpts/run31_eco_record.txt``); ``make signoff``'s
+own ECO sign-off had not ended when this was written.
 
 Release runs
 ------------

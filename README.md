@@ -10,8 +10,8 @@ its own 100 MHz clock for configuration and event counters.
 the repairs below (`runs/releases.rst` gives it and the earlier releases, with what each left
 open).**
 
-**The repaired RTL of commit 73a5bb2 is signed off at the frozen level and not yet at the ECO
-level.** Commit 73a5bb2 mends four faults of the RTL of release 1.2 (design review, *Faults of the
+**The repaired RTL of commit 73a5bb2 is signed off at both levels on run 31, and not yet
+released.** Commit 73a5bb2 mends four faults of the RTL of release 1.2 (design review, *Faults of the
 frozen RTL*, I1 to I4); the sign-off bench has a case for each that fails on the old RTL and passes
 on the new one. The repairs are laid out by a new run from the repaired RTL, not by an ECO, so no
 ECO patch or metal-change script was written for them. Run 31 is `make signoff` from a clean
@@ -22,9 +22,11 @@ run 30's figures to the digit, and every project check of `make signoff` passes 
 database, the clock tree targets among them (`runs/excerpts/run31_project_checks.txt`). The same `make signoff`
 then runs the kit-update ECO on that final database. Its stages ended at 0 routing
 violations, 0 banned cells and, in the flow's own reading, +4.4 ps of setup at SS and +6.4 ps of
-hold at FF (`runs/run31_rebuild.rst`); its sign-off was still running when this was written, on
-a machine whose detailed route took 77 minutes where the last one's took 33. So the repaired RTL is not
-signed off at the ECO level and not released, and the ECO column below is still release 1.2's.
+hold at FF (`runs/run31_rebuild.rst`); `signoff run signoff/mpf_eco.toml --record` on it ended `SIGNOFF PASS mpf-eco: 29 passed` and wrote its figures
+into `runs/signoff.csv` (`runs/excerpts/run31_eco_record.txt`); `make signoff`'s own ECO
+sign-off was still running when this was written, and no release run has been made at the ECO
+level. The ECO column below is
+still release 1.2's until then.
 
 ![Routed design, run 31](runs/mpf_layout.png)
 
@@ -121,11 +123,10 @@ result is rebuilt from the committed files.
 
 ## Open items
 
-- The kit-update ECO of the repaired RTL's frozen database: run 31's `make signoff` started it,
-  and it was not finished when this was written. Its sign-off, `signoff run --record` of its
-  figures into `runs/signoff.csv` (which holds run 25's ECO rows), its release run and release 1.3
-  are still to come; `make signoff` from a clean checkout does all but the record and release runs.
-  The ECO account describes run 20's ECO, with run 22's figures.
+- The kit-update ECO of the repaired RTL's frozen database: run 31's record run passed it (above),
+  but `make signoff`'s own ECO sign-off had not ended when this was written, and the release runs
+  of both levels at one commit, release 1.3 and the targets table's ECO column from run 31 are still
+  to come. The ECO account describes run 20's ECO, with run 22's figures.
 - Run 31's figures are this machine's: stages repeat exactly at `THREADS` 8 on one machine, and
   each new machine has so far given the same figures (run 22 gave run 21's, run 31 gave run 30's),
   which is not guaranteed.
